@@ -1,0 +1,69 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked only from the requirements and the plan. Each finding below came with a failing case. The plan and the specification were fixed as stated, and no requirement was eased. DR9 to DR11 come from a second reading of the plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR1
+     - With the carry-forward read of a block's first snapshot on port B of the frozen set, a rev B snapshot that starts two cycles after the last issue reads the same banks in the cycles in which the lane's last four writes land there. The macro has no conflict handling, so R(31,31) or a carried entry is lost, while the base passes.
+     - serious
+     - Port A belongs to the lane's reads, the carry-forward included. Port B belongs to the lane's writes while a set accumulates and to the product engine's reads while it is frozen, and the sweep starts 8 cycles after the swap, once the writes have landed.
+     - bench run ``swap`` (swap at every offset from 1 to 8 cycles), with the port B assertion in ``ebt_sram_2p``. The rev B bench runs come with the rev B configuration
+   * - DR2
+     - With every element at -512-512j, x_i x_j* is 2^19 against a 16-bit entry, and at k = 4 any element above about 45 LSB saturates every entry.
+     - serious
+     - The term is scaled by 2^-(k+5) with one rounding, so a full-scale input settles at 2^14 and no entry can pass 16,384 (*Covariance update* in the plan). The smallest term that accumulates is stated.
+     - bench run ``fullscale`` (full scale, and the threshold at k = 0, 4 and 7), and the bound assertion in ``ebt_cov_update``
+   * - DR3
+     - If ready rises only after row 31 has issued, a snapshot takes 531 cycles, or 538 if row 0 waits for all beats, against 528.
+     - serious
+     - Ready for beat 0 is decided a cycle ahead, so it is high in the cycle of entry 527. Row 0 takes x_0 to x_3 from the input register, and the lane stalls only on missing beats.
+     - bench run ``workload`` (``FIGURE block_cycles`` must be 8,448) and run ``gaps`` against the model cycle for cycle
+   * - DR4
+     - At two entries per cycle, pairs such as (5,9) and (5,10) need three element reads, and (30,31) with (31,31) lands twice on y_31.
+     - minor
+     - The design is built at one entry per cycle, where neither case arises. A second size would need three read ports and a double landing.
+     - not built, recorded in the plan's *Sizing*
+   * - DR5
+     - One ready flop cannot drive the pin alone and also feed the handshake and its own next value.
+     - minor
+     - Two ready flops share one next value. The pin copy drives only the output buffer.
+     - placed timing of ``snap_ready`` in the trial run record, and later the rev B equivalence run
+   * - DR6
+     - At realistic slews the SRAM input hold at the slow corner is 0.88 to 1.07 ns on DIN and 0.72 to 1.00 ns on ADDR, so a launch flop is 0.35 ns short even with an early SRAM clock.
+     - minor
+     - The budget gives 0.7 to 1.07 ns, and delay cells are planned on every used SRAM input at both corners.
+     - hold at the slow and fast corners in the first full sign-off run (not run yet)
+   * - DR7
+     - Bank transport from the outer corner of a north or south bank to mid-spine is about 1.55 mm, not 1 mm.
+     - minor
+     - One cycle covers up to 1.6 mm, registered at both ends, and the outer corners are named as the worst case.
+     - placed timing of the north-west and north-east bank paths in the trial run record
+   * - DR8
+     - With the ready flop clocked at 2.0 ns and the budget counted from an ideal edge, ready arrives 0.31 ns late.
+     - rejected
+     - Port budgets count from the mean clock arrival at the registers, so the flop keeps its 2.39 ns while it lies within 300 ps of that mean.
+     - sign-off port budget and port register skew checks in mode ``func`` (not run yet)
+   * - DR9
+     - With R - (R >>> k), negative entries gain 1 per snapshot and positive ones keep their remainder, so uncorrelated noise builds a positive bias on every off-diagonal entry. At k = 8 and 128 rms the bias outweighs a satellite 10 dB below the noise, and a bit-exact model repeats the bias.
+     - serious
+     - The update rounds once, to nearest, after combining the old value and the new term, R + rnd(P - 32R, k+5), and k is bounded to 0..7.
+     - bench run ``float`` (noise and a weak satellite against a floating-point covariance), and run ``zero`` (decay to the dead band)
+   * - DR10
+     - Nothing said how a snapshot is realigned. After a reset of the tracker alone in mid-snapshot, a beat counter puts elements 12 to 15 in slot 0 and every later snapshot is rotated.
+     - serious
+     - Beats are discarded until ``snap_sos``, and an early ``snap_sos`` restarts the snapshot at beat 0 while the lane carries on with row 0. Both are counted in ``SOS_ERRORS``.
+     - bench runs ``sos`` and ``gaps``
+   * - DR11
+     - The ring-to-core handshake was undefined when only one side is reset. Reset payload flops clear bit by bit across the crossing, and after a core reset a level or toggle request can execute late or replay an old write.
+     - serious
+     - The payload registers are not reset and stay stable during an access. Both handshake ends are reset by either reset, and while the core is in reset the slice answers with ``error`` and starts no request.
+     - bench runs ``ringreset`` and ``resets``

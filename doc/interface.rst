@@ -1,0 +1,325 @@
+Eigenbeam tracker interface
+===========================
+
+The tracker has three interfaces besides its clocks: the snapshot stream from the channelizer on the west edge, the weight stream to the beamformer's weight memory on the east edge, and a slice of the chip's register ring on the south edge. This page states what is seen at each of them, cycle by cycle, so that a testbench can be written from it. The arithmetic behind the weights is in the plan (:doc:`plan`), sections *Arithmetic* and *Sweep schedule*.
+
+In this page a *cycle* is one period of the clock that the port belongs to. A transfer or a sampled value "in cycle t" is taken at the rising edge that ends cycle t, and a register written at that edge shows its new value from cycle t+1.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 8 10 52
+
+   * - port
+     - dir
+     - width
+     - edge
+     - clock
+     - use
+   * - ``snap_valid``
+     - in
+     - 1
+     - west
+     - clk
+     - a beat is offered
+   * - ``snap_ready``
+     - out
+     - 1
+     - west
+     - clk
+     - the beat is taken in a cycle where both are high
+   * - ``snap_sos``
+     - in
+     - 1
+     - west
+     - clk
+     - start of snapshot, high with beat 0
+   * - ``snap_data``
+     - in
+     - 80
+     - west
+     - clk
+     - four elements, element 4b+n in bits 20n+19..20n, real part in the lower 10 bits, two's complement
+   * - ``wgt_valid``
+     - out
+     - 1
+     - east
+     - clk
+     - one weight per cycle, no back-pressure
+   * - ``wgt_beam``
+     - out
+     - 2
+     - east
+     - clk
+     - beam index
+   * - ``wgt_elem``
+     - out
+     - 5
+     - east
+     - clk
+     - element index
+   * - ``wgt_data``
+     - out
+     - 24
+     - east
+     - clk
+     - real part in 11..0, imaginary part in 23..12, two's complement
+   * - ``ring_in_valid``, ``ring_in_data[15:0]``
+     - in
+     - 17
+     - south
+     - ring_clk
+     - ring words from the previous slice
+   * - ``ring_out_valid``, ``ring_out_data[15:0]``
+     - out
+     - 17
+     - south
+     - ring_clk
+     - ring words to the next slice
+   * - ``clk``, ``ring_clk``
+     - in
+     - 2
+     - south
+     -
+     - core clock 133 MHz (7.518 ns), ring clock 25 MHz (40 ns), asynchronous to each other
+   * - ``rst_n``, ``ring_rst_n``
+     - in
+     - 2
+     - south
+     -
+     - core and ring resets, active low
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 2
+     - south
+     -
+     - shift enable and test mode, both low in functional operation
+   * - ``scan_in[8:0]``, ``scan_out[8:0]``
+     - in, out
+     - 18
+     - south
+     -
+     - chains 0 to 7 on clk, chain 8 on ring_clk
+
+Outputs that carry no transfer are driven low: ``wgt_beam``, ``wgt_elem`` and ``wgt_data`` are 0 in every cycle where ``wgt_valid`` is low, and ``ring_out_data`` is 0 where ``ring_out_valid`` is low. ``scan_out`` is low in functional mode.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own clock domain. Take the core as an example. If ``rst_n`` is high at rising edges E1 and E2 of ``clk`` and was low before E1, the core leaves reset at E2, and cycle 0 of the core is the cycle that starts at E2. The ring side behaves the same way on ``ring_clk``.
+
+Each reset must be held low for at least 120 ns, three ring clock periods. That is longer than any synchronizer chain that the reset clears, including the ones of the ring crossing described below.
+
+A core reset alone (``rst_n`` low, ``ring_rst_n`` high):
+
+- returns every core register, counter, flag and pipeline to its reset value, including the control registers,
+- drops ``snap_ready`` at once and keeps it low until core cycle 1, so no beat is taken while the core is in reset or in cycle 0,
+- drops ``wgt_valid`` at once and abandons any sweep in progress,
+- keeps the SRAM contents but marks them unused. The first snapshot after the reset starts from a zero matrix, and every beam starts from its seed vector,
+- makes the ring slice answer every access with the error flag until the core is out of reset (see *Ring accesses during a reset*).
+
+A ring reset alone (``ring_rst_n`` low, ``rst_n`` high) clears the ring slice and the ring side of the crossing, drops ``ring_out_valid`` at once, and ignores every word at ``ring_in`` until the ring side is out of reset. The core keeps running and keeps its registers, but the core side of the crossing is reset too, so that no request can be half taken.
+
+Snapshot port
+-------------
+
+A snapshot is eight beats, 0 to 7, with ``snap_sos`` high on beat 0 only. A beat is taken in cycle t when ``snap_valid`` and ``snap_ready`` are both high in cycle t. The channelizer may drop ``snap_valid`` between any two beats. ``snap_data`` and ``snap_sos`` are read only in cycles where a beat is taken.
+
+The interface keeps an expected beat number, which is 0 after reset. A taken beat is handled as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - expected beat
+     - ``snap_sos``
+     - result
+   * - 0
+     - 1
+     - beat 0 of a new snapshot, expected beat becomes 1
+   * - 0
+     - 0
+     - discarded and counted in ``SOS_ERRORS``, expected beat stays 0
+   * - b in 1..7
+     - 0
+     - beat b of the snapshot being assembled, expected beat becomes b+1 (7 wraps to 0, which ends the snapshot)
+   * - b in 1..7
+     - 1
+     - early start: counted in ``SOS_ERRORS``, taken as beat 0 of the same snapshot, beats 1 to b-1 already taken for it are dropped, expected beat becomes 1
+
+So after a reset of either side alone, beats are taken and thrown away until the next ``snap_sos``, and an early ``snap_sos`` restarts the snapshot at beat 0. The covariance lane carries on with row 0 of that snapshot (see *Covariance lane* below). The entries of row 0 that it issued before the early start used the earlier beats and are not issued again, so that one snapshot mixes two. Every later snapshot is aligned.
+
+Covariance lane
+~~~~~~~~~~~~~~~
+
+The lane walks the 528 entries (i, j), i <= j, of each snapshot in row-major order, entry n = 32i - i(i-1)/2 + (j - i), one entry per cycle. It issues entry (i, j) of snapshot L in cycle t only if the beats that hold elements i and j (beats i div 4 and j div 4) of snapshot L were taken before cycle t and have not been dropped by an early start. It stalls otherwise and has no other stall. After entry 527 of a snapshot it goes on with entry 0 of the next one. Because row 0 needs every beat, the lane can stall only in row 0.
+
+Ready
+~~~~~
+
+The snapshot being assembled (the one that the next beat belongs to) is either the lane's current snapshot L or the next one, L+1. Beat slot b holds elements 4b to 4b+3 and may be written when one of these holds:
+
+- the snapshot being assembled is the lane's current snapshot, or
+- it is L+1, and in that cycle the lane's next entry of L is at least REL(b).
+
+REL(b) is where the lane lets go of the elements in slot b.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - revision
+     - REL(b), b = 0..7
+   * - base
+     - 527 for every slot, the last entry of the snapshot
+   * - rev B
+     - the last entry of row 4b+3: 121, 227, 317, 391, 449, 491, 517, 527
+
+``snap_ready`` in cycle t is high exactly when the slot of the expected beat of cycle t may be written in cycle t, where the expected beat and the snapshot being assembled are those after every beat taken before cycle t. It is low in reset and in core cycle 0.
+
+With ``snap_valid`` held high, both revisions take beat 0 of snapshot L+1 in the cycle in which the lane issues entry 527 of L, and the lane issues entry 0 of L+1 in the next cycle. A snapshot then takes 528 cycles and a block of 16 takes 8,448. The base takes the eight beats of L+1 in eight consecutive cycles from entry 527 of L on, and rev B takes beat b of L+1 from the cycle in which the lane issues entry REL(b) of L. After beat 7 ``snap_ready`` stays low until the slots are let go again.
+
+Weight port
+-----------
+
+At the end of each beam of a sweep the tracker sends that beam's 32 weights, elements 0 to 31 in order, in 32 consecutive cycles with ``wgt_valid`` high. ``wgt_beam`` gives the beam (0 to 3) and ``wgt_elem`` the element. The cycles are fixed by the sweep schedule in the plan: beam k's element n is sent in cycle S + W(k) + n, where S is the sweep's start and W(k) is 1,388, 2,972, 4,716 and 6,620 for beams 0 to 3. The number of beams is ``CTRL.beams_minus_one`` + 1, sampled at S. There is no back-pressure.
+
+The throughput figure of the workload test is the number of cycles between the first weights of two consecutive sweeps, ``FIGURE block_cycles N``. With snapshots back to back it is 8,448.
+
+Register ring
+-------------
+
+The ring runs on ``ring_clk``. A packet is two words in consecutive cycles, a header and then a data word. ``ring_in_valid`` high marks the header. The word in the cycle after a header is taken as its data word whatever ``ring_in_valid`` shows. Each slice sends the packet on with ``ring_out_valid`` high on both words.
+
+.. list-table:: Header word
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - bits
+     - field
+     - meaning
+   * - 15
+     - ``write``
+     - 1 for a write, 0 for a read
+   * - 14
+     - ``done``
+     - set by the slice that carried out the access
+   * - 13
+     - ``error``
+     - set with ``done`` when the access failed
+   * - 12..10
+     - ``hops``
+     - slices still to pass before the target
+   * - 9..8
+     -
+     - 0 when sent, passed on unchanged
+   * - 7..0
+     - ``address``
+     - register address
+
+A slice that receives a header with ``done`` set or ``hops`` not 0 passes the packet on two cycles later: a header taken in ring cycle r goes out in cycle r+2 and its data word in r+3. The slice decrements ``hops`` if ``done`` is clear and leaves every other bit as it was.
+
+A header with ``done`` clear and ``hops`` equal to 0 is for this slice. The slice holds the packet and carries out the access in the core, then sends the header back with ``done`` set, and ``error`` set if the address is not mapped or the core was in reset. The data word that goes out is the register's value for a read, and the received data word for a write. The access crosses into the core by a toggle handshake:
+
+- at the end of ring cycle r+2 the slice loads the write flag, address and data into holding registers and toggles its request flag,
+- the request passes two ``clk`` flip-flops, and the core carries out the access in the first core cycle c in which the second one shows the new value. A read returns the register's value in cycle c, a write takes effect from cycle c+1, and the core toggles its acknowledge flag at the end of cycle c,
+- the acknowledge passes two ``ring_clk`` flip-flops. In the first ring cycle a in which the second one shows the new value, the slice loads its output register, so the header goes out in cycle a+1 and the data word in a+2.
+
+With the clocks of this design the answer leaves 5 or 6 ring cycles after the header arrived. While a slice holds a packet, from cycle r+1 to the cycle in which its data word goes out, it ignores every word at ``ring_in``, so the ring master must leave at least 10 ring cycles between packets.
+
+Ring accesses during a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossing's two sides have a reset of their own, taken from ``rst_n`` AND ``ring_rst_n`` and released through a synchronizer on each side, so a reset of either domain clears both sides at once and leaves the request and acknowledge flags equal. The holding registers are not reset and stay stable during an access, so a core register is never written with a mixed value.
+
+- If the core side is in reset when a packet for this slice arrives (in cycle r+2), the slice starts no request and sends the header back at once, in r+2 with the data word in r+3, with ``done`` and ``error`` set and the data word as received.
+- If the core side goes into reset while the slice waits for an acknowledge, the slice stops waiting and sends the header back in the next cycle with ``done`` and ``error`` set and the data word as received. A write that was in flight then has either taken effect in full or not at all. The order of the reset and the write is free.
+- During a ring reset no packet is taken, and a packet that the slice held is lost.
+
+Register map
+------------
+
+Addresses are 8 bits and registers 16 bits. Unused bits read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 14 50
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x00
+     - ``ID``
+     - read
+     - 0xEB01
+     - block identifier
+   * - 0x01
+     - ``CTRL``
+     - read, write
+     - 0x0034
+     - bits 2..0 ``forget_shift`` k, bits 5..4 ``beams_minus_one``
+   * - 0x02
+     - ``STATUS``
+     - read
+     - 0x0000
+     - bits 3..0 beams with a stored basis, bit 4 the accumulating set, bit 5 a sweep is running, bits 11..8 snapshots done in the current block
+   * - 0x03
+     - ``BLOCKS``
+     - read
+     - 0x0000
+     - sweeps completed, wraps at 16 bits
+   * - 0x04
+     - ``SOS_ERRORS``
+     - read, write clears
+     - 0x0000
+     - beats discarded and early starts, saturates at 0xFFFF
+   * - 0x05
+     - ``SCRATCH``
+     - read, write
+     - 0x0000
+     - free for software
+   * - 0x08 to 0x0B
+     - ``LEVEL0`` to ``LEVEL3``
+     - read
+     - 0x0000
+     - level of beam k at its last sweep, see the plan's *Normalization*
+
+Writes to read-only registers are ignored and answered without error. Any other address answers with ``error`` set, reads 0 and ignores writes.
+
+When the fields take effect
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``forget_shift`` is sampled in the cycle in which the lane issues entry 0 of a snapshot and holds for that snapshot.
+- ``beams_minus_one`` is sampled in the sweep's start cycle S and holds for that sweep.
+- ``STATUS`` bit 4 changes in the cycle after the lane issues entry 527 of the 16th snapshot of a block, and bits 11..8 count each entry 527 from the cycle after it, returning to 0 at the end of a block.
+- ``STATUS`` bit 5 is high from cycle S to the last cycle of the sweep.
+- ``BLOCKS`` increments at the end of the sweep's last cycle.
+- ``LEVELk`` and ``STATUS`` bit k take their new values in the first cycle of beam k's output phase.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - a ring read of a counter or status bit that the core updates in the same cycle c
+     - the read returns the value held in cycle c, before the update
+   * - a write to ``SOS_ERRORS`` in the cycle in which an error is counted
+     - the register becomes 1
+   * - a write to ``CTRL`` in the cycle in which a field is sampled
+     - the sample takes the old value
+   * - a ring write during a core reset
+     - answered with ``error``, nothing written
+   * - a core reset while a write is in flight
+     - answered with ``error``, the write has taken effect in full or not at all
+   * - a set swap while a sweep runs
+     - cannot happen: a sweep lasts at most 6,656 cycles plus its 8-cycle start, and swaps are at least 8,448 cycles apart. The sequencer asserts it
+   * - a beat offered while the lane is in row 0 of the same snapshot
+     - taken if the slot may be written, as stated under *Ready*

@@ -1,0 +1,323 @@
+Eigenbeam tracker plan
+======================
+
+The tracker takes snapshots of a 32-element subarray from the channelizer, keeps an exponentially weighted covariance matrix of them, and finds the four strongest eigenbeams once per block of 16 snapshots by deflated power iteration. The beams leave on the east edge as 2x12-bit weights for the beamformer's weight memory. There is one tracker on each chip, and it is hardened flat in IHP SG13G2 as one level, ``ebtrack``, with nine SRAMs. The ports, handshakes, ring packets and registers are in :doc:`interface`. This page is the specification of everything behind them: the arithmetic, the schedule, the units, and the floorplan and clocking that the implementation follows.
+
+Operation
+---------
+
+Snapshots arrive as eight beats of four complex elements. The covariance lane walks the 528 entries of the upper triangle, one entry per cycle, and applies each snapshot's rank-one update with a forgetting factor. Two sets of four two-port banks hold the matrix. One set accumulates the current block of 16 snapshots while the other holds the previous block's matrix, frozen, for the power iteration. The sets swap roles every 16 snapshots.
+
+After each swap a *sweep* runs on the frozen set. For each beam k it loads a start vector (the beam's basis from the last sweep, or a seed), and twice forms y = R v in the product engine, projects y against the beams already found in this sweep, and normalizes it. The result is written back as beam k's basis and sent out as 32 weights. A sweep of four beams takes 6,656 cycles, 79% of the 8,448 cycles of a block, so a sweep always ends before the next swap.
+
+Sizing
+~~~~~~
+
+The size is set by ``ENTRIES_PER_CYCLE``, the covariance entries processed per cycle. It is 1, which gives two complex multipliers in the product engine. At 1, a snapshot takes 528 cycles, a block 8,448 cycles (63.5 us at 7.518 ns), and all four beams update once per block. The RTL is written for 1 only. Trial synthesis at 1 is recorded in the runs, and a value of 2 would need three element reads a cycle and a double landing in the accumulator loop, which is not built.
+
+Number formats
+--------------
+
+All values are two's complement integers. A complex value is written re + j im, and its two parts have the same format.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - quantity
+     - bits per part
+     - range and meaning
+   * - element x
+     - 10
+     - -512..511
+   * - covariance entry R
+     - 16
+     - stays within -16,384..16,384 (proved below)
+   * - vector v, basis u
+     - 16
+     - Q1.15, -32,768..32,767
+   * - accumulator y
+     - 24
+     - saturates at -2^23 and 2^23 - 1
+   * - weight w
+     - 12
+     - saturates at -2,048 and 2,047
+
+Two operators recur. rnd(a, n) = floor((a + 2^(n-1)) / 2^n) for n >= 1 is rounding to nearest with ties upward, which is an add and an arithmetic shift. sat_m(a) clamps a to the m-bit range -2^(m-1)..2^(m-1)-1. Both act on the real and imaginary parts separately.
+
+Arithmetic
+----------
+
+Covariance update
+~~~~~~~~~~~~~~~~~
+
+For entry (i, j) of a snapshot x, with k the forgetting shift of that snapshot (``CTRL.forget_shift``, 0 to 7):
+
+.. code-block:: none
+
+   P     = x_i * conj(x_j)          P.re = xi.re*xj.re + xi.im*xj.im
+                                    P.im = xi.im*xj.re - xi.re*xj.im
+   R_new = R + rnd(P - 32 R, k + 5)
+
+The forgetting factor is 1 - 2^-k and the rank-one term is scaled by 1/32, so R settles at the mean of P/32. The update is rounded once, after the old value and the new term are combined, so that positive and negative entries decay alike. A zero input takes an entry into the dead band -2^(k-1)+1 .. 2^(k-1) and leaves it there, and there is no drift.
+
+R stays within -16,384..16,384. The largest |P.re| and |P.im| are 2^19 (every part at -512), so P/32 lies within that range. For k = 0 the update gives rnd(P/32), and for larger k it gives a value between R and P/32 rounded to an integer, which cannot leave a range with integer bounds. Every entry starts from 0 (see *Blocks and sets*), so the 16-bit entry is never exceeded and the adder needs no saturation. The covariance lane asserts the bound.
+
+The smallest term that still moves an entry away from 0 is |P| = 2^(k+4). At the reset value k = 4 this is |x|^2 = 256, about 16 LSB of amplitude, or -30 dB against full scale.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - k
+     - forgetting factor
+     - time constant
+     - smallest |P| that accumulates
+   * - 0
+     - 0
+     - 1 snapshot
+     - 16
+   * - 4
+     - 0.9375
+     - 16 snapshots, one block
+     - 256
+   * - 7
+     - 0.9922
+     - 128 snapshots
+     - 2,048
+
+A diagonal entry has P.im = 0, so its imaginary part stays 0.
+
+Matrix-vector product
+~~~~~~~~~~~~~~~~~~~~~
+
+The product y = R v uses each stored entry twice, directly and conjugated. For each row i in order 0..31, with a row sum s that starts at 0:
+
+.. code-block:: none
+
+   for j = i..31:
+       s   = s + rnd(R_ij * v_j, 9)                          (exact, no limit)
+       if j > i:
+           y_j = sat_24(y_j + rnd(conj(R_ij) * v_i, 9))
+   y_i = sat_24(y_i + sat_24(s))
+
+Every y starts at 0. Products are exact complex products, (a + jb)(c + jd) = (ac - bd) + j(ad + bc). The order matters only where saturation is reached, and it is the order above: y_j gets its conjugate terms from rows 0 to j-1 in row order, then row j's own sum. Saturation is reached only for vectors and matrices near full scale.
+
+Projection
+~~~~~~~~~~
+
+Beam k's vector is projected against the beams u_0 .. u_{k-1} already found in this sweep, in order m = 0..k-1, each on the result of the one before:
+
+.. code-block:: none
+
+   c   = sum over i of conj(u_m,i) * y_i                     (exact)
+   c'  = rnd(c, 15)
+   y_i = sat_24(y_i - rnd(c' * u_m,i, 15))                   for i = 0..31
+
+Normalization
+~~~~~~~~~~~~~
+
+.. code-block:: none
+
+   S = sum over i of (y_i.re^2 + y_i.im^2)                   (53 bits, exact)
+   if S = 0:  v = seed_k, level = 0
+   else:
+       q = floor(sqrt(S))                                    (27 bits, q >= 1)
+       p = floor(log2(q))                                    (0..26)
+       r = floor(2^(p+17) / q)                               (2^16 < r <= 2^17)
+       v_i = sat_16(rnd(y_i * r, p + 2))                     for i = 0..31
+       level = 2048 p + floor(q * 2^11 / 2^p) - 2048         (p in bits 15..11, mantissa in 10..0)
+
+So v = y 2^15 / |y|, and |v| is 1 in Q1.15 within rounding. A part lands on +32,768 only when all of y is in that part, and it is then held at 32,767. The seed of beam k is 32,767 + j0 at element k and 0 elsewhere. A zero vector arises from a zero matrix (after reset, or with a silent input) or when deflation removes all of y, and it restarts the beam from its seed. ``LEVELk`` is the level of beam k's second step.
+
+Weights
+~~~~~~~
+
+w_i = sat_12(rnd(v_i, 4)), with the real part in ``wgt_data[11:0]`` and the imaginary part in ``wgt_data[23:12]``.
+
+Blocks and sets
+---------------
+
+Set 0 accumulates first after reset. The lane counts snapshots by their entry 527. At the end of the cycle T in which it issues entry 527 of the 16th snapshot of a block, the sets swap roles, and the sweep on the newly frozen set starts in cycle S = T + 8. The eight cycles let the lane's last writes land before the product engine reads the set.
+
+The update of entry (i, j) reads its old value from the set that accumulates, except in the first snapshot of a block, which reads the frozen set (the previous block's final matrix) and writes the accumulating one. The first snapshot after a core reset reads zero instead, so the first block starts from a zero matrix, and no sweep runs until one block is complete.
+
+Sweep schedule
+--------------
+
+A sweep runs the beams k = 0..B-1, B = ``beams_minus_one`` + 1, each through these phases of fixed length. The lengths do not depend on the data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - phase
+     - cycles
+     - work
+   * - load
+     - 40
+     - v = beam k's basis if it is stored, else seed_k
+   * - product, step s
+     - 544
+     - y = R v, reading entries 0..527 of the frozen set in order
+   * - projection m, step s
+     - 80
+     - for m = 0..k-1
+   * - normalization, step s
+     - 128
+     - v = y normalized
+   * - output
+     - 40
+     - v written as beam k's basis, weights in cycles 4..35 of the phase
+
+Steps s = 0 and 1 each run a product, the projections and a normalization, so beam k lasts 1,424 + 160k cycles. Beams start at 0, 1,424, 3,008 and 4,752 cycles after S, and a sweep of four beams lasts 6,656 cycles. The weights of beam k go out from S + W(k) with W(k) = start(k) + 1,388 + 160k, which is 1,388, 2,972, 4,716 and 6,620.
+
+The loads of beam k read the basis of the previous sweep, and the projections of beam k read the beams 0..k-1 that this sweep has already written. A beam whose basis is not stored, after reset or because fewer beams ran last time, starts from its seed.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - module
+     - work
+   * - ``ebtrack``
+     - top level, wiring only
+   * - ``ebt_snap_in``
+     - input register at the west pins, beat classification, the 32-element buffer (640 flops) with two element read ports and the bypass from the input register
+   * - ``ebt_snap_ready``
+     - the ready decision: rows-issued register, the allow flags and the two ready flops
+   * - ``ebt_cov_update``
+     - the covariance lane, its entry walk, the rank-one product and the update
+   * - ``ebt_bank_port``
+     - one per bank, at the bank's pin edge, with read-capture and write-launch registers
+   * - ``ebt_product``
+     - two complex 16x16 multipliers, the row sum, and the one-hot scatter into the accumulator file
+   * - ``ebt_acc_file``
+     - 32 complex accumulators of 2x24 bits in flops, with the one-cycle read, add, saturate and write loop
+   * - ``ebt_normalize``
+     - load, projection, norm, reciprocal square root and scaling, and the vector v (32 x 2x16 bits)
+   * - ``ebt_weight_out``
+     - rounds each finished beam to 2x12 bits and sends it east from flops at the east pins
+   * - ``ebt_sequencer``
+     - snapshot count, set swap, and the beam and step loop of the sweep
+   * - ``ebt_regs``
+     - control and status registers in the core domain, and the core side of the ring crossing
+   * - ``ebt_ring_slice``
+     - the ring node on ``ring_clk`` and the ring side of the crossing
+   * - ``ebt_sram_2p``, ``ebt_sram_1p``, ``ebt_clock_gate``, ``ebt_sync``, ``ebt_reset_sync``
+     - wrappers for the kit SRAMs, the ``sg13g2_slgcp_1`` clock gate and the synchronizers. Nothing else instantiates a kit cell
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 10 30
+
+   * - memory
+     - macro
+     - count
+     - contents
+   * - covariance banks
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 8
+     - one entry a word, R.re in bits 15..0 and R.im in 31..16
+   * - basis
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 1
+     - word 32k + i holds u_k,i, re in 15..0, im in 31..16
+
+Entry n lives in bank n mod 4 at word n div 4, so each bank uses 132 of its 256 words and two consecutive entries never share a bank. Each bank port has one owner at a time, because the macro has no conflict handling. Port A belongs to the lane's reads, including the reads of the frozen set in a block's first snapshot. Port B belongs to the lane's writes while the set accumulates and to the product engine's reads while it is frozen. The lane writes an entry a fixed few cycles after it reads it, and it reads that entry again at least 528 cycles later, so its reads and writes never meet on one address. ``ebt_sram_2p`` asserts that port B never gets a write and a read in one cycle.
+
+The BIST inputs are tied off, the bit masks are all ones, and ``A_DLY`` and ``B_DLY`` are tied to 1 as the datasheet asks. In scan mode the memory enables are held low.
+
+Scatter accumulate
+~~~~~~~~~~~~~~~~~~
+
+The conjugate term of entry (i, j) lands on y_j, chosen by the column index. At the end of a short row the same accumulator comes back in the next cycle: row 30 ends with the conjugate term into y_31, and row 31's sum is merged into y_31 straight after. So the read select, the 24-bit add, the saturation and the write-back form a loop of exactly one cycle, with the operand and a one-hot select registered in front of it. A row's sum is merged into y_i in the cycle that row i+1's diagonal entry would otherwise use, because a diagonal entry has no conjugate term.
+
+Clocks, resets and test mode
+----------------------------
+
+``clk`` is the 1,064 MSa/s ADC clock divided by eight, 133 MHz, and ``ring_clk`` is 25 MHz and asynchronous to it. The resets are described in :doc:`interface`. In test mode (``scan_mode`` high) the clock gates are open, the reset synchronizers are bypassed so that each reset comes straight from its pin, and the SRAM enables are held low. The scan shift mode runs both clocks at 40 ns with ``scan_en`` high.
+
+Clock gates (``sg13g2_slgcp_1`` behind ``ebt_clock_gate``) sit on the snapshot buffer (one per beat slot), the accumulator file, the vector registers, the bank port registers, and each unit's pipeline where it is idle for long. The flops at the ``snap_*`` pins are not gated.
+
+Scan is full, with eight core chains of at most 800 flops and one ring chain, each within one clock domain and stitched by placement. The chains are inserted in the flow, and the scan ports are declared in the RTL with ``scan_out`` tied low until then.
+
+The ring crossing
+~~~~~~~~~~~~~~~~~
+
+A ring access crosses by toggle handshake. The request and acknowledge flags each pass a two-flop ``ebt_sync``, and the write flag, address, write data and read data are held in unreset registers that are stable while they are read on the other side. Both ends of the handshake are reset by ``rst_n`` AND ``ring_rst_n``, through an ``ebt_reset_sync`` on each side, so that a reset of either domain leaves both flags equal and no request is replayed.
+
+Timing budgets
+--------------
+
+Figures are at the slow corner (1.08 V, 125 C) with 5% OCV and 225 ps of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - path
+     - budget
+     - how it is met
+   * - snapshot capture
+     - 7.518 - 4.9 - 0.225 = 2.39 ns less setup
+     - flops at the west pins with only an input buffer in front. The accepted flag is ``snap_valid`` AND the internal ready flop
+   * - ready decision
+     - the same 2.39 ns from ``snap_valid``
+     - two ready flops share one next value, a 2:1 choice between precomputed allow flags selected by the handshake, then by ``snap_sos``
+   * - ``snap_ready`` out
+     - 2.39 ns for clock to output, buffer and wire
+     - the pin copy of the ready flop drives only the output buffer
+   * - weights out
+     - 7.518 - 3.0 - 0.225 = 4.29 ns
+     - output flops at the east pins
+   * - SRAM read
+     - clock to DOUT is 5.25 to 5.57 ns, about 1.5 ns left
+     - DOUT goes straight into a capture flop in the bank port
+   * - SRAM input hold
+     - 0.7 to 1.07 ns at slow, up to 0.64 ns at fast
+     - an early SRAM clock branch and delay cells on the used SRAM inputs
+   * - scatter accumulate
+     - one cycle
+     - registered one-hot select, AND-OR read, 24-bit add, saturation, write
+   * - bank transport
+     - one cycle for up to 1.6 mm
+     - registered at both ends
+   * - multipliers
+     - two or three stages
+     - pipeline registers inside each complex multiplier
+
+Port budgets count from the mean clock arrival at the registers, so the insertion delay does not shorten them as long as the port registers lie within 300 ps of that mean.
+
+Floorplan
+---------
+
+The core is sized at RTL freeze for 50% starting utilization, counting the standard cells after scan replacement and the macros (819,600 um2) over the core area, with a width 1.3 times the height. The planned 0.65 mm2 of cells gives a core of about 1,950 x 1,500 um.
+
+.. code-block:: none
+
+    north  +---------------------------------------------------------------+
+           | set 0 bank 0, pins down   | basis RAM   | set 0 bank 1        |
+           |----------------------------+             +--------------------|
+    snap_* > band N: set 0 bank ports   |    spine    |  band N            |
+           |----------------------------+  (engines,  +--------------------|
+           | set 0 bank 2, pins up      |  acc file,  | set 0 bank 3       |
+           | set 1 bank 2, pins down    |  normalize) | set 1 bank 3       |
+           |----------------------------+             +--------------------|
+           | band S: set 1 bank ports   |             |  band S            > wgt_*
+           |----------------------------+             +--------------------|
+           | set 1 bank 0, pins up      | ring, clock | set 1 bank 1       |
+    south  +---------------------------------------------------------------+
+
+Every bank's pins face a logic band, and each band is bordered by the four banks of one set, so one set's traffic stays in one band. The macros block Metal1 to Metal4, so signals cross them only on Metal5. The spine in the middle carries everything between the bands and holds the engines, with the product engine and accumulator file at mid-height. The basis RAM is at the north end of the spine with its pins facing down, and the ring slice, the clock entry and the scan pins are at the south end. Macro halos are at least 20 um.
+
+Rev B
+-----
+
+Rev B changes only when ``snap_ready`` rises: beat b of the next snapshot may be taken once the lane has reached the last entry of row 4b+3 of the current one, as the table under *Ready* in :doc:`interface` gives. The base keeps a rows-issued count in a register beside the ready logic, so rev B adds one compare and a few flops there and changes only the shared next value of the two ready flops. The buffer already tracks which snapshot each beat slot holds, so both revisions use it unchanged. The change is made as an ECO on the routed base database.
