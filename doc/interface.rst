@@ -221,22 +221,22 @@ The ring runs on ``ring_clk``. A packet is two words in consecutive cycles, a he
 
 A slice that receives a header with ``done`` set or ``hops`` not 0 passes the packet on two cycles later: a header taken in ring cycle r goes out in cycle r+2 and its data word in r+3. The slice decrements ``hops`` if ``done`` is clear and leaves every other bit as it was.
 
-A header with ``done`` clear and ``hops`` equal to 0 is for this slice. The slice holds the packet and carries out the access in the core, then sends the header back with ``done`` set, and ``error`` set if the address is not mapped or the core was in reset. The data word that goes out is the register's value for a read, and the received data word for a write. The access crosses into the core by a toggle handshake:
+A header with ``done`` clear and ``hops`` equal to 0 is for this slice. The slice holds the packet and carries out the access in the core, then sends the header back with ``done`` set, and ``error`` set if the address is not mapped or the core side could not take the access. The data word that goes out is the register's value for a read, and the received data word for a write. Take the header to arrive in ring cycle r and its data word in r+1. The access crosses into the core by a toggle handshake:
 
 - at the end of ring cycle r+2 the slice loads the write flag, address and data into holding registers and toggles its request flag,
 - the request passes two ``clk`` flip-flops, and the core carries out the access in the first core cycle c in which the second one shows the new value. A read returns the register's value in cycle c, a write takes effect from cycle c+1, and the core toggles its acknowledge flag at the end of cycle c,
-- the acknowledge passes two ``ring_clk`` flip-flops. In the first ring cycle a in which the second one shows the new value, the slice loads its output register, so the header goes out in cycle a+1 and the data word in a+2.
+- the acknowledge passes two ``ring_clk`` flip-flops. The slice waits from cycle r+3, and in the first ring cycle a in which the second one shows the new value, it loads its output register, so the header goes out in cycle a+1 and the data word in a+2.
 
-With the clocks of this design the answer leaves 5 or 6 ring cycles after the header arrived. While a slice holds a packet, from cycle r+1 to the cycle in which its data word goes out, it ignores every word at ``ring_in``, so the ring master must leave at least 10 ring cycles between packets.
+With the clocks of this design the answer leaves 5 or 6 ring cycles after the header arrived. While a slice holds a packet, from cycle r+2 to the cycle in which its data word goes out, it ignores every word at ``ring_in``, so the ring master must leave at least 10 ring cycles between packets.
 
 Ring accesses during a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The crossing's two sides have a reset of their own, taken from ``rst_n`` AND ``ring_rst_n`` and released through a synchronizer on each side, so a reset of either domain clears both sides at once and leaves the request and acknowledge flags equal. The holding registers are not reset and stay stable during an access, so a core register is never written with a mixed value.
 
-- If the core side is in reset when a packet for this slice arrives (in cycle r+2), the slice starts no request and sends the header back at once, in r+2 with the data word in r+3, with ``done`` and ``error`` set and the data word as received.
-- If the core side goes into reset while the slice waits for an acknowledge, the slice stops waiting and sends the header back in the next cycle with ``done`` and ``error`` set and the data word as received. A write that was in flight then has either taken effect in full or not at all. The order of the reset and the write is free.
-- During a ring reset no packet is taken, and a packet that the slice held is lost.
+- If the ring side of the crossing is in reset in cycle r+1, the slice starts no request and answers at once, with the header in r+2 and the data word in r+3, ``done`` and ``error`` set and the data word as received.
+- If the ring side of the crossing is in reset in a cycle w from r+3 on in which the slice still waits, the slice stops waiting and sends the header in w+1 and the data word in w+2, with ``done`` and ``error`` set and the data word as received. This takes precedence over an acknowledge seen in the same cycle. A write that was in flight has then either taken effect in full or not at all. The order of the reset and the write is free.
+- During a ring reset no word is taken, and a packet that the slice held is lost.
 
 Register map
 ------------
@@ -298,6 +298,7 @@ When the fields take effect
 - ``STATUS`` bit 4 changes in the cycle after the lane issues entry 527 of the 16th snapshot of a block, and bits 11..8 count each entry 527 from the cycle after it, returning to 0 at the end of a block.
 - ``STATUS`` bit 5 is high from cycle S to the last cycle of the sweep.
 - ``BLOCKS`` increments at the end of the sweep's last cycle.
+- ``SOS_ERRORS`` counts a beat taken in cycle t at the end of cycle t+1.
 - ``LEVELk`` and ``STATUS`` bit k take their new values in the first cycle of beam k's output phase.
 
 Where requests meet
