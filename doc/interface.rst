@@ -227,7 +227,7 @@ A header with ``done`` clear and ``hops`` equal to 0 is for this slice. The slic
 - the request passes two ``clk`` flip-flops, and the core carries out the access in the first core cycle c in which the second one shows the new value. A read returns the register's value in cycle c, a write takes effect from cycle c+1, and the core toggles its acknowledge flag at the end of cycle c,
 - the acknowledge passes two ``ring_clk`` flip-flops. The slice waits from cycle r+3, and in the first ring cycle a in which the second one shows the new value, it loads its output register, so the header goes out in cycle a+1 and the data word in a+2.
 
-With the clocks of this design the answer leaves 5 or 6 ring cycles after the header arrived. While a slice holds a packet, from cycle r+2 to the cycle in which its data word goes out, it ignores every word at ``ring_in``, so the ring master must leave at least 10 ring cycles between packets.
+With the clocks of this design the acknowledge is always seen in cycle a = r+5, so the header goes out 6 ring cycles after it arrived. While a slice waits for an access and sends its answer, from cycle r+2 to the cycle in which the answer's data word goes out, it ignores every word at ``ring_in``, so the ring master must leave at least 10 ring cycles between packets. The immediate answer of the next section takes the forwarding path and ignores nothing.
 
 Ring accesses during a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
