@@ -179,7 +179,7 @@ REL(b) is where the lane lets go of the elements in slot b.
 
 ``snap_ready`` in cycle t is high exactly when the slot of the expected beat of cycle t may be written in cycle t, where the expected beat and the snapshot being assembled are those after every beat taken before cycle t. It is low in reset and in core cycle 0.
 
-With ``snap_valid`` held high, both revisions take beat 0 of snapshot L+1 in the cycle in which the lane issues entry 527 of L, and the lane issues entry 0 of L+1 in the next cycle. A snapshot then takes 528 cycles and a block of 16 takes 8,448. The base takes the eight beats of L+1 in eight consecutive cycles from entry 527 of L on, and rev B takes beat b of L+1 from the cycle in which the lane issues entry REL(b) of L. After beat 7 ``snap_ready`` stays low until the slots are let go again.
+With ``snap_valid`` held high, the base takes beat 0 of snapshot L+1 in the cycle in which the lane issues entry 527 of L and the other seven beats in the next seven cycles. Rev B takes beat b of L+1 in the cycle in which the lane issues entry REL(b) of L, so beat 7 also comes with entry 527. In both revisions the lane issues entry 0 of L+1 in the cycle after entry 527 of L, a snapshot takes 528 cycles and a block of 16 takes 8,448. After beat 7 ``snap_ready`` stays low until the slots are let go again.
 
 Weight port
 -----------
@@ -235,7 +235,7 @@ Ring accesses during a reset
 The crossing's two sides have a reset of their own, taken from ``rst_n`` AND ``ring_rst_n`` and released through a synchronizer on each side, so a reset of either domain clears both sides at once and leaves the request and acknowledge flags equal. The holding registers are not reset and stay stable during an access, so a core register is never written with a mixed value.
 
 - If the ring side of the crossing is in reset in cycle r+1, the slice starts no request and answers at once, with the header in r+2 and the data word in r+3, ``done`` and ``error`` set and the data word as received.
-- If the ring side of the crossing is in reset in a cycle w from r+3 on in which the slice still waits, the slice stops waiting and sends the header in w+1 and the data word in w+2, with ``done`` and ``error`` set and the data word as received. This takes precedence over an acknowledge seen in the same cycle. A write that was in flight has then either taken effect in full or not at all. The order of the reset and the write is free.
+- If the ring side of the crossing is in reset in a cycle w from r+2 on, before the acknowledge has been seen, the slice stops waiting and sends the header in w+1 and the data word in w+2, with ``done`` and ``error`` set and the data word as received. This takes precedence over an acknowledge seen in the same cycle. A write that was in flight has then either taken effect in full or not at all. The order of the reset and the write is free.
 - During a ring reset no word is taken, and a packet that the slice held is lost.
 
 Register map
@@ -299,7 +299,7 @@ When the fields take effect
 - ``STATUS`` bit 5 is high from cycle S to the last cycle of the sweep.
 - ``BLOCKS`` increments at the end of the sweep's last cycle.
 - ``SOS_ERRORS`` counts a beat taken in cycle t at the end of cycle t+1.
-- ``LEVELk`` and ``STATUS`` bit k take their new values in the first cycle of beam k's output phase.
+- ``LEVELk`` and ``STATUS`` bit k take their new values in the first cycle of beam k's output phase. A stored basis is kept only for the beams that run, so the ``STATUS`` bits of beams B..3 clear at the end of cycle S, and their ``LEVEL`` registers keep their values.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
