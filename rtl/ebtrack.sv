@@ -311,9 +311,10 @@ module ebtrack #(
   logic [47:0]  acc_write_data;
   logic [31:0]  acc_read_select;
   logic [47:0]  acc_read_data;
+  logic         shared_load;
   logic         shared_enable;
-  logic [127:0] shared_a;
-  logic [127:0] shared_b;
+  logic [63:0]  shared_a;
+  logic [63:0]  shared_b;
   logic [255:0] shared_product;
 
   ebt_product u_product (
@@ -330,6 +331,7 @@ module ebtrack #(
     .acc_clear      (acc_clear),
     .add_select     (add_select),
     .add_operand    (add_operand),
+    .shared_load    (shared_load),
     .shared_enable  (shared_enable),
     .shared_a       (shared_a),
     .shared_b       (shared_b),
@@ -385,6 +387,7 @@ module ebtrack #(
     .read_data        (acc_read_data),
     .write_select     (acc_write_select),
     .write_data       (acc_write_data),
+    .shared_load      (shared_load),
     .shared_enable    (shared_enable),
     .shared_a         (shared_a),
     .shared_b         (shared_b),
