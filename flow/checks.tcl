@@ -1,0 +1,53 @@
+# Constraint checks shared by the stages
+
+# Read an SDC and stop on any object or exception that matches nothing.
+proc read_constraints {file} {
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $file} message]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$failed} {
+    error "Constraints: $file did not read: $message"
+  }
+  set unmatched [regexp -all -line {not found|no valid objects|matched nothing} $text]
+  if {$unmatched > 0} {
+    error "Constraints: $unmatched names or exceptions in $file match nothing"
+  }
+}
+
+# Stop on an unconstrained endpoint, an unclocked register, a loop or a bad generated clock.
+# check_setup also lists endpoints that only a set_max_delay bounds, so we keep those that no timed path reaches.
+# Scan pins that no chain drives yet are left out until the chains are stitched.
+proc check_constraints {} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+  set text [sta::redirect_string_end]
+  set block [ord::get_db_block]
+  set faults {}
+  foreach line [split $text \n] {
+    if {[regexp {^Warning} $line] && ![regexp {unconstrained endpoints} $line]} {
+      lappend faults $line
+      continue
+    }
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    set escaped [string map {[ \\[ ] \\]} $name]
+    if {[regexp {^(.*)/(SCD|SCE)$} $escaped -> inst_name pin_name]} {
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL" && [[$inst findITerm $pin_name] getNet] eq "NULL"} continue
+    }
+    set pin [get_pins -quiet $escaped]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin ne ""} {
+      set paths [find_timing_paths -to $pin -path_delay max -group_path_count 1]
+      if {[llength $paths] > 0 && abs([get_property [lindex $paths 0] slack]) < 1e6} continue
+    }
+    lappend faults $name
+  }
+  if {[llength $faults] > 0} {
+    puts [join [lrange $faults 0 49] \n]
+    error "Constraints: check_setup found [llength $faults] faults"
+  }
+  puts "Constraints: check_setup is clean"
+}

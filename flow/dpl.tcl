@@ -1,0 +1,23 @@
+# Detailed placement and placed timing
+source flow/settings.tcl
+source flow/libraries.tcl
+source flow/checks.tcl
+read_db $build_dir/repair.odb
+read_constraints constraints/ebtrack_func.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+# Legalization
+# One free site on each side of every cell leaves room for pin access on Metal2.
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+optimize_mirroring
+check_placement -verbose
+
+# Checks and reports
+estimate_parasitics -placement
+check_constraints
+report_design_area
+write_db $build_dir/dpl.odb
+source flow/report.tcl

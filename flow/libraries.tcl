@@ -1,0 +1,8 @@
+# Timing views for both corners
+define_corners {*}[dict keys $corner_libs]
+dict for {corner libs} $corner_libs {
+  foreach lib $libs {
+    read_liberty -corner $corner $lib
+  }
+}
+set_thread_count $threads

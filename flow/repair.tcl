@@ -1,0 +1,24 @@
+# Electrical repair on the placed netlist
+source flow/settings.tcl
+source flow/libraries.tcl
+source flow/checks.tcl
+read_db $build_dir/stitch.odb
+read_constraints constraints/ebtrack_func.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+# Tie cells
+# Synthesis leaves one tie cell of each kind for the whole block, so we give every load its own next to it.
+repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
+repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
+
+# Port buffers
+buffer_ports
+
+# Slew, capacitance and fanout
+# We buffer high fanout nets by gain, since plain fanout repair strings sg13g2_buf_1 trees that cost
+# about 1 ns a level at the slow corner.
+repair_design -match_cell_footprint -buffer_gain $buffer_gain
+
+report_design_area
+write_db $build_dir/repair.odb
