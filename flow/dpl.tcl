@@ -12,6 +12,15 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
+
+# Second setup repair on legal positions
+# Legalization stretches some nets of the multipliers, so we repair once more and legalize the few new cells.
+estimate_parasitics -placement
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10000
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+
 optimize_mirroring
 check_placement -verbose
 

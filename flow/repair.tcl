@@ -20,5 +20,11 @@ buffer_ports
 # about 1 ns a level at the slow corner.
 repair_design -match_cell_footprint -buffer_gain $buffer_gain
 
+# Setup repair on placement parasitics
+estimate_parasitics -placement
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10000
+report_worst_slack -max -digits 3
+report_tns -digits 1
+
 report_design_area
 write_db $build_dir/repair.odb

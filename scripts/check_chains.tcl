@@ -29,6 +29,7 @@ proc next_links {net} {
 }
 
 set chain_faults {}
+set length_faults {}
 set stitched 0
 for {set index 0} {$index <= $scan_core_chains} {incr index} {
   set domain [expr {$index < $scan_core_chains ? "clk" : "ring_clk"}]
@@ -62,7 +63,7 @@ for {set index 0} {$index <= $scan_core_chains} {incr index} {
     continue
   }
   if {$index < $scan_core_chains && $length > $scan_max_length} {
-    lappend chain_faults "chain $index holds $length flops, over $scan_max_length"
+    lappend length_faults "chain $index holds $length flops, over $scan_max_length"
   }
   if {$length == 0} {
     lappend chain_faults "chain $index is empty"
@@ -77,3 +78,5 @@ if {$stitched != $scan} {
 }
 verdict [expr {[llength $chain_faults] == 0}] scan_chains \
   "[expr {$scan_core_chains + 1}] chains, $stitched flops[expr {[llength $chain_faults] ? ": [join [lrange $chain_faults 0 3] {; }]" : ""}]"
+verdict [expr {[llength $length_faults] == 0}] scan_chain_length \
+  "longest core chain at most $scan_max_length flops[expr {[llength $length_faults] ? ": [join [lrange $length_faults 0 3] {; }]" : ""}]"

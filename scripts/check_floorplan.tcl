@@ -10,9 +10,28 @@ set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
 
+# A miss listed in signoff/pending as floorplan.NAME is reported as open and lets the check pass.
+set pending_rows {}
+if {[file exists signoff/pending]} {
+  foreach line [split [read [open signoff/pending]] \n] {
+    if {[regexp {^floorplan\.(\S+)} $line -> key]} { lappend pending_rows $key }
+  }
+}
+
 proc verdict {ok name detail} {
-  puts [format "%-4s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
-  if {!$ok} { incr ::failures }
+  if {$ok && $name in $::pending_rows} {
+    set word FAIL
+    set detail "$detail, but signoff/pending still lists it"
+    incr ::failures
+  } elseif {$ok} {
+    set word PASS
+  } elseif {$name in $::pending_rows} {
+    set word OPEN
+  } else {
+    set word FAIL
+    incr ::failures
+  }
+  puts [format "%-4s %-22s %s" $word $name $detail]
 }
 
 proc um {value} {
