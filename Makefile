@@ -13,7 +13,7 @@ export TMPDIR := /tmp
 SETTINGS := flow/settings.tcl flow/libraries.tcl flow/checks.tcl
 SDC := constraints/ebtrack_func.sdc constraints/ebtrack_shift.sdc
 
-.PHONY: all synth floorplan scan pdn place stitch repair dpl ci-flow early check-floorplan check-bad-case clean
+.PHONY: all synth floorplan scan pdn place stitch repair dpl ci-flow early check-floorplan check-bad-case image clean
 
 all: dpl
 
@@ -70,6 +70,10 @@ check-bad-case: $(BUILD)/stitch.odb tests/cases/bad_floorplan.tcl
 	  echo "check_floorplan passed the bad case"; exit 1; \
 	fi
 	@grep "^FAIL" $(LOGS)/check_bad_case.log
+
+# Layout picture for the README
+image: $(BUILD)/dpl.odb scripts/layout_image.tcl
+	IMAGE_DB=$(BUILD)/dpl.odb IMAGE_PNG=doc/images/ebtrack_placed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_image.tcl
 
 clean:
 	rm -rf $(BUILD)

@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
+set open_items 0
 
 # A miss listed in signoff/pending as floorplan.NAME is reported as open and lets the check pass.
 set pending_rows {}
@@ -27,6 +28,7 @@ proc verdict {ok name detail} {
     set word PASS
   } elseif {$name in $::pending_rows} {
     set word OPEN
+    incr ::open_items
   } else {
     set word FAIL
     incr ::failures
@@ -186,4 +188,4 @@ if {$scan_stitched} {
 if {$failures > 0} {
   error "check_floorplan: $failures checks failed"
 }
-puts "check_floorplan: all checks passed"
+puts "check_floorplan: passed, $open_items open as listed in signoff/pending"

@@ -1,0 +1,59 @@
+Runs
+====
+
+Each row is one run of the flow on the full design at 7.518 ns. Slack is setup at the slow corner (1.08 V, 125 C) with 5% OCV and 225 ps of uncertainty, ideal clocks, on placement parasitics. Hold, overflow and DRC are not measured before the clock tree and routing, and are marked n/a. Area is the OpenROAD design area (standard cells and macros) after detailed placement. The records explain the runs that decided something.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 12 12 10 8 8 8 12 10
+
+   * - run
+     - RTL and flow
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 1
+     - 55f0929, flow before f34fad1 (generic ABC pass in synthesis)
+     - detailed placement
+     - -2.035
+     - -2,858.4
+     - n/a
+     - n/a
+     - n/a
+     - 1,585,540
+     - :doc:`01-first-placement`
+   * - 2
+     - 55f0929, f34fad1
+     - detailed placement
+     - -3.618
+     - -2,406.9
+     - n/a
+     - n/a
+     - n/a
+     - 1,716,438
+     - :doc:`02-prefix-adders`
+   * - 3
+     - 55f0929, f34fad1 with setup repair after placement
+     - detailed placement
+     - -0.561
+     - -27.3
+     - n/a
+     - n/a
+     - n/a
+     - 1,717,857
+     - :doc:`03-setup-repair`
+   * - 4
+     - 55f0929, e75289e
+     - detailed placement
+     - -0.343
+     - -3.0
+     - n/a
+     - n/a
+     - n/a
+     - 1,718,366
+     - :doc:`03-setup-repair`
