@@ -198,7 +198,7 @@ Units
    * - ``ebt_acc_file``
      - 32 complex accumulators of 2x24 bits in flops, with the one-cycle read, add, saturate and write loop
    * - ``ebt_normalize``
-     - load, projection, norm, reciprocal square root and scaling, and the vector v (32 x 2x16 bits)
+     - load, projection, norm, reciprocal square root and scaling, and the vector v (32 x 2x16 bits). Outside the product phase it borrows the product engine's eight 16x16 multipliers, taking each 31x16 product of the projection as two halves, so it has no multipliers of its own
    * - ``ebt_weight_out``
      - rounds each finished beam to 2x12 bits and sends it east from flops at the east pins
    * - ``ebt_sequencer``
@@ -298,7 +298,7 @@ Port budgets count from the mean clock arrival at the registers, so the insertio
 Floorplan
 ---------
 
-The core is sized at RTL freeze for 50% starting utilization, counting the standard cells after scan replacement and the macros (819,600 um2) over the core area, with a width 1.3 times the height. The planned 0.65 mm2 of cells gives a core of about 1,950 x 1,500 um.
+The core is sized at RTL freeze for 50% starting utilization, counting the standard cells after scan replacement and the macros (819,600 um2) over the core area, with a width 1.3 times the height. The planned 0.65 mm2 of cells gives a core of about 1,950 x 1,500 um. Until the freeze the floorplan script derives the core from the synthesized netlist, with every flop counted at the scan flop's area and the ABC buffers left out. For run 4 that was 786,642 um2 of cells, so the core is (786,642 + 819,621) / 0.50 = 3,212,526 um2, or 2,044.32 x 1,572.48 um after rounding to the row and site grid.
 
 .. code-block:: none
 
