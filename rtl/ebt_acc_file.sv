@@ -5,7 +5,9 @@
 // so the read, add, saturate and write loop closes in one cycle with nothing
 // but the registered one-hot select and operand in front of it. A plain write
 // is the same update with no entry selected, and the clear opens every gate
-// with nothing selected. An idle port must drive zero on its select and data.
+// with nothing selected. The write and read ports come in as an index and an
+// enable, and we decode them here, beside the entry gates and away from the
+// loop. An idle port must drive zero on its enable and write data.
 
 module ebt_acc_file (
   input  logic        clk,
@@ -13,9 +15,11 @@ module ebt_acc_file (
   input  logic        acc_clear,
   input  logic [31:0] add_select,
   input  logic [47:0] add_operand,
-  input  logic [31:0] write_select,
+  input  logic        write_enable,
+  input  logic [4:0]  write_index,
   input  logic [47:0] write_data,
-  input  logic [31:0] read_select,
+  input  logic        read_enable,
+  input  logic [4:0]  read_index,
   output logic [47:0] read_data
 );
 
@@ -52,7 +56,7 @@ module ebt_acc_file (
     logic        entry_clk;
     logic [47:0] value;
 
-    assign entry_enable = add_select[e] | write_select[e] | acc_clear;
+    assign entry_enable = add_select[e] | (write_enable & (write_index == 5'(e))) | acc_clear;
 
     ebt_clock_gate u_gate (
       .clk         (clk),
@@ -69,11 +73,6 @@ module ebt_acc_file (
   end
 
   // Read port
-  always_comb begin
-    read_data = '0;
-    for (int e = 0; e < 32; e++) begin
-      read_data = read_data | (entry_value[e] & {48{read_select[e]}});
-    end
-  end
+  assign read_data = read_enable ? entry_value[read_index] : '0;
 
 endmodule

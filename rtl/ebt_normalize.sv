@@ -25,9 +25,11 @@ module ebt_normalize (
   output logic [7:0]   basis_addr,
   output logic [31:0]  basis_wdata,
   input  logic [31:0]  basis_rdata,
-  output logic [31:0]  read_select,
+  output logic         read_enable,
+  output logic [4:0]   read_index,
   input  logic [47:0]  read_data,
-  output logic [31:0]  write_select,
+  output logic         write_enable,
+  output logic [4:0]   write_index,
   output logic [47:0]  write_data,
   output logic         shared_load,
   output logic         shared_enable,
@@ -81,10 +83,6 @@ module ebt_normalize (
 
   function automatic logic [4:0] window_index(input logic [6:0] cycle, input logic [6:0] first);
     return 5'(cycle - first);
-  endfunction
-
-  function automatic logic [31:0] one_hot(input logic [4:0] index);
-    return 32'd1 << index;
   endfunction
 
   function automatic logic [31:0] seed(input logic [4:0] index, input logic [1:0] beam);
@@ -201,12 +199,16 @@ module ebt_normalize (
     end
   end
 
-  always_ff @(posedge main_clk) begin
-    if (dot_acc_read | sub_acc_read | square_acc_read | scale_acc_read) begin
-      read_select <= one_hot(acc_index);
+  always_ff @(posedge main_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_enable <= 1'b0;
     end else begin
-      read_select <= '0;
+      read_enable <= dot_acc_read | sub_acc_read | square_acc_read | scale_acc_read;
     end
+  end
+
+  always_ff @(posedge main_clk) begin
+    read_index <= acc_index;
   end
 
   // Capture registers
@@ -439,10 +441,14 @@ module ebt_normalize (
 
   always_ff @(posedge main_clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_select <= '0;
+      write_enable <= 1'b0;
     end else begin
-      write_select <= (combine_valid & (combine_op == OP_SUB)) ? one_hot(combine_index) : 32'd0;
+      write_enable <= combine_valid & (combine_op == OP_SUB);
     end
+  end
+
+  always_ff @(posedge main_clk) begin
+    write_index <= combine_index;
   end
 
   always_ff @(posedge main_clk) begin

@@ -307,9 +307,11 @@ module ebtrack #(
   logic         acc_clear;
   logic [31:0]  add_select;
   logic [47:0]  add_operand;
-  logic [31:0]  acc_write_select;
+  logic         acc_write_enable;
+  logic [4:0]   acc_write_index;
   logic [47:0]  acc_write_data;
-  logic [31:0]  acc_read_select;
+  logic         acc_read_enable;
+  logic [4:0]   acc_read_index;
   logic [47:0]  acc_read_data;
   logic         shared_load;
   logic         shared_enable;
@@ -344,9 +346,11 @@ module ebtrack #(
     .acc_clear    (acc_clear),
     .add_select   (add_select),
     .add_operand  (add_operand),
-    .write_select (acc_write_select),
+    .write_enable (acc_write_enable),
+    .write_index  (acc_write_index),
     .write_data   (acc_write_data),
-    .read_select  (acc_read_select),
+    .read_enable  (acc_read_enable),
+    .read_index   (acc_read_index),
     .read_data    (acc_read_data)
   );
 
@@ -383,9 +387,11 @@ module ebtrack #(
     .basis_addr       (basis_addr),
     .basis_wdata      (basis_wdata),
     .basis_rdata      (basis_rdata),
-    .read_select      (acc_read_select),
+    .read_enable      (acc_read_enable),
+    .read_index       (acc_read_index),
     .read_data        (acc_read_data),
-    .write_select     (acc_write_select),
+    .write_enable     (acc_write_enable),
+    .write_index      (acc_write_index),
     .write_data       (acc_write_data),
     .shared_load      (shared_load),
     .shared_enable    (shared_enable),
