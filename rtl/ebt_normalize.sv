@@ -459,39 +459,30 @@ module ebt_normalize (
     end
   end
 
-  // Energy S and the square root, two radicand bits per cycle
+  // Energy S and the square root, two radicand bits per cycle. Once the root
+  // is complete we shift it left in place to 27 bits, and the divide takes
+  // over the root's remainder register, since the root steps are over by then.
   logic        [53:0] energy;
-  logic        [27:0] root_remainder;
+  logic        [27:0] remainder;
   logic        [26:0] root;
   logic        [29:0] root_shifted;
   logic        [29:0] root_trial;
   logic               root_fits;
   logic               root_step;
+  logic               root_done;
   logic        [53:0] energy_base;
 
   assign energy_base  = (combine_index == 5'd0) ? 54'd0 : energy;
   assign root_step    = phase_normalize & (cycle >= ROOT_FIRST) & (cycle < ROOT_DONE);
-  assign root_shifted = {root_remainder, energy[53:52]};
+  assign root_done    = phase_normalize & (cycle == ROOT_DONE);
+  assign root_shifted = {remainder, energy[53:52]};
   assign root_trial   = {1'b0, root, 2'b01};
   assign root_fits    = (root_shifted >= root_trial);
 
-  always_ff @(posedge main_clk) begin
-    if (combine_valid & (combine_op == OP_SQUARE)) begin
-      energy         <= energy_base + 54'(combine_x) + 54'(combine_y);
-      root_remainder <= '0;
-      root           <= '0;
-    end else if (root_step) begin
-      energy         <= energy << 2;
-      root_remainder <= root_fits ? 28'(root_shifted - root_trial) : root_shifted[27:0];
-      root           <= {root[25:0], root_fits};
-    end
-  end
-
-  // Exponent p and the root scaled to 27 bits
-  logic [4:0]  exponent;
-  logic [4:0]  root_msb;
-  logic [26:0] root_scaled;
-  logic        root_zero;
+  // Exponent p
+  logic [4:0] exponent;
+  logic [4:0] root_msb;
+  logic       root_zero;
 
   always_comb begin
     root_msb = '0;
@@ -503,26 +494,39 @@ module ebt_normalize (
   end
 
   // Reciprocal r = 2^43 / scaled root, one quotient bit per cycle
-  logic [27:0] divide_remainder;
   logic [28:0] divide_difference;
   logic [27:0] divide_kept;
   logic        divide_fits;
   logic        divide_step;
 
   assign divide_step       = phase_normalize & (cycle >= DIVIDE_FIRST) & (cycle <= DIVIDE_LAST);
-  assign divide_difference = {1'b0, divide_remainder} - {2'b0, root_scaled};
+  assign divide_difference = {1'b0, remainder} - {2'b0, root};
   assign divide_fits       = ~divide_difference[28];
-  assign divide_kept       = divide_fits ? divide_difference[27:0] : divide_remainder;
+  assign divide_kept       = divide_fits ? divide_difference[27:0] : remainder;
 
   always_ff @(posedge main_clk) begin
-    if (phase_normalize & (cycle == ROOT_DONE)) begin
-      exponent         <= root_msb;
-      root_scaled      <= root << (5'd26 - root_msb);
-      root_zero        <= (root == 27'd0);
-      divide_remainder <= 28'd1 << 26;
+    if (combine_valid & (combine_op == OP_SQUARE)) begin
+      energy    <= energy_base + 54'(combine_x) + 54'(combine_y);
+      remainder <= '0;
+      root      <= '0;
+    end else if (root_step) begin
+      energy    <= energy << 2;
+      remainder <= root_fits ? 28'(root_shifted - root_trial) : root_shifted[27:0];
+      root      <= {root[25:0], root_fits};
+    end else if (root_done) begin
+      remainder <= 28'd1 << 26;
+      root      <= root << (5'd26 - root_msb);
     end else if (divide_step) begin
-      divide_remainder <= divide_kept << 1;
-      reciprocal       <= {reciprocal[16:0], divide_fits};
+      remainder <= divide_kept << 1;
+    end
+  end
+
+  always_ff @(posedge main_clk) begin
+    if (root_done) begin
+      exponent  <= root_msb;
+      root_zero <= (root == 27'd0);
+    end else if (divide_step) begin
+      reciprocal <= {reciprocal[16:0], divide_fits};
     end
   end
 
@@ -594,9 +598,9 @@ module ebt_normalize (
     end
   end
 
-  always_ff @(posedge main_clk) begin
-    level_beam  <= sweep_beam;
-    level_value <= root_zero ? 16'd0 : {exponent, root_scaled[25:15]};
-  end
+  // The root and exponent hold from the end of the root steps to the next
+  // square pass, so the level needs no register of its own.
+  assign level_beam  = sweep_beam;
+  assign level_value = root_zero ? 16'd0 : {exponent, root[25:15]};
 
 endmodule
