@@ -274,6 +274,7 @@ module ebt_normalize (
   logic [4:0] product_index;
   logic [4:0] half_index;
   logic [4:0] combine_index;
+  logic       combine_first;
 
   always_ff @(posedge main_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -298,6 +299,7 @@ module ebt_normalize (
     half_index    <= product_index;
     combine_op    <= half_op;
     combine_index <= half_index;
+    combine_first <= (half_index == 5'd0);
   end
 
   assign element_enable = product_valid | half_valid;
@@ -422,8 +424,8 @@ module ebt_normalize (
   logic signed [45:0] dot_re_base;
   logic signed [45:0] dot_im_base;
 
-  assign dot_re_base = (combine_index == 5'd0) ? 46'sd16384 : dot_re;
-  assign dot_im_base = (combine_index == 5'd0) ? 46'sd16384 : dot_im;
+  assign dot_re_base = combine_first ? 46'sd16384 : dot_re;
+  assign dot_im_base = combine_first ? 46'sd16384 : dot_im;
 
   always_ff @(posedge main_clk) begin
     if (combine_valid & (combine_op == OP_DOT)) begin
@@ -472,7 +474,7 @@ module ebt_normalize (
   logic               root_done;
   logic        [53:0] energy_base;
 
-  assign energy_base  = (combine_index == 5'd0) ? 54'd0 : energy;
+  assign energy_base  = combine_first ? 54'd0 : energy;
   assign root_step    = phase_normalize & (cycle >= ROOT_FIRST) & (cycle < ROOT_DONE);
   assign root_done    = phase_normalize & (cycle == ROOT_DONE);
   assign root_shifted = {remainder, energy[53:52]};
