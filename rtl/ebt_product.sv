@@ -1,11 +1,11 @@
 // Product engine: y = R v from the frozen set, one upper-triangle entry per cycle.
 //
-// Entry (i, j) read in cycle t is in the operand registers in t+4, its eight
-// real products in t+5 and the rounded R_ij v_j and conj(R_ij) v_i in t+6, and
-// its accumulator add happens in t+7. The conjugate term goes to y_j, and the
-// row sum is merged into y_i in the slot of row i+1's diagonal entry, which has
-// no conjugate term. Outside the product phase the normalize unit borrows the
-// multipliers.
+// Entry (i, j) read in cycle t is in the transport register in t+4, in the
+// operand registers in t+5, its eight real products in t+6 and the rounded
+// R_ij v_j and conj(R_ij) v_i in t+7, and its accumulator add happens in t+8.
+// The conjugate term goes to y_j, and the row sum is merged into y_i in the slot
+// of row i+1's diagonal entry, which has no conjugate term. Outside the product
+// phase the normalize unit borrows the multipliers.
 
 module ebt_product (
   input  logic         clk,
@@ -42,32 +42,51 @@ module ebt_product (
     .gated_clk   (pipe_clk)
   );
 
-  // Slot issue
+  // Bank reads
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prod_rd_en <= 1'b0;
+      acc_clear  <= 1'b0;
+    end else begin
+      prod_rd_en <= (phase_cycle <= 10'(LAST_ENTRY));
+      acc_clear  <= (phase_cycle == 10'd0);
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    prod_rd_entry <= phase_cycle;
+  end
+
+  // Slot walk. We walk the slots four cycles behind their bank reads, so a
+  // slot's row and column are ready when its entry reaches the transport
+  // register, and only the accumulator tags need a delay line.
+  localparam int SLOT_LAG = 4;
+
   logic       first_slot;
   logic       row_end;
   logic       slot_live;
   logic [4:0] next_row;
   logic [4:0] next_col;
-  logic [4:0] issue_row;
-  logic [4:0] issue_col;
-  logic       issue_add;
-  logic       issue_diag;
-  logic [4:0] issue_target;
+  logic [4:0] slot_row;
+  logic [4:0] slot_col;
+  logic       slot_add;
+  logic       slot_diag;
+  logic [4:0] slot_target;
 
-  assign first_slot = (phase_cycle == 10'd0);
-  assign row_end    = (issue_col == 5'd31);
-  assign slot_live  = (phase_cycle <= 10'(LAST_ENTRY + 1));
+  assign first_slot = (phase_cycle == 10'(SLOT_LAG));
+  assign row_end    = (slot_col == 5'd31);
+  assign slot_live  = (phase_cycle >= 10'(SLOT_LAG)) & (phase_cycle <= 10'(SLOT_LAG + LAST_ENTRY + 1));
 
   always_comb begin
     if (first_slot) begin
       next_row = '0;
       next_col = '0;
     end else if (row_end) begin
-      next_row = issue_row + 5'd1;
-      next_col = issue_row + 5'd1;
+      next_row = slot_row + 5'd1;
+      next_col = slot_row + 5'd1;
     end else begin
-      next_row = issue_row;
-      next_col = issue_col + 5'd1;
+      next_row = slot_row;
+      next_col = slot_col + 5'd1;
     end
   end
 
@@ -75,42 +94,37 @@ module ebt_product (
   // merges row 31's sum. Slot 0 is the only slot with nothing to add.
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
-      prod_rd_en <= 1'b0;
-      issue_add  <= 1'b0;
-      issue_diag <= 1'b0;
-      acc_clear  <= 1'b0;
+      slot_add  <= 1'b0;
+      slot_diag <= 1'b0;
     end else begin
-      prod_rd_en <= (phase_cycle <= 10'(LAST_ENTRY));
-      issue_add  <= slot_live & ~first_slot;
-      issue_diag <= first_slot | row_end;
-      acc_clear  <= first_slot;
+      slot_add  <= slot_live & ~first_slot;
+      slot_diag <= first_slot | row_end;
     end
   end
 
   always_ff @(posedge pipe_clk) begin
-    prod_rd_entry <= phase_cycle;
-    issue_row     <= next_row;
-    issue_col     <= next_col;
-    issue_target  <= row_end ? issue_row : next_col;
+    slot_row    <= next_row;
+    slot_col    <= next_col;
+    slot_target <= row_end ? slot_row : next_col;
   end
 
-  // Tag delay to the bank data
-  logic [1:0] bank_delay [3];
-  logic [4:0] col_delay [3];
-  logic [4:0] target_delay [6];
-  logic       add_delay [6];
-  logic       diag_delay [6];
+  assign vector_index = slot_col;
+
+  // Tag delay to the accumulator port
+  logic [4:0] target_delay [3];
+  logic       add_delay [3];
+  logic       diag_delay [3];
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 0; s < 6; s++) begin
+      for (int s = 0; s < 3; s++) begin
         add_delay[s]  <= 1'b0;
         diag_delay[s] <= 1'b0;
       end
     end else begin
-      add_delay[0]  <= issue_add;
-      diag_delay[0] <= issue_diag;
-      for (int s = 1; s < 6; s++) begin
+      add_delay[0]  <= slot_add;
+      diag_delay[0] <= slot_diag;
+      for (int s = 1; s < 3; s++) begin
         add_delay[s]  <= add_delay[s-1];
         diag_delay[s] <= diag_delay[s-1];
       end
@@ -118,30 +132,30 @@ module ebt_product (
   end
 
   always_ff @(posedge pipe_clk) begin
-    bank_delay[0]   <= prod_rd_entry[1:0];
-    col_delay[0]    <= issue_col;
-    target_delay[0] <= issue_target;
+    target_delay[0] <= slot_target;
     for (int s = 1; s < 3; s++) begin
-      bank_delay[s] <= bank_delay[s-1];
-      col_delay[s]  <= col_delay[s-1];
-    end
-    for (int s = 1; s < 6; s++) begin
       target_delay[s] <= target_delay[s-1];
     end
   end
 
-  assign vector_index = col_delay[2];
+  // Transport register. The frozen set alternates between the north and
+  // south bands, so we land its bank word here first and keep the operand
+  // registers beside the multipliers. Entry n arrives four cycles after its
+  // read in phase cycle n, so its bank, n mod 4, is the low bits of the phase
+  // count.
+  logic [31:0] bank_word;
 
-  // Operand registers. In the product phase factor_a holds R_ij twice over and
-  // is the transport register, factor_col holds v_j, and factor_row holds v_i,
-  // which we take at the row's diagonal entry, where the column is the row.
-  logic        [31:0] bank_word;
+  always_ff @(posedge pipe_clk) begin
+    bank_word <= prod_bank_data[32*phase_cycle[1:0] +: 32];
+  end
+
+  // Operand registers. In the product phase factor_a holds R_ij twice over,
+  // factor_col holds v_j, and factor_row holds v_i, which we take at the row's
+  // diagonal entry, where the column is the row.
   logic signed [15:0] factor_a [4];
   logic signed [15:0] factor_col [2];
   logic signed [15:0] factor_row [2];
   logic               operand_clk;
-
-  assign bank_word = prod_bank_data[32*bank_delay[2] +: 32];
 
   ebt_clock_gate u_operand_gate (
     .clk         (clk),
@@ -152,7 +166,7 @@ module ebt_product (
 
   ebt_clock_gate u_row_gate (
     .clk         (clk),
-    .enable      ((phase_product & diag_delay[2]) | shared_load),
+    .enable      ((phase_product & slot_diag) | shared_load),
     .test_enable (scan_mode),
     .gated_clk   (row_clk)
   );
@@ -215,7 +229,7 @@ module ebt_product (
   logic signed [28:0] sum_im;
 
   always_ff @(posedge pipe_clk) begin
-    if (diag_delay[5]) begin
+    if (diag_delay[2]) begin
       sum_re <= 29'(direct_re);
       sum_im <= 29'(direct_im);
     end else begin
@@ -235,15 +249,15 @@ module ebt_product (
     if (!rst_n) begin
       add_select <= '0;
     end else begin
-      add_select <= add_delay[5] ? (32'd1 << target_delay[5]) : 32'd0;
+      add_select <= add_delay[2] ? (32'd1 << target_delay[2]) : 32'd0;
     end
   end
 
   // At a diagonal slot the sum register still holds the previous row's total.
   always_ff @(posedge pipe_clk) begin
-    if (!add_delay[5]) begin
+    if (!add_delay[2]) begin
       add_operand <= '0;
-    end else if (diag_delay[5]) begin
+    end else if (diag_delay[2]) begin
       add_operand <= {merge_im, merge_re};
     end else begin
       add_operand <= {conj_im, conj_re};
