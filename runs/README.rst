@@ -57,3 +57,13 @@ Each row is one run of the flow on the full design at 7.518 ns. Slack is setup a
      - n/a
      - 1,718,366
      - :doc:`03-setup-repair`
+   * - 5
+     - 51afde2, e75289e
+     - detailed placement
+     - 0.000
+     - 0.0
+     - n/a
+     - n/a
+     - n/a
+     - 1,718,566
+     - :doc:`04-sweep-flops`

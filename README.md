@@ -12,8 +12,8 @@ The design is **not signed off**. It has been taken through detailed placement o
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock | 7.518 ns setup | WNS -0.343 ns, TNS -3.0 ns at placement | open: multipliers |
-| trial placement within 5% of the period | -0.38 ns | -0.343 ns | met |
+| core clock | 7.518 ns setup | worst slack +0.022 ns, TNS 0 at placement (run 5, RTL 51afde2) | met at placement |
+| trial placement within 5% of the period | -0.38 ns | +0.022 ns (run 5) | met |
 | scatter accumulate loop in one cycle | 0 ns | +0.298 ns | met at placement |
 | snapshot input and ready, 4.9 ns budgets | 0 ns | +0.367 ns capture, +1.460 ns `snap_ready` | met at placement |
 | weight outputs, 3.0 ns budget | 0 ns | +2.622 ns | met at placement |
@@ -23,7 +23,7 @@ The design is **not signed off**. It has been taken through detailed placement o
 | throughput, `bench_block_cycles` | 8,448 cycles | not measured yet (bench not passing on the RTL) | open |
 | planned size | 33,000 cells (limit 66,000, check at 1.5x) | 45,564 logic cells, 92,522 with ABC buffers | within the size check, 38% over plan |
 | outline | 50% starting utilization, width 1.3 x height | 2,044.32 x 1,572.48 um core, 50.0% at the floorplan | computed, not frozen |
-| scan | 8 core chains of at most 800 flops, 1 ring chain | 7 chains of 802 and one of 795, ring chain 74 | open (signoff/pending) |
+| scan | 8 core chains of at most 800 flops, 1 ring chain | 7 chains of 785 and one of 781, ring chain 74 (run 5) | met |
 | static IR drop | 3% per rail | not run | open |
 | signals Metal1 to Metal5, grid on Metal5 and TopMetal1, nothing on TopMetal2 | | checked by `scripts/check_floorplan.tcl` on the placed database | met |
 | DRC, LVS, antennas, equivalence, crossings, power | SIGNOFF PASS | not run | open |
@@ -35,7 +35,6 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design revi
 Open:
 
 - The top-level testbench does not yet build and pass on the RTL, so function, coverage and mutants are not judged. The bench's misses are listed in `tb/pending`.
-- Eight core scan chains cannot hold 6,409 core flops at 800 each. The RTL must lose flops, listed in `signoff/pending`.
 - Clock tree, routing, GDS and every sign-off check after placement, rev B and its ECO.
 
 ## Building and testing
