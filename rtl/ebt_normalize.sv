@@ -25,9 +25,11 @@ module ebt_normalize (
   output logic [7:0]   basis_addr,
   output logic [31:0]  basis_wdata,
   input  logic [31:0]  basis_rdata,
-  output logic [31:0]  read_select,
+  output logic         read_enable,
+  output logic [4:0]   read_index,
   input  logic [47:0]  read_data,
-  output logic [31:0]  write_select,
+  output logic         write_enable,
+  output logic [4:0]   write_index,
   output logic [47:0]  write_data,
   output logic         shared_load,
   output logic         shared_enable,
@@ -81,10 +83,6 @@ module ebt_normalize (
 
   function automatic logic [4:0] window_index(input logic [6:0] cycle, input logic [6:0] first);
     return 5'(cycle - first);
-  endfunction
-
-  function automatic logic [31:0] one_hot(input logic [4:0] index);
-    return 32'd1 << index;
   endfunction
 
   function automatic logic [31:0] seed(input logic [4:0] index, input logic [1:0] beam);
@@ -201,12 +199,16 @@ module ebt_normalize (
     end
   end
 
-  always_ff @(posedge main_clk) begin
-    if (dot_acc_read | sub_acc_read | square_acc_read | scale_acc_read) begin
-      read_select <= one_hot(acc_index);
+  always_ff @(posedge main_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_enable <= 1'b0;
     end else begin
-      read_select <= '0;
+      read_enable <= dot_acc_read | sub_acc_read | square_acc_read | scale_acc_read;
     end
+  end
+
+  always_ff @(posedge main_clk) begin
+    read_index <= acc_index;
   end
 
   // Capture registers
@@ -272,6 +274,7 @@ module ebt_normalize (
   logic [4:0] product_index;
   logic [4:0] half_index;
   logic [4:0] combine_index;
+  logic       combine_first;
 
   always_ff @(posedge main_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -296,6 +299,7 @@ module ebt_normalize (
     half_index    <= product_index;
     combine_op    <= half_op;
     combine_index <= half_index;
+    combine_first <= (half_index == 5'd0);
   end
 
   assign element_enable = product_valid | half_valid;
@@ -420,8 +424,8 @@ module ebt_normalize (
   logic signed [45:0] dot_re_base;
   logic signed [45:0] dot_im_base;
 
-  assign dot_re_base = (combine_index == 5'd0) ? 46'sd16384 : dot_re;
-  assign dot_im_base = (combine_index == 5'd0) ? 46'sd16384 : dot_im;
+  assign dot_re_base = combine_first ? 46'sd16384 : dot_re;
+  assign dot_im_base = combine_first ? 46'sd16384 : dot_im;
 
   always_ff @(posedge main_clk) begin
     if (combine_valid & (combine_op == OP_DOT)) begin
@@ -439,10 +443,14 @@ module ebt_normalize (
 
   always_ff @(posedge main_clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_select <= '0;
+      write_enable <= 1'b0;
     end else begin
-      write_select <= (combine_valid & (combine_op == OP_SUB)) ? one_hot(combine_index) : 32'd0;
+      write_enable <= combine_valid & (combine_op == OP_SUB);
     end
+  end
+
+  always_ff @(posedge main_clk) begin
+    write_index <= combine_index;
   end
 
   always_ff @(posedge main_clk) begin
@@ -453,39 +461,30 @@ module ebt_normalize (
     end
   end
 
-  // Energy S and the square root, two radicand bits per cycle
+  // Energy S and the square root, two radicand bits per cycle. Once the root
+  // is complete we shift it left in place to 27 bits, and the divide takes
+  // over the root's remainder register, since the root steps are over by then.
   logic        [53:0] energy;
-  logic        [27:0] root_remainder;
+  logic        [27:0] remainder;
   logic        [26:0] root;
   logic        [29:0] root_shifted;
   logic        [29:0] root_trial;
   logic               root_fits;
   logic               root_step;
+  logic               root_done;
   logic        [53:0] energy_base;
 
-  assign energy_base  = (combine_index == 5'd0) ? 54'd0 : energy;
+  assign energy_base  = combine_first ? 54'd0 : energy;
   assign root_step    = phase_normalize & (cycle >= ROOT_FIRST) & (cycle < ROOT_DONE);
-  assign root_shifted = {root_remainder, energy[53:52]};
+  assign root_done    = phase_normalize & (cycle == ROOT_DONE);
+  assign root_shifted = {remainder, energy[53:52]};
   assign root_trial   = {1'b0, root, 2'b01};
   assign root_fits    = (root_shifted >= root_trial);
 
-  always_ff @(posedge main_clk) begin
-    if (combine_valid & (combine_op == OP_SQUARE)) begin
-      energy         <= energy_base + 54'(combine_x) + 54'(combine_y);
-      root_remainder <= '0;
-      root           <= '0;
-    end else if (root_step) begin
-      energy         <= energy << 2;
-      root_remainder <= root_fits ? 28'(root_shifted - root_trial) : root_shifted[27:0];
-      root           <= {root[25:0], root_fits};
-    end
-  end
-
-  // Exponent p and the root scaled to 27 bits
-  logic [4:0]  exponent;
-  logic [4:0]  root_msb;
-  logic [26:0] root_scaled;
-  logic        root_zero;
+  // Exponent p
+  logic [4:0] exponent;
+  logic [4:0] root_msb;
+  logic       root_zero;
 
   always_comb begin
     root_msb = '0;
@@ -497,26 +496,39 @@ module ebt_normalize (
   end
 
   // Reciprocal r = 2^43 / scaled root, one quotient bit per cycle
-  logic [27:0] divide_remainder;
   logic [28:0] divide_difference;
   logic [27:0] divide_kept;
   logic        divide_fits;
   logic        divide_step;
 
   assign divide_step       = phase_normalize & (cycle >= DIVIDE_FIRST) & (cycle <= DIVIDE_LAST);
-  assign divide_difference = {1'b0, divide_remainder} - {2'b0, root_scaled};
+  assign divide_difference = {1'b0, remainder} - {2'b0, root};
   assign divide_fits       = ~divide_difference[28];
-  assign divide_kept       = divide_fits ? divide_difference[27:0] : divide_remainder;
+  assign divide_kept       = divide_fits ? divide_difference[27:0] : remainder;
 
   always_ff @(posedge main_clk) begin
-    if (phase_normalize & (cycle == ROOT_DONE)) begin
-      exponent         <= root_msb;
-      root_scaled      <= root << (5'd26 - root_msb);
-      root_zero        <= (root == 27'd0);
-      divide_remainder <= 28'd1 << 26;
+    if (combine_valid & (combine_op == OP_SQUARE)) begin
+      energy    <= energy_base + 54'(combine_x) + 54'(combine_y);
+      remainder <= '0;
+      root      <= '0;
+    end else if (root_step) begin
+      energy    <= energy << 2;
+      remainder <= root_fits ? 28'(root_shifted - root_trial) : root_shifted[27:0];
+      root      <= {root[25:0], root_fits};
+    end else if (root_done) begin
+      remainder <= 28'd1 << 26;
+      root      <= root << (5'd26 - root_msb);
     end else if (divide_step) begin
-      divide_remainder <= divide_kept << 1;
-      reciprocal       <= {reciprocal[16:0], divide_fits};
+      remainder <= divide_kept << 1;
+    end
+  end
+
+  always_ff @(posedge main_clk) begin
+    if (root_done) begin
+      exponent  <= root_msb;
+      root_zero <= (root == 27'd0);
+    end else if (divide_step) begin
+      reciprocal <= {reciprocal[16:0], divide_fits};
     end
   end
 
@@ -588,9 +600,9 @@ module ebt_normalize (
     end
   end
 
-  always_ff @(posedge main_clk) begin
-    level_beam  <= sweep_beam;
-    level_value <= root_zero ? 16'd0 : {exponent, root_scaled[25:15]};
-  end
+  // The root and exponent hold from the end of the root steps to the next
+  // square pass, so the level needs no register of its own.
+  assign level_beam  = sweep_beam;
+  assign level_value = root_zero ? 16'd0 : {exponent, root[25:15]};
 
 endmodule
