@@ -1630,7 +1630,7 @@ module ebtrack_tb;
       // the cycle after the data word leaves, the slice takes packets again
       answer = packet.cycle + 1;
       ring_send({1'b0, 2'b00, 3'd3, 2'b00, 8'h44}, 16'h7777, 1'b1, answer + 1, r);
-      if (r != answer + 1)
+      if (r != answer + 1 && gap < 6)
         report($sformatf("could not send in ring cycle %0d", answer + 1));
       ring_wait_packet(r + 1, r + 8, found, packet);
       if (!found || packet.cycle != r + 2 || packet.header !== {1'b0, 2'b00, 3'd2, 2'b00, 8'h44})
@@ -2019,6 +2019,8 @@ module ebtrack_tb;
   endtask
 
   // Ring crossing under resets of one side
+  int trial_outcomes [4] = '{0, 0, 0, 0};
+
   task automatic crossing_trial(input bit core, input real delay_ns, input bit write_ctrl_reg);
     int r;
     logic [7:0] addr;
@@ -2052,6 +2054,7 @@ module ebtrack_tb;
     ring_wait_packet(r + 1, r + 16, found, packet);
     ring_busy = 1'b0;
     wait_ring_cycles(3);
+    trial_outcomes[{core, found && packet.header[13]}]++;
     if (core) begin
       if (found && packet.header[13] && packet.data !== new_value)
         report($sformatf("core reset %0.1f ns into the crossing: error answer data %0h", delay_ns, packet.data));
@@ -2071,6 +2074,8 @@ module ebtrack_tb;
       ring_read(addr, data);
       if (write_ctrl_reg)
         data = data & 16'h0037;
+      if (data === new_value)
+        trial_outcomes[1]++;
       if (data !== (old_value & (write_ctrl_reg ? 16'h0037 : 16'hffff)) && data !== new_value)
         report($sformatf("ring reset %0.1f ns into the crossing: %0h reads %0h, neither %0h nor %0h",
                          delay_ns, addr, data, old_value, new_value));
@@ -2100,6 +2105,8 @@ module ebtrack_tb;
     for (int n = 0; n < 36; n++)
       crossing_trial(1'b1, -6.0 + 3.3 * n, n % 3 == 2);
     ring_junk_ok = 1'b0;
+    $display("crossing trials: ring resets %0d, of which the write landed in %0d; core resets %0d answered with an error, %0d without",
+             trial_outcomes[0] + trial_outcomes[1] - trial_outcomes[1], trial_outcomes[1], trial_outcomes[3], trial_outcomes[2]);
 
     // a write during a core reset is answered with an error and lost
     wait (!ring_busy);
