@@ -13,6 +13,19 @@ export TMPDIR := /tmp
 SETTINGS := flow/settings.tcl flow/libraries.tcl flow/checks.tcl
 SDC := constraints/ebtrack_func.sdc constraints/ebtrack_shift.sdc
 
+# Content stamps
+# A stage depends on a stamp of each source file, rewritten only when the file's content changes, so a fresh
+# checkout with new dates reuses the databases kept in build/ and a changed script reruns its stage onwards.
+STAMPS := $(BUILD)/stamps
+sources = $(patsubst %,$(STAMPS)/%.sha256,$(1))
+
+$(STAMPS)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
+.PHONY: FORCE
+FORCE:
+
 .PHONY: all synth floorplan scan pdn place stitch repair dpl ci-flow early check-floorplan check-bad-case image clean
 
 all: dpl
@@ -30,29 +43,29 @@ dpl: $(BUILD)/dpl.odb
 $(LOGS):
 	mkdir -p $@
 
-$(BUILD)/synth.v: flow/synth.tcl flow/settings.tcl $(RTL_FILES) design.json | $(LOGS)
+$(BUILD)/synth.v: $(call sources,flow/synth.tcl flow/settings.tcl $(RTL_FILES)) | $(LOGS)
 	RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl 2>&1 | tee $(LOGS)/synth.log
 	@cat $(BUILD)/synth_cells.txt
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl flow/pins.tcl $(SETTINGS) $(SDC)
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(call sources,flow/floorplan.tcl flow/pins.tcl $(SETTINGS) $(SDC))
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
 
-$(BUILD)/scan.odb: $(BUILD)/floorplan.odb flow/scan.tcl $(SETTINGS)
+$(BUILD)/scan.odb: $(BUILD)/floorplan.odb $(call sources,flow/scan.tcl $(SETTINGS))
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/scan.log
 
-$(BUILD)/pdn.odb: $(BUILD)/scan.odb flow/pdn.tcl $(SETTINGS)
+$(BUILD)/pdn.odb: $(BUILD)/scan.odb $(call sources,flow/pdn.tcl $(SETTINGS))
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/pdn.log
 
-$(BUILD)/place.odb: $(BUILD)/pdn.odb flow/place.tcl $(SETTINGS) $(SDC)
+$(BUILD)/place.odb: $(BUILD)/pdn.odb $(call sources,flow/place.tcl $(SETTINGS) $(SDC))
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
 
-$(BUILD)/stitch.odb: $(BUILD)/place.odb flow/stitch.tcl flow/scan_trace.tcl $(SETTINGS)
+$(BUILD)/stitch.odb: $(BUILD)/place.odb $(call sources,flow/stitch.tcl flow/scan_trace.tcl $(SETTINGS))
 	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(LOGS)/stitch.log
 
-$(BUILD)/repair.odb: $(BUILD)/stitch.odb flow/repair.tcl $(SETTINGS) $(SDC)
+$(BUILD)/repair.odb: $(BUILD)/stitch.odb $(call sources,flow/repair.tcl $(SETTINGS) $(SDC))
 	$(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOGS)/repair.log
 
-$(BUILD)/dpl.odb: $(BUILD)/repair.odb flow/dpl.tcl flow/report.tcl $(SETTINGS) $(SDC)
+$(BUILD)/dpl.odb: $(BUILD)/repair.odb $(call sources,flow/dpl.tcl flow/report.tcl $(SETTINGS) $(SDC))
 	$(OPENROAD) flow/dpl.tcl 2>&1 | tee $(LOGS)/dpl.log
 
 # Continuous integration
@@ -77,3 +90,55 @@ image: $(BUILD)/dpl.odb scripts/layout_image.tcl
 
 clean:
 	rm -rf $(BUILD)
+
+# Clock tree, routing and layout
+.PHONY: cts grt route final gds check-insertion check-insertion-bad check-tm2 check-tm2-bad signoff-full
+
+cts: $(BUILD)/cts.odb
+grt: $(BUILD)/grt.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+$(BUILD)/tree.odb: $(BUILD)/dpl.odb $(call sources,flow/cts.tcl $(SETTINGS) $(SDC))
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+
+$(BUILD)/cts.odb: $(BUILD)/tree.odb $(call sources,flow/cts_repair.tcl $(SETTINGS) $(SDC))
+	$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(LOGS)/cts_repair.log
+
+$(BUILD)/grt.odb: $(BUILD)/cts.odb $(call sources,flow/grt.tcl $(SETTINGS) $(SDC))
+	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(LOGS)/grt.log
+
+$(BUILD)/route.odb: $(BUILD)/grt.odb $(call sources,flow/drt.tcl $(SETTINGS))
+	$(OPENROAD) flow/drt.tcl 2>&1 | tee $(LOGS)/drt.log
+
+$(BUILD)/final.odb: $(BUILD)/route.odb $(call sources,flow/final.tcl $(SETTINGS))
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
+
+$(BUILD)/final.gds: $(BUILD)/final.odb $(call sources,flow/gds.py)
+	python3 flow/gds.py $(BUILD)/final.def $@ 2>&1 | tee $(LOGS)/gds.log
+
+# Clock and layout checks
+check-insertion: $(BUILD)/cts.odb scripts/check_insertion.tcl
+	$(OPENROAD) scripts/check_insertion.tcl 2>&1 | tee $(LOGS)/check_insertion.log
+
+# The insertion check must refuse a limit that no tree meets.
+check-insertion-bad: $(BUILD)/cts.odb scripts/check_insertion.tcl
+	@if INSERTION_LIMIT=0.5 $(OPENROAD) scripts/check_insertion.tcl > $(LOGS)/check_insertion_bad.log 2>&1; then \
+	  echo "check_insertion passed a 0.5 ns limit"; exit 1; \
+	fi
+	@grep "^FAIL" $(LOGS)/check_insertion_bad.log
+
+check-tm2: $(BUILD)/final.gds scripts/check_tm2.py
+	python3 scripts/check_tm2.py $(BUILD)/final.gds 2>&1 | tee $(LOGS)/check_tm2.log
+
+# The TopMetal2 check must refuse two wide lines 3 um apart.
+check-tm2-bad: scripts/check_tm2.py | $(LOGS)
+	python3 scripts/check_tm2.py $(BUILD)/tm2_bad_case.gds --write-bad-case
+	@if python3 scripts/check_tm2.py $(BUILD)/tm2_bad_case.gds > $(LOGS)/check_tm2_bad.log 2>&1; then \
+	  echo "check_tm2 passed the bad case"; exit 1; \
+	fi
+	@grep "^FAIL" $(LOGS)/check_tm2_bad.log
+
+signoff-full: $(BUILD)/final.odb $(BUILD)/final.gds
+	signoff run signoff/ebtrack.toml --out build/signoff/ebtrack_full -j 8 2>&1 | tee $(LOGS)/signoff_full.log

@@ -1,0 +1,368 @@
+# Clock tree
+source flow/settings.tcl
+source flow/libraries.tcl
+source flow/checks.tcl
+read_db $build_dir/dpl.odb
+read_constraints constraints/ebtrack_func.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc master {name} {
+  return [[ord::get_db] findMaster $name]
+}
+
+proc port_net {name} {
+  return [[$::block findBTerm $name] getNet]
+}
+
+proc place_at {inst x y} {
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc add_buffer {name cell x y input} {
+  set inst [odb::dbInst_create $::block [master $cell] $name]
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  place_at $inst $x $y
+  return $inst
+}
+
+proc output_net {inst} {
+  return [[$inst findITerm X] getNet]
+}
+
+# Floorplan figures
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set band_n_top [um [$core yMax]]
+set band_s_bottom [um [$core yMin]]
+set spine_left [um [$core xMin]]
+set spine_right [um [$core xMax]]
+set middle_y [expr {([um [$core yMin]] + [um [$core yMax]]) / 2}]
+set centre_x [expr {([um [$core xMin]] + [um [$core xMax]]) / 2}]
+foreach macro $macros {
+  set box [$macro getBBox]
+  if {[um [$box xMax]] < $centre_x} { set spine_left [expr {max($spine_left, [um [$box xMax]])}] }
+  if {[um [$box xMin]] > $centre_x} { set spine_right [expr {min($spine_right, [um [$box xMin]])}] }
+}
+set band_n_y [expr {($middle_y + $band_n_top) / 2}]
+set band_s_y [expr {($middle_y + $band_s_bottom) / 2}]
+set spine_x [expr {($spine_left + $spine_right) / 2}]
+puts [format "Clock: spine %.1f to %.1f um, branch rows at %.1f and %.1f um" $spine_left $spine_right $band_s_y $band_n_y]
+
+# SRAM clock pins
+# The tree builder ignores set_clock_latency on pins, so we take the SRAM clock pins off the core net
+# here and hang them on their own branch once the register tree is built.
+set core_clock [port_net clk]
+set sram_pins {}
+foreach iterm [$core_clock getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} { lappend sram_pins $iterm }
+}
+foreach iterm $sram_pins {
+  $iterm disconnect
+}
+puts "Clock: [llength $sram_pins] SRAM clock pins set aside"
+
+# Snapshot ready registers
+# The ready leaves must keep two of their eight sinks free for the rev B change, so these registers
+# also wait outside the tree and get leaves of their own, cloned from their neighbours.
+set ready_insts {}
+foreach inst [$block getInsts] {
+  if {[string match *u_snap_in.u_ready.* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    lappend ready_insts $inst
+  }
+}
+
+# The two ready flops share one next value, and one of them drives snap_ready through its port buffer.
+set net [port_net snap_ready]
+while {[set driver [$net getFirstOutput]] ne "NULL"} {
+  set inst [$driver getInst]
+  if {![string match sg13g2_buf* [[$inst getMaster] getName]]} break
+  set net [[$inst findITerm A] getNet]
+}
+if {$driver eq "NULL" || ![string match sg13g2_sdf* [[[$driver getInst] getMaster] getName]]} {
+  error "Clock: snap_ready is not driven by a register through buffers"
+}
+foreach iterm [[[[$driver getInst] findITerm D] getNet] getITerms] {
+  if {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+    lappend ready_insts [$iterm getInst]
+  }
+}
+set ready_insts [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $ready_insts]
+if {[llength $ready_insts] == 0} {
+  error "Clock: no snapshot ready registers found"
+}
+foreach inst $ready_insts {
+  if {[[$inst findITerm CLK] getNet] ne $core_clock} {
+    error "Clock: [$inst getName] is not clocked straight from clk"
+  }
+  [$inst findITerm CLK] disconnect
+}
+puts "Clock: [llength $ready_insts] snapshot ready registers set aside: [lmap inst $ready_insts { $inst getName }]"
+
+# Register trees
+# Leaves hold at most eight sinks (the Liberty fanout limit binds clock nets too) within 100 um, with one
+# level of clustering. Repeaters stand every 400 um, so that the trunk crosses a band and a bank row in two
+# stages. At 100 um apart the extra stages put the gated registers 0.7 ns further from the 2.7 ns limit.
+clock_tree_synthesis \
+  -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 100 \
+  -sink_clustering_levels 1 \
+  -distance_between_buffers 400 \
+  -obstruction_aware \
+  -apply_ndr none
+
+# Leaf buffers drive register clock pins only.
+proc leaf_buffers {} {
+  set leaves {}
+  foreach inst [$::block getInsts] {
+    if {![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set registers 0
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      } else {
+        incr others
+      }
+    }
+    if {$registers > 0 && $others == 0} { lappend leaves $inst }
+  }
+  return $leaves
+}
+
+proc register_latencies {} {
+  set times {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} continue
+    dict set times $inst [get_property $pin arrival_max_rise]
+  }
+  return $times
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Fanout split
+# With one clustering level the builder hangs up to 16 clusters on a root. Each such driver gets a twin of
+# the same size on its own input net, which takes the eastern half of the sinks, so both halves keep the
+# root's arrival.
+set split 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} continue
+  set sinks [lsearch -all -inline -not -exact [$net getITerms] $driver]
+  if {[llength $sinks] <= 8} continue
+  set clock_sinks [lmap iterm $sinks { expr {[[$iterm getMTerm] getName] eq "CLK" || [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]} }]
+  if {[llength $clock_sinks] < [llength $sinks]} continue
+  set inst [$driver getInst]
+  set keyed [lmap iterm $sinks { list [lindex [$iterm getAvgXY] 1] $iterm }]
+  set moved [lrange [lsort -integer -index 0 $keyed] [expr {[llength $sinks] / 2}] end]
+  lassign [centre $inst] x y
+  set twin [add_buffer [$inst getName]_twin [[$inst getMaster] getName] [um $x] [um $y] [[$inst findITerm A] getNet]]
+  foreach item $moved {
+    set iterm [lindex $item 1]
+    $iterm disconnect
+    $iterm connect [output_net $twin]
+  }
+  incr split
+}
+puts "Clock: $split roots over eight sinks split in two"
+
+# Ready leaves
+# Each ready register joins a new leaf of six sinks at most. The leaf copies the nearest leaf buffer
+# whose parent net still has a free fanout, so its arrival matches the registers around it.
+
+# A leaf that a clock gate feeds would clock the ready registers late, so models come from the free tree only.
+proc reaches_port {net port} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} { return 1 }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} { return 0 }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+set leaves [lmap leaf [leaf_buffers] { expr {[reaches_port [[$leaf findITerm A] getNet] clk] ? $leaf : [continue]} }]
+set group_count [expr {int(ceil([llength $ready_insts] / 6.0))}]
+set group_size [expr {int(ceil(double([llength $ready_insts]) / $group_count))}]
+set remaining $ready_insts
+set group_index 0
+while {[llength $remaining] > 0} {
+  set group [lrange $remaining 0 [expr {$group_size - 1}]]
+  set remaining [lrange $remaining $group_size end]
+  set x 0
+  set y 0
+  foreach inst $group {
+    lassign [centre $inst] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  set x [expr {$x / [llength $group]}]
+  set y [expr {$y / [llength $group]}]
+  set ranked {}
+  foreach leaf $leaves {
+    set parent [[$leaf findITerm A] getNet]
+    if {[llength [$parent getITerms]] > 8} continue
+    lassign [centre $leaf] leaf_x leaf_y
+    lappend ranked [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $leaf]
+  }
+  if {[llength $ranked] == 0} {
+    error "Clock: no leaf with a free parent fanout for the ready registers"
+  }
+  set model [lindex [lsort -integer -index 0 $ranked] 0 1]
+  set parent [[$model findITerm A] getNet]
+  set leaf [add_buffer clock_ready_leaf_$group_index [[$model getMaster] getName] [um $x] [um $y] $parent]
+  foreach inst $group {
+    [$inst findITerm CLK] connect [output_net $leaf]
+  }
+  puts "Clock: ready leaf [$leaf getName] from [$parent getName] like [$model getName], [llength $group] sinks"
+  incr group_index
+}
+
+# SRAM branch
+# A branch of its own runs up the spine and out along each band to a buffer at every SRAM's clock pins.
+# We then pad its root until the SRAMs see the clock about 0.5 ns ahead of the mean register at the slow corner,
+# which takes that much off their input hold and gives it to the read path.
+set pin_box [[$block findBTerm clk] getBBox]
+set root_x [um [$pin_box xMin]]
+set root_y [expr {[um [$core yMin]] + 5.0}]
+set sram_root [add_buffer clock_sram_root sg13g2_buf_16 $root_x $root_y $core_clock]
+set sram_middle [add_buffer clock_sram_spine sg13g2_buf_16 $spine_x $middle_y [output_net $sram_root]]
+set sram_north [add_buffer clock_sram_north sg13g2_buf_16 $spine_x $band_n_y [output_net $sram_middle]]
+set sram_south [add_buffer clock_sram_south sg13g2_buf_16 $spine_x $band_s_y [output_net $sram_middle]]
+
+set sram_groups [dict create]
+foreach iterm $sram_pins {
+  dict lappend sram_groups [$iterm getInst] $iterm
+}
+dict for {macro pins} $sram_groups {
+  set x 0.0
+  set y 0.0
+  foreach iterm $pins {
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins]}]
+  }
+  set macro_box [$macro getBBox]
+  set inward [expr {$y < ([$macro_box yMin] + [$macro_box yMax]) / 2.0 ? -1 : 1}]
+  set leaf_y [expr {[um $y] + $inward * ($macro_halo + 5.0)}]
+  set branch [expr {abs($leaf_y - $band_n_y) < abs($leaf_y - $band_s_y) ? $sram_north : $sram_south}]
+  set name clock_sram_[string map {. _ / _ \\ {} [ {} ] {}} [$macro getName]]
+  set leaf [add_buffer $name sg13g2_buf_8 [um $x] $leaf_y [output_net $branch]]
+  foreach iterm $pins {
+    $iterm connect [output_net $leaf]
+  }
+}
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Late leaves
+# A few leaves come out a stage later than the rest once the tree is legalized, mostly bank port registers
+# strung along a bank's edge. Each leaf whose registers see the clock after 2.6 ns at the slow corner moves
+# one level up its tree, onto a net that a buffer drives and that has room. A round that makes the latest
+# register later is taken back.
+proc latest_of {leaf times} {
+  set latest 0.0
+  foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+    if {[dict exists $times [$iterm getInst]]} { set latest [expr {max($latest, [dict get $times [$iterm getInst]])}] }
+  }
+  return $latest
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set times [register_latencies]
+  set before [tcl::mathfunc::max {*}[dict values $times]]
+  set moves {}
+  foreach leaf [leaf_buffers] {
+    if {[latest_of $leaf $times] <= 2.6} continue
+    set from [[$leaf findITerm A] getNet]
+    set driver [$from getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} continue
+    set target [[[$driver getInst] findITerm A] getNet]
+    set above [$target getFirstOutput]
+    if {$above eq "NULL" || ![string match sg13g2_buf* [[[$above getInst] getMaster] getName]]} continue
+    if {[llength [$target getITerms]] > 8} continue
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $target
+    lappend moves $leaf $from
+  }
+  estimate_parasitics -placement
+  set after [tcl::mathfunc::max {*}[dict values [register_latencies]]]
+  puts [format "Clock: round %d moved %d late leaves up a level, latest register %.3f to %.3f ns" \
+    $round [expr {[llength $moves] / 2}] $before $after]
+  if {$after >= $before} {
+    foreach {leaf from} $moves {
+      [$leaf findITerm A] disconnect
+      [$leaf findITerm A] connect $from
+    }
+    estimate_parasitics -placement
+    break
+  }
+}
+
+proc sram_latency {} {
+  set times {}
+  foreach iterm $::sram_pins {
+    lappend times [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+  }
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+set sram_lead 0.5
+set pads 0
+while 1 {
+  set times [dict values [register_latencies]]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  lassign [sram_latency] sram_early sram_late
+  set lead [expr {$mean - ($sram_early + $sram_late) / 2}]
+  puts [format "Clock: registers %.3f to %.3f ns, mean %.3f, SRAMs %.3f to %.3f, lead %.3f ns" \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean $sram_early $sram_late $lead]
+  if {$lead < $sram_lead + 0.1 || $pads >= 20} break
+  set cell [expr {$lead > $sram_lead + 1.0 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_8"}]
+  set next [lindex [lsearch -all -inline -not [lmap iterm [[output_net $sram_root] getITerms] { $iterm getInst }] $sram_root] 0]
+  [$next findITerm A] disconnect
+  set pad [add_buffer clock_sram_pad_$pads $cell $root_x [expr {$root_y + 10.0}] [output_net $sram_root]]
+  [$next findITerm A] connect [output_net $pad]
+  incr pads
+  estimate_parasitics -placement
+}
+if {$lead < $sram_lead - 0.15} {
+  puts [format "Clock: the SRAM branch leads by only %.3f ns" $lead]
+}
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+
+check_placement -verbose
+write_db $build_dir/tree.odb

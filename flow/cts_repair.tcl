@@ -1,0 +1,57 @@
+# Setup and hold repair on the clock tree, at both corners
+source flow/settings.tcl
+source flow/libraries.tcl
+source flow/checks.tcl
+read_db $build_dir/tree.odb
+
+# Port budgets on the built tree
+# The port delays count from the mean register arrival, so the constraints are read once the tree exists,
+# in a session of their own, since a port delay's reference pin can't be replaced.
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints constraints/ebtrack_func.sdc
+
+# Crossing bounds for repair
+# With propagated clocks, incremental timing in repair crashes on the -ignore_clock_latency bounds between
+# the two clocks. The flow keeps the same 7.518 ns bound with clock latency counted, and sign-off judges
+# the constraint as written.
+unset_path_exceptions -setup -from [get_clocks ring_clk] -to [get_clocks clk]
+unset_path_exceptions -setup -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 7.518 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 7.518 -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# Test controls
+# The flow times scan_en as a signal, so that the shift paths along the chains get hold repair.
+# The sign-off modes hold it by case analysis.
+unset_case_analysis [get_ports scan_en]
+
+# Timing repair
+# The tree adds no signal nets, so the electrical repair of the placed netlist stands. With propagated
+# clocks repair_design ran for over ten minutes here without a result.
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10000
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+optimize_mirroring
+check_placement -verbose
+
+# Checks and reports
+# The checks see scan_en held low, as the functional mode has it, since nothing times the free enable.
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+check_constraints
+report_design_area
+write_db $build_dir/cts.odb
+
+foreach corner {slow fast} {
+  puts "\n==== Setup and hold, $corner corner"
+  report_checks -path_delay max -corner $corner -digits 3 -format end
+  report_checks -path_delay min -corner $corner -digits 3 -format end
+}
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators

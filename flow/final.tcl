@@ -1,0 +1,16 @@
+# Fill, supply connections and the final database
+source flow/settings.tcl
+source flow/libraries.tcl
+read_db $build_dir/route.odb
+
+# Plain fill only, since the kit's decap cells break M1.b.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+report_design_area
+write_db $build_dir/final.odb
+write_def $build_dir/final.def

@@ -1,0 +1,35 @@
+# Global routing and antenna repair
+source flow/settings.tcl
+source flow/libraries.tcl
+source flow/checks.tcl
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_constraints constraints/ebtrack_func.sdc
+unset_case_analysis [get_ports scan_en]
+source $platform_dir/setRC.tcl
+
+# Layers and capacity
+# Crowding Metal2 slows detailed routing most on this kit, so we reserve most of its capacity and
+# progressively less of the layers above.
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$max_signal_layer 0.15
+
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/grt_congestion.rpt -verbose
+
+# Antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose
+check_antennas
+
+# Timing on global routes
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  puts "\n==== Setup and hold, $corner corner"
+  report_worst_slack -max -corner $corner -digits 3
+  report_worst_slack -min -corner $corner -digits 3
+}
+report_tns -digits 3
+report_design_area
+write_db $build_dir/grt.odb
