@@ -21,7 +21,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - With every element at -512-512j, x_i x_j* is 2^19 against a 16-bit entry, and at k = 4 any element above about 45 LSB saturates every entry.
      - serious
      - The term is scaled by 2^-(k+5) with one rounding, so a full-scale input settles at 2^14 and no entry can pass 16,384 (*Covariance update* in the plan). The smallest term that accumulates is stated.
-     - bench run ``fullscale`` (full scale, and the threshold at k = 0, 4 and 7), and the bound assertion in ``ebt_cov_update``
+     - bench runs ``fullscale`` and ``threshold`` (full scale, and the threshold at k = 0, 4 and 7), and the bound assertion in ``ebt_cov_update``
    * - DR3
      - If ready rises only after row 31 has issued, a snapshot takes 531 cycles, or 538 if row 0 waits for all beats, against 528.
      - serious
@@ -56,14 +56,14 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - With R - (R >>> k), negative entries gain 1 per snapshot and positive ones keep their remainder, so uncorrelated noise builds a positive bias on every off-diagonal entry. At k = 8 and 128 rms the bias outweighs a satellite 10 dB below the noise, and a bit-exact model repeats the bias.
      - serious
      - The update rounds once, to nearest, after combining the old value and the new term, R + rnd(P - 32R, k+5), and k is bounded to 0..7.
-     - bench run ``float`` (noise and a weak satellite against a floating-point covariance), and run ``zero`` (decay to the dead band)
+     - bench run ``float`` (noise and a weak satellite against a floating-point covariance), and run ``zero`` (a silent input gives the seeds, and deflation to a zero vector restarts a beam from its seed). Decay of an entry into the dead band is not tested yet
    * - DR10
      - Nothing said how a snapshot is realigned. After a reset of the tracker alone in mid-snapshot, a beat counter puts elements 12 to 15 in slot 0 and every later snapshot is rotated.
      - serious
      - Beats are discarded until ``snap_sos``, and an early ``snap_sos`` restarts the snapshot at beat 0 while the lane carries on with row 0. Both are counted in ``SOS_ERRORS``.
-     - bench runs ``sos`` and ``gaps``
+     - bench runs ``realign`` and ``gaps``
    * - DR11
      - The ring-to-core handshake was undefined when only one side is reset. Reset payload flops clear bit by bit across the crossing, and after a core reset a level or toggle request can execute late or replay an old write.
      - serious
      - The payload registers are not reset and stay stable during an access. Both handshake ends are reset by either reset, and while the core is in reset the slice answers with ``error`` and starts no request.
-     - bench runs ``ringreset`` and ``resets``
+     - bench runs ``crossing`` and ``resets``

@@ -67,3 +67,13 @@ Each row is one run of the flow on the full design at 7.518 ns. Slack is setup a
      - n/a
      - 1,718,566
      - :doc:`04-sweep-flops`
+   * - 6
+     - 51afde2, 9472de4
+     - global route (failed)
+     - -0.066 (after the tree)
+     - -0.174
+     - +0.001 fast
+     - 27
+     - n/a
+     - n/a
+     - :doc:`05-clock-tree`
