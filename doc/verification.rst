@@ -38,7 +38,7 @@ Runs
 Results
 -------
 
-From ``signoff run --only bench,mutants,coverage`` on commit 7e13d74 with the bench of the following commit (all eleven runs pass):
+From ``signoff run --only bench,mutants,coverage`` on commit 193c23c (all eleven runs pass):
 
 .. list-table::
    :header-rows: 1

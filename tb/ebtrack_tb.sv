@@ -2019,7 +2019,10 @@ module ebtrack_tb;
   endtask
 
   // Ring crossing under resets of one side
-  int trial_outcomes [4] = '{0, 0, 0, 0};
+  int ring_trials = 0;
+  int ring_landed = 0;
+  int core_errors = 0;
+  int core_answers = 0;
 
   task automatic crossing_trial(input bit core, input real delay_ns, input bit write_ctrl_reg);
     int r;
@@ -2054,7 +2057,12 @@ module ebtrack_tb;
     ring_wait_packet(r + 1, r + 16, found, packet);
     ring_busy = 1'b0;
     wait_ring_cycles(3);
-    trial_outcomes[{core, found && packet.header[13]}]++;
+    if (core && found && packet.header[13])
+      core_errors++;
+    if (core && found && !packet.header[13])
+      core_answers++;
+    if (!core)
+      ring_trials++;
     if (core) begin
       if (found && packet.header[13] && packet.data !== new_value)
         report($sformatf("core reset %0.1f ns into the crossing: error answer data %0h", delay_ns, packet.data));
@@ -2075,7 +2083,7 @@ module ebtrack_tb;
       if (write_ctrl_reg)
         data = data & 16'h0037;
       if (data === new_value)
-        trial_outcomes[1]++;
+        ring_landed++;
       if (data !== (old_value & (write_ctrl_reg ? 16'h0037 : 16'hffff)) && data !== new_value)
         report($sformatf("ring reset %0.1f ns into the crossing: %0h reads %0h, neither %0h nor %0h",
                          delay_ns, addr, data, old_value, new_value));
@@ -2098,15 +2106,17 @@ module ebtrack_tb;
     ring_junk_ok = 1'b1;
 
     // ring reset alone while a write crosses, swept over the handshake
-    for (int n = 0; n < 36; n++)
-      crossing_trial(1'b0, -6.0 + 3.3 * n, n % 3 == 2);
+    for (int n = 0; n < 40; n++)
+      crossing_trial(1'b0, -40.0 + 4.7 * n, n % 3 == 2);
 
     // core reset alone while an access is in flight
-    for (int n = 0; n < 36; n++)
-      crossing_trial(1'b1, -6.0 + 3.3 * n, n % 3 == 2);
+    for (int n = 0; n < 40; n++)
+      crossing_trial(1'b1, -40.0 + 4.7 * n, n % 3 == 2);
     ring_junk_ok = 1'b0;
-    $display("crossing trials: ring resets %0d, of which the write landed in %0d; core resets %0d answered with an error, %0d without",
-             trial_outcomes[0] + trial_outcomes[1] - trial_outcomes[1], trial_outcomes[1], trial_outcomes[3], trial_outcomes[2]);
+    $display("crossing trials: %0d ring resets, the write landed in %0d", ring_trials, ring_landed);
+    $display("crossing trials: core resets answered %0d times with an error and %0d times without", core_errors, core_answers);
+    if (ring_landed == 0 || ring_landed == ring_trials || core_errors == 0 || core_answers == 0)
+      report("crossing trials did not reach both outcomes on each side");
 
     // a write during a core reset is answered with an error and lost
     wait (!ring_busy);
