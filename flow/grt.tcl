@@ -24,12 +24,14 @@ check_placement -verbose
 check_antennas
 
 # Timing on global routes
+# This OpenROAD's report_worst_slack takes no corner, so each corner's endpoints come from report_checks.
 estimate_parasitics -global_routing
-foreach corner {slow fast} {
-  puts "\n==== Setup and hold, $corner corner"
-  report_worst_slack -max -corner $corner -digits 3
-  report_worst_slack -min -corner $corner -digits 3
-}
-report_tns -digits 3
 report_design_area
 write_db $build_dir/grt.odb
+
+foreach corner {slow fast} {
+  puts "\n==== Setup and hold, $corner corner"
+  report_checks -path_delay max -corner $corner -digits 3 -format end
+  report_checks -path_delay min -corner $corner -digits 3 -format end
+}
+report_tns -digits 3
