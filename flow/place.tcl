@@ -7,6 +7,51 @@ read_constraints constraints/ebtrack_func.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
+# Corner keep-outs
+# Every net that joins band N to band S on one side of the die must pass the inner ends of the centre
+# SRAM row, where only the halo and the spine are open. We keep cells out of the spine edge beside that
+# row and out of the band corners next to it, so that those wires find free tracks there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set quarter [expr {([$core yMax] - [$core yMin]) / 4}]
+set corner_reach [expr {round(60.0 * $dbu)}]
+set spine_reach [expr {round(($macro_halo + 40.0) * $dbu)}]
+set centre_row {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box yMax] > $centre_y - $quarter && [$box yMin] < $centre_y + $quarter} {
+    lappend centre_row $box
+  }
+}
+if {[llength $centre_row] != 4} {
+  error "Placement: found [llength $centre_row] SRAMs in the centre row, expected 4"
+}
+
+foreach side {west east} {
+  set boxes [lmap box $centre_row {
+    expr {([$box xMax] < $centre_x) == ($side eq "west") ? $box : [continue]}
+  }]
+  set bottom [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+  set top [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+  if {$side eq "west"} {
+    set inner [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+    set left [expr {$inner - $corner_reach}]
+    set right [expr {$inner + $spine_reach}]
+  } else {
+    set inner [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+    set left [expr {$inner - $spine_reach}]
+    set right [expr {$inner + $corner_reach}]
+  }
+  set keepout [odb::dbBlockage_create $block $left [expr {$bottom - $corner_reach}] $right [expr {$top + $corner_reach}]]
+  $keepout setSoft
+  puts [format "Placement: %s corner keep-out %.1f %.1f %.1f %.1f um" $side \
+    [expr {double($left) / $dbu}] [expr {double($bottom - $corner_reach) / $dbu}] \
+    [expr {double($right) / $dbu}] [expr {double($top + $corner_reach) / $dbu}]]
+}
+
 # Timing-driven, since the snapshot capture and the accumulator loop need their cells close together.
 global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven
 
