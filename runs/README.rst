@@ -77,3 +77,13 @@ Each row is one run of the flow on the full design at 7.518 ns. Slack is setup a
      - n/a
      - n/a
      - :doc:`05-clock-tree`
+   * - 7
+     - 51afde2, 3ae54eb
+     - global route
+     - -0.344 (after the tree)
+     - -14.482
+     - -0.088 fast
+     - 0
+     - n/a
+     - 1,718,976
+     - :doc:`05-congestion`
