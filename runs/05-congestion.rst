@@ -101,4 +101,4 @@ Global route now ends without overflow, after 24 of the 50 extra iterations. We 
 
 Timing after the tree is worse than before. The worst setup path runs from ``u_product.factor_row[0][12]`` at y 1,183 um to ``shared_product[190]`` through a cell at y 601 um and a string of 27 ``rebuffer`` cells. It stays in the middle of the spine, near x 1,000 um, away from both boxes. This is the string of rebuffers that setup repair is known to build on a side path before it gives up. The new hold miss is the snapshot capture into ``u_snap_in.beat_data[78]``, a flop at x 19 um and y 1,089 um by the west edge, and it remains after 948 hold buffers. Neither path comes near the blockages, so we take both as effects of the changed placement, to be mended in timing closure. Run 6 also ended the clock-tree stage short of setup, at -0.066 ns.
 
-Detailed routing and DRC were not run, and the database was not streamed.
+The stage did not finish. Its first round of antenna repair found 209 violations and inserted 78 jumpers on 65 nets, and it was still running 18 minutes later when we stopped it. So there is no database after global route and no timing on global routes yet. Detailed routing and DRC were not run, and the database was not streamed.

@@ -79,7 +79,7 @@ Each row is one run of the flow on the full design at 7.518 ns. Slack is setup a
      - :doc:`05-clock-tree`
    * - 7
      - 51afde2, 3ae54eb
-     - global route
+     - global route (antenna repair unfinished)
      - -0.344 (after the tree)
      - -14.482
      - -0.088 fast
