@@ -86,4 +86,4 @@ Each row is one run of the flow on the full design at 7.518 ns. Slack is setup a
      - 0
      - n/a
      - 1,718,976
-     - :doc:`05-congestion`
+     - :doc:`06-congestion`

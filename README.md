@@ -8,17 +8,17 @@ The picture is the placed database of run 5 (RTL 51afde2, flow e75289e): set 0 b
 
 ## Targets and results
 
-The design is **not signed off**. It has been placed and given a clock tree, and global routing still overflows. Unless a row says otherwise, figures are from run 5 (RTL 51afde2, flow e75289e), at the slow corner with 5% OCV and the 225 ps uncertainty, ideal clocks and placement parasitics. Run 6 (flow 9472de4) is the clock tree on the same netlist. Function figures are from commit 193c23c.
+The design is **not signed off**. It has been placed, given a clock tree and routed globally without overflow, but not routed in detail. Unless a row says otherwise, figures are from run 5 (RTL 51afde2, flow e75289e), at the slow corner with 5% OCV and the 225 ps uncertainty, ideal clocks and placement parasitics. Run 6 (flow 9472de4) is the clock tree on the same netlist. Function figures are from commit 193c23c.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock, setup | 7.518 ns | +0.022 ns at placement (run 5), -0.066 ns after the tree (run 6) | open |
+| core clock, setup | 7.518 ns | +0.022 ns at placement (run 5), -0.344 ns after the tree (run 7) | open |
 | trial placement within 5% of the period | -0.38 ns | +0.022 ns (run 5) | met |
 | scatter accumulate loop in one cycle | 0 ns | +0.608 ns at placement | met at placement |
 | snapshot input and ready, 4.9 ns budgets | 0 ns | +0.224 ns capture, +1.415 ns `snap_ready` | met at placement |
 | weight outputs, 3.0 ns budget | 0 ns | +2.814 ns | met at placement |
 | SRAM read capture | 0 ns | +0.768 ns | met at placement |
-| hold, fast corner | 0 ns | +0.001 ns after the tree (run 6) | open until routed |
+| hold, fast corner | 0 ns | -0.088 ns after the tree (run 7) | open |
 | core insertion delay | 2.7 ns | 2.582 ns max, 2.315 ns mean (run 6) | met before routing |
 | port registers near the mean arrival | 300 ps | -0.096 to +0.255 ns (run 6) | met before routing |
 | throughput, `bench_block_cycles` | 8,448 cycles | 8,448 | met |
@@ -26,7 +26,7 @@ The design is **not signed off**. It has been placed and given a clock tree, and
 | planned size | 33,000 cells (check at 1.5 x 66,000) | 46,077 logic cells, 93,499 with ABC buffers | within the size check, 40% over plan |
 | outline | 50% starting utilization, width 1.3 x height | 2,044.32 x 1,572.48 um core, 50.0% at the floorplan | computed, not frozen |
 | scan | 8 core chains of at most 800 flops, 1 ring chain | 7 chains of 785 and one of 781, ring chain 74 | met |
-| global route | no overflow | 27 overflows at the centre SRAM row corners (run 6) | open |
+| global route | no overflow | 0 overflows with soft blockages at the centre row corners (run 7, flow 3ae54eb), antenna repair not finished | met at global route |
 | static IR drop | 3% per rail | not run | open |
 | layers | signals Metal1 to Metal5, nothing on TopMetal2 | held by `scripts/check_floorplan.tcl` on the placed database | met at placement |
 | DRC, LVS, antennas, equivalence, crossings, power | SIGNOFF PASS | not run | open |
@@ -37,8 +37,8 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design revi
 
 Open:
 
-- Global routing overflows where the spine meets the centre SRAM row, so there is no routed database, GDS or sign-off run yet (`runs/05-clock-tree.rst`).
-- After the tree, setup misses by 0.066 ns on a multiplier, `scan_en` is not buffered, and slew repair is not run.
+- Global routing is clear of overflow since run 7, but its antenna repair has not finished, so there is no routed database, GDS or sign-off run yet (`runs/06-congestion.rst`).
+- After the tree, setup misses by 0.344 ns on a multiplier path strung with repair buffers and hold by 0.088 ns at the fast corner (run 7), `scan_en` is not buffered, and slew repair is not run.
 - The clock tree uses the tree builder's H-tree for the band branches, not a trunk drawn up the spine.
 - Five surviving mutants need better tests or reasons (`doc/verification.rst`).
 - RTL freeze, gate-level simulation, the scan flush and four-state reset simulations, rev B and its ECO.
