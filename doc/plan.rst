@@ -101,7 +101,7 @@ The product y = R v uses each stored entry twice, directly and conjugated. For e
            y_j = sat_24(y_j + rnd(conj(R_ij) * v_i, 9))
    y_i = sat_24(y_i + sat_24(s))
 
-Every y starts at 0. Products are exact complex products, (a + jb)(c + jd) = (ac - bd) + j(ad + bc). The order matters only where saturation is reached, and it is the order above: y_j gets its conjugate terms from rows 0 to j-1 in row order, then row j's own sum. Saturation is reached only for vectors and matrices near full scale.
+Every y starts at 0. Products are exact complex products, (a + jb)(c + jd) = (ac - bd) + j(ad + bc). The order matters only where saturation is reached, and it is the order above: y_j gets its conjugate terms from rows 0 to j-1 in row order, then row j's own sum. With |R| <= 16,384 and |v| <= 2^15 every y_i stays below about 5.93 x 10^6, under 2^23, so the product never reaches saturation. The saturation is kept because the projection's result has no such bound by the same argument, although no input has been found that saturates it.
 
 Projection
 ~~~~~~~~~~

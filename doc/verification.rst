@@ -21,7 +21,7 @@ Runs
    * - ``ring``
      - every register, unmapped addresses, forwarding with hops 1 to 7 and with ``done`` set, back-to-back packets, a packet arriving while the slice holds one
    * - ``fullscale``
-     - full-scale elements, covariance at its bound, accumulator saturation
+     - full-scale elements, covariance at its bound, and the product at its largest value, about 5.93 x 10^6, which stays below the accumulator's saturation
    * - ``threshold``
      - the smallest term that accumulates at k = 4 and k = 7
    * - ``swap``
@@ -38,7 +38,7 @@ Runs
 Results
 -------
 
-From ``signoff run --only bench,mutants,coverage`` on commit 193c23c (all eleven runs pass):
+From ``signoff run --only bench,mutants,coverage`` on the commit that adds the timed level reads to the bench (all eleven runs pass):
 
 .. list-table::
    :header-rows: 1
@@ -59,18 +59,17 @@ From ``signoff run --only bench,mutants,coverage`` on commit 193c23c (all eleven
      - 28 of 30
      - 26 of 30
    * - mutants caught, control logic
-     - 17 of 20
+     - 18 of 20
      - 14 of 20
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-These survived and still need a better test or a reason. None has one yet.
+These four survived. Each changes only the activity of an SRAM port or a read whose data no output uses, as far as we can see, but none has been proved equivalent. The ``level_write`` mutant that survived earlier is now caught by timed reads of ``LEVELk`` in the workload run.
 
 - ``ebt_normalize``, the read enable of the scaling pass held high. It only adds accumulator reads that nothing uses, as far as we can see.
 - ``u_bank_s1_b0.b_wr_en`` without its reset. It can only give one write in the first cycle after reset, into a set whose contents the first block overwrites before reading.
 - ``u_bank_s1_b3.a_hit`` with its bank compare inverted.
-- ``ebt_normalize`` ``level_write`` with its cycle compare inverted. The level value is already final in the cycles before ``LEVEL_CYCLE``, so only a ring read of ``LEVELk`` inside beam k's second normalization phase would see the early update. A timed read is the test to add.
 - ``u_bank_s0_b2.b_read_hit`` with the set compare stuck true. It adds product reads on port B of the accumulating set, whose data nothing uses.
 
 Not yet run: gate-level simulation, the scan shift simulation through every chain, and the four-state reset simulation in Icarus.

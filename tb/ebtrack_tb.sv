@@ -152,6 +152,11 @@ module ebtrack_tb;
     return $sqrt(-2.0 * $ln(u1)) * $cos(6.283185307179586 * u2);
   endfunction
 
+  // Loop bounds held in variables keep the simulator from unrolling the
+  // element loops at every call site
+  int elements = 32;
+  int beats = 8;
+
   // Entry order of the covariance lane
   int entry_row [528];
   int entry_col [528];
@@ -159,8 +164,8 @@ module ebtrack_tb;
   initial begin
     int n;
     n = 0;
-    for (int i = 0; i < 32; i++)
-      for (int j = i; j < 32; j++) begin
+    for (int i = 0; i < elements; i++)
+      for (int j = i; j < elements; j++) begin
         entry_row[n] = i;
         entry_col[n] = j;
         n++;
@@ -340,7 +345,7 @@ module ebtrack_tb;
     if (random_inputs) begin
       snap_valid = rand32() % 3 != 0;
       snap_sos = rand32() % 5 == 0;
-      snap_data = {rand32(), rand32(), rand32()};
+      snap_data = 80'({rand32(), rand32(), rand32()});
       return;
     end
     if (q_sos.size() > 0 && core_cycle >= q_not_before[0]
@@ -352,7 +357,7 @@ module ebtrack_tb;
       // sos and data are read only with a taken beat, so idle cycles carry noise
       snap_valid = 1'b0;
       snap_sos = rand32() % 2 == 1;
-      snap_data = {rand32(), rand32(), rand32()};
+      snap_data = 80'({rand32(), rand32(), rand32()});
     end
   endtask
 
@@ -384,7 +389,7 @@ module ebtrack_tb;
   endfunction
 
   function automatic void push_snapshot(input int not_before);
-    for (int b = 0; b < 8; b++)
+    for (int b = 0; b < beats; b++)
       push_beat(b == 0, pack_beat(b), b == 0 ? not_before : 0);
   endfunction
 
@@ -415,7 +420,7 @@ module ebtrack_tb;
     real im;
     for (int s = 0; s < scene_count; s++)
       symbol[s] = 6.283185307179586 * rand_unit();
-    for (int e = 0; e < 32; e++) begin
+    for (int e = 0; e < elements; e++) begin
       re = scene_noise * rand_gauss();
       im = scene_noise * rand_gauss();
       for (int s = 0; s < scene_count; s++) begin
@@ -428,7 +433,7 @@ module ebtrack_tb;
   endfunction
 
   function automatic void make_constant_snapshot(input int re, input int im);
-    for (int e = 0; e < 32; e++) begin
+    for (int e = 0; e < elements; e++) begin
       x_re[e] = re;
       x_im[e] = im;
     end
@@ -476,14 +481,14 @@ module ebtrack_tb;
     real gain;
     real p_re;
     real p_im;
-    for (int b = 0; b < 8; b++)
+    for (int b = 0; b < beats; b++)
       for (int n = 0; n < 4; n++) begin
         ar[4 * b + n] = int'($signed(assembly[b][20 * n +: 10]));
         ai[4 * b + n] = int'($signed(assembly[b][20 * n + 10 +: 10]));
       end
     gain = 1.0 / real'(1 << shift);
-    for (int i = 0; i < 32; i++)
-      for (int j = 0; j < 32; j++) begin
+    for (int i = 0; i < elements; i++)
+      for (int j = 0; j < elements; j++) begin
         p_re = real'(ar[i] * ar[j] + ai[i] * ai[j]);
         p_im = real'(ai[i] * ar[j] - ar[i] * ai[j]);
         float_re[i][j] += (p_re / 32.0 - float_re[i][j]) * gain;
@@ -515,6 +520,7 @@ module ebtrack_tb;
   int  sweep_beams = 0;
   int  sweep_count = 0;
   int  blocks_count = 0;
+  bit  blocks_known = 1'b1;
   logic [3:0] stored = '0;
   logic [3:0] stored_known = '1;
   logic [3:0] level_zero = '1;
@@ -555,6 +561,7 @@ module ebtrack_tb;
     next_sweep = -1;
     sweep_start = -1;
     blocks_count = 0;
+    blocks_known = 1'b1;
     stored = '0;
     stored_known = '1;
     level_zero = '1;
@@ -565,8 +572,8 @@ module ebtrack_tb;
     scratch_known = 1'b1;
     float_snapshots = 0;
     float_blocks = 0;
-    for (int i = 0; i < 32; i++)
-      for (int j = 0; j < 32; j++) begin
+    for (int i = 0; i < elements; i++)
+      for (int j = 0; j < elements; j++) begin
         float_re[i][j] = 0.0;
         float_im[i][j] = 0.0;
       end
@@ -613,9 +620,15 @@ module ebtrack_tb;
     // Sweep start samples beams_minus_one
     if (cycle == next_sweep) begin
       sweep_start = cycle;
-      sweep_beams = ctrl_known ? int'(ctrl_reg[5:4]) + 1 : 0;
+      sweep_beams = int'(ctrl_reg[5:4]) + 1;
       next_sweep = -1;
       sweep_count++;
+      if (!ctrl_known) begin
+        // the beam count is unknown, so the schedule and BLOCKS are too
+        sweep_start = -1;
+        blocks_known = 1'b0;
+        stored_known = '0;
+      end
       for (int k = 0; k < 4; k++)
         if (k >= sweep_beams && stored[k]) begin
           stored_known[k] = 1'b0;
@@ -634,16 +647,14 @@ module ebtrack_tb;
     pred_value[1][cycle % PRED_DEPTH] = ctrl_reg;
     pred_known[1][cycle % PRED_DEPTH] = shadow_ok && ctrl_known;
     pred_value[2][cycle % PRED_DEPTH] = status;
-    pred_known[2][cycle % PRED_DEPTH] = shadow_ok && stored_known == 4'hf && sweep_beams > 0;
+    pred_known[2][cycle % PRED_DEPTH] = shadow_ok && stored_known == 4'hf;
     pred_value[3][cycle % PRED_DEPTH] = 16'(blocks_count);
-    pred_known[3][cycle % PRED_DEPTH] = shadow_ok;
+    pred_known[3][cycle % PRED_DEPTH] = shadow_ok && blocks_known;
     pred_value[4][cycle % PRED_DEPTH] = 16'(sos_count);
     pred_known[4][cycle % PRED_DEPTH] = shadow_ok;
     pred_value[5][cycle % PRED_DEPTH] = scratch_reg;
     pred_known[5][cycle % PRED_DEPTH] = shadow_ok && scratch_known;
     pred_level_zero[cycle % PRED_DEPTH] = shadow_ok ? level_zero : 4'h0;
-    if (sweep_start < 0 && stored_known == 4'hf)
-      pred_known[2][cycle % PRED_DEPTH] = shadow_ok;
 
     // Ready
     pred_ready = core_age >= 1 && slot_free(exp_beat);
@@ -660,7 +671,7 @@ module ebtrack_tb;
           expected_beam = k;
           expected_elem = cycle - sweep_start - weight_offset(k);
         end
-    if (shadow_ok && core_checking && sweep_beams > 0) begin
+    if (shadow_ok && core_checking) begin
       if (expected_beam < 0 && wgt_valid !== 1'b0)
         report($sformatf("wgt_valid outside the sweep schedule (sweep start %0d, cycle %0d)", sweep_start, cycle));
       if (expected_beam >= 0 && (wgt_valid !== 1'b1 || wgt_beam !== 2'(expected_beam) || wgt_elem !== 5'(expected_elem)))
@@ -796,7 +807,7 @@ module ebtrack_tb;
         sweep_first.push_back(core_cycle);
         seen_sweeps++;
       end
-      burst_beam = wgt_beam;
+      burst_beam = int'(wgt_beam);
       burst_elem = 0;
     end
     if (core_checking && (wgt_beam !== 2'(burst_beam) || wgt_elem !== 5'(burst_elem)))
@@ -810,12 +821,12 @@ module ebtrack_tb;
   // Core sampling, just before each rising edge of clk
   task automatic sample_core();
     if (core_checking) begin
-      compare("snap_ready", model_snap_ready, snap_ready);
-      compare("wgt_valid", model_wgt_valid, wgt_valid);
-      compare("wgt_beam", model_wgt_beam, wgt_beam);
-      compare("wgt_elem", model_wgt_elem, wgt_elem);
-      compare("wgt_data", model_wgt_data, wgt_data);
-      compare("scan_out[7:0]", model_scan_out[7:0], scan_out[7:0]);
+      compare("snap_ready", 32'(model_snap_ready), 32'(snap_ready));
+      compare("wgt_valid", 32'(model_wgt_valid), 32'(wgt_valid));
+      compare("wgt_beam", 32'(model_wgt_beam), 32'(wgt_beam));
+      compare("wgt_elem", 32'(model_wgt_elem), 32'(wgt_elem));
+      compare("wgt_data", 32'(model_wgt_data), 32'(wgt_data));
+      compare("scan_out[7:0]", 32'(model_scan_out[7:0]), 32'(scan_out[7:0]));
       if (scan_out[7:0] !== 8'b0)
         report($sformatf("scan_out[7:0] not low in functional mode: %0h", scan_out[7:0]));
       if (rst_n !== 1'b1 && (snap_ready !== 1'b0 || wgt_valid !== 1'b0))
@@ -846,9 +857,9 @@ module ebtrack_tb;
   task automatic sample_ring();
     packet_t packet;
     if (ring_checking) begin
-      compare("ring_out_valid", model_ring_out_valid, ring_out_valid);
-      compare("ring_out_data", model_ring_out_data, ring_out_data);
-      compare("scan_out[8]", model_scan_out[8], scan_out[8]);
+      compare("ring_out_valid", 32'(model_ring_out_valid), 32'(ring_out_valid));
+      compare("ring_out_data", 32'(model_ring_out_data), 32'(ring_out_data));
+      compare("scan_out[8]", 32'(model_scan_out[8]), 32'(scan_out[8]));
       if (scan_out[8] !== 1'b0)
         report("scan_out[8] not low in functional mode");
       if (ring_out_valid !== 1'b1 && ring_out_data !== 16'b0)
@@ -892,7 +903,7 @@ module ebtrack_tb;
     return -1;
   endfunction
 
-  // Drives a packet with its header in ring cycle at (or the next free one)
+  // Packet with its header in ring cycle at, or the next one free
   task automatic ring_send(input logic [15:0] header, input logic [15:0] data, input bit valid_on_data,
                            input int at, output int r);
     // send at once when called in the low phase of the requested cycle
@@ -932,7 +943,7 @@ module ebtrack_tb;
     end
   endtask
 
-  // One register access; checks what the interface fixes when no reset interferes
+  // One register access, checked in full when no reset interferes
   bit    last_answered;
   bit    last_error;
   logic [15:0] last_data;
@@ -999,7 +1010,7 @@ module ebtrack_tb;
             && packet.data !== pred_value[slot][c % PRED_DEPTH])
           report($sformatf("read of %0h in core cycle %0d: expected %0h seen %0h",
                            addr, c, pred_value[slot][c % PRED_DEPTH], packet.data));
-        if (!write && addr >= 8'h08 && addr <= 8'h0b && pred_level_zero[c % PRED_DEPTH][addr - 8'h08]
+        if (!write && addr >= 8'h08 && addr <= 8'h0b && pred_level_zero[c % PRED_DEPTH][2'(addr)]
             && packet.data !== 16'h0)
           report($sformatf("LEVEL%0d read %0h before beam %0d had an output phase", addr - 8'h08, packet.data, addr - 8'h08));
       end
@@ -1085,7 +1096,7 @@ module ebtrack_tb;
 
   // Seed vectors: 2047 + j0 at element k (32,767 rounds to 2048 and saturates)
   task automatic expect_seed(input int beam, input string what);
-    for (int e = 0; e < 32; e++) begin
+    for (int e = 0; e < elements; e++) begin
       if (e == beam && weight_log[beam][e] !== 24'h0007ff)
         report($sformatf("%s: beam %0d element %0d weight %0h, expected the seed 7ff", what, beam, e, weight_log[beam][e]));
       if (e != beam && weight_log[beam][e] !== 24'h0)
@@ -1103,7 +1114,7 @@ module ebtrack_tb;
     dot_im = 0.0;
     norm_w = 0.0;
     norm_v = 0.0;
-    for (int e = 0; e < 32; e++) begin
+    for (int e = 0; e < elements; e++) begin
       dot_re += weight_re(beam, e) * v_re[e] + weight_im(beam, e) * v_im[e];
       dot_im += weight_re(beam, e) * v_im[e] - weight_im(beam, e) * v_re[e];
       norm_w += real'(weight_re(beam, e) * weight_re(beam, e) + weight_im(beam, e) * weight_im(beam, e));
@@ -1128,16 +1139,16 @@ module ebtrack_tb;
     real dot_im;
     real norm;
     for (int m = 0; m < count; m++) begin
-      for (int e = 0; e < 32; e++) begin
+      for (int e = 0; e < elements; e++) begin
         v_re[e] = $cos(0.7 * e * (m + 1)) + 0.1;
         v_im[e] = $sin(1.3 * e * (m + 1));
       end
       for (int step = 0; step < 400; step++) begin
-        for (int i = 0; i < 32; i++) begin
+        for (int i = 0; i < elements; i++) begin
           y_re[i] = 0.0;
           y_im[i] = 0.0;
-          for (int j = 0; j < 32; j++) begin
-            // The block matrix holds the upper triangle of the device's view; use it for both halves
+          for (int j = 0; j < elements; j++) begin
+            // The device keeps the upper triangle only, so mirror it here too
             real a_re;
             real a_im;
             if (i <= j) begin
@@ -1154,26 +1165,26 @@ module ebtrack_tb;
         for (int p = 0; p < m; p++) begin
           dot_re = 0.0;
           dot_im = 0.0;
-          for (int e = 0; e < 32; e++) begin
+          for (int e = 0; e < elements; e++) begin
             dot_re += eigen_re[p][e] * y_re[e] + eigen_im[p][e] * y_im[e];
             dot_im += eigen_re[p][e] * y_im[e] - eigen_im[p][e] * y_re[e];
           end
-          for (int e = 0; e < 32; e++) begin
+          for (int e = 0; e < elements; e++) begin
             y_re[e] -= dot_re * eigen_re[p][e] - dot_im * eigen_im[p][e];
             y_im[e] -= dot_re * eigen_im[p][e] + dot_im * eigen_re[p][e];
           end
         end
         norm = 0.0;
-        for (int e = 0; e < 32; e++)
+        for (int e = 0; e < elements; e++)
           norm += y_re[e] * y_re[e] + y_im[e] * y_im[e];
         norm = $sqrt(norm);
         eigen_value[m] = norm;
-        for (int e = 0; e < 32; e++) begin
+        for (int e = 0; e < elements; e++) begin
           v_re[e] = y_re[e] / norm;
           v_im[e] = y_im[e] / norm;
         end
       end
-      for (int e = 0; e < 32; e++) begin
+      for (int e = 0; e < elements; e++) begin
         eigen_re[m][e] = v_re[e];
         eigen_im[m][e] = v_im[e];
       end
@@ -1189,7 +1200,7 @@ module ebtrack_tb;
     return q / 64.0;
   endfunction
 
-  // Tests ------------------------------------------------------------------
+  // Tests
 
   task automatic set_scene_workload();
     scene_count = 3;
@@ -1199,6 +1210,7 @@ module ebtrack_tb;
   endtask
 
   bit poller_on = 1'b0;
+  bit poller_done = 1'b0;
 
   task automatic ring_poller();
     logic [15:0] data;
@@ -1207,6 +1219,53 @@ module ebtrack_tb;
       ring_read(addresses[n % 7], data);
       wait_ring_cycles(rand_range(2, 12));
     end
+    poller_done = 1'b1;
+  endtask
+
+  // Read LEVELk with the core taking the read in [low, high]
+  task automatic timed_level_read(input int beam, input int low, input int high, output bit done);
+    int r;
+    logic [15:0] data;
+    done = 1'b0;
+    r = (last_send + 10 > ring_cycle + 2) ? last_send + 10 : ring_cycle + 2;
+    while (request_cycle(r) < low || !request_is_clean(r))
+      r++;
+    if (request_cycle(r) > high)
+      return;
+    ring_access(1'b0, 8'(8 + beam), 16'h0, r);
+    done = last_c >= low && last_c <= high;
+  endtask
+
+  // LEVELk changes in the first cycle of beam k's output phase, so read it
+  // once in the normalization phase before and once just after
+  task automatic level_timing(input int sweeps);
+    int start;
+    int phase;
+    bit done;
+    int reads;
+    reads = 0;
+    repeat (sweeps) begin
+      while (next_sweep < 0)
+        @(negedge clk);
+      start = next_sweep;
+      poller_on = 1'b0;
+      wait (poller_done);
+      for (int k = 0; k < 4; k++) begin
+        phase = start + weight_offset(k) - 4;
+        timed_level_read(k, phase - 120, phase - 1, done);
+        reads += done;
+        timed_level_read(k, phase, phase + 60, done);
+        reads += done;
+      end
+      poller_done = 1'b0;
+      poller_on = 1'b1;
+      fork
+        ring_poller();
+      join_none
+    end
+    $display("%0d of %0d timed LEVEL reads landed in their windows", reads, 8 * sweeps);
+    if (reads < 6 * sweeps)
+      report($sformatf("only %0d of %0d timed LEVEL reads landed in their windows", reads, 8 * sweeps));
   endtask
 
   task automatic test_workload();
@@ -1218,6 +1277,7 @@ module ebtrack_tb;
     fork
       ring_poller();
     join_none
+    level_timing(2);
     wait_sweeps(3, 1);
     figure = sweep_first[2] - sweep_first[1];
     $display("sweep starts of beam 0 weights at core cycles %0d %0d %0d", sweep_first[0], sweep_first[1], sweep_first[2]);
@@ -1230,7 +1290,7 @@ module ebtrack_tb;
       report($sformatf("only %0d beats taken", beats_taken));
     feeder_on = 1'b0;
     poller_on = 1'b0;
-    wait (!ring_busy);
+    wait (poller_done);
   endtask
 
   // Start-of-snapshot errors and gaps in valid
@@ -1348,7 +1408,6 @@ module ebtrack_tb;
     bit found;
     packet_t packet;
     int r;
-    int target;
 
     // random start state
     random_inputs = 1'b1;
@@ -1386,9 +1445,15 @@ module ebtrack_tb;
     release_cycle = core_cycle;
     wait (core_sync == 2);
     wait_core_cycles(6);
+
+    // the release falls in cycle release_cycle, so core cycle 0 is two later
+    first_taken = -1;
     foreach (taken_cycle_log[i])
-      if (taken_cycle_log[i] >= release_cycle - 2 && taken_cycle_log[i] <= release_cycle + 1)
-        report($sformatf("beat taken in core cycle %0d, before core cycle 1", taken_cycle_log[i]));
+      if (first_taken < 0 && taken_cycle_log[i] >= release_cycle - 30)
+        first_taken = taken_cycle_log[i];
+    if (first_taken != release_cycle + 3)
+      report($sformatf("first beat after the core reset taken in cycle %0d, core cycle 1 is %0d",
+                       first_taken, release_cycle + 3));
     expect_read(8'h05, 16'h0000, "SCRATCH after a core reset");
     expect_read(8'h01, 16'h0034, "CTRL after a core reset");
     expect_read(8'h03, 16'h0000, "BLOCKS after a core reset");
@@ -1408,10 +1473,6 @@ module ebtrack_tb;
         pulse_reset(1'b0, 1'b1, 200.0);
       end
     join
-    // ring cycle 0 starts at the second ring edge after the release
-    target = ring_cycle + 2;
-    if (ring_edge_time(ring_cycle) - $realtime < 0.0)
-      target = ring_cycle + 2;
     ring_busy = 1'b0;
     last_send = -100;
     wait (ring_sync == 2);
@@ -1645,7 +1706,7 @@ module ebtrack_tb;
 
   // Full scale and threshold amplitudes
   task automatic check_uniform_beam(input int beam, input int re, input int im, input string what);
-    for (int e = 0; e < 32; e++)
+    for (int e = 0; e < elements; e++)
       if (weight_re(beam, e) < re - 1 || weight_re(beam, e) > re + 1
           || weight_im(beam, e) < im - 1 || weight_im(beam, e) > im + 1)
         report($sformatf("%s: beam %0d element %0d weight %0d, %0d, expected about %0d, %0d",
@@ -1668,7 +1729,7 @@ module ebtrack_tb;
 
     // k = 0: corners in a random pattern; the last snapshot is the matrix
     for (int s = 0; s < 16; s++) begin
-      for (int e = 0; e < 32; e++) begin
+      for (int e = 0; e < elements; e++) begin
         int pick;
         pick = rand_range(0, 3);
         x_re[e] = corners[pick][0];
@@ -1676,15 +1737,15 @@ module ebtrack_tb;
       end
       push_snapshot(0);
     end
-    for (int e = 0; e < 32; e++) begin
+    for (int e = 0; e < elements; e++) begin
       v_re[e] = real'(x_re[e]);
       v_im[e] = real'(x_im[e]);
     end
     wait_sweeps(1, 4);
     check_uniform_beam(0, 362, 0, "full-scale uniform matrix");
 
-    // k = 4: full-scale plane waves that swap direction every half block,
-    // which drives the projections of the later beams into saturation
+    // k = 4: full-scale plane waves that turn to an orthogonal direction
+    // every half block, so each sweep starts from a stale basis
     wait_sweeps(2, 1);
     correlation = beam_correlation(0, v_re, v_im);
     $display("full-scale corners: beam 0 correlation with the last snapshot %0.4f", correlation);
@@ -1704,7 +1765,7 @@ module ebtrack_tb;
     // k = 0: amplitude 4 sits at the threshold |P| = 16
     write_ctrl(0, 4);
     for (int s = 0; s < 16; s++) begin
-      for (int e = 0; e < 32; e++) begin
+      for (int e = 0; e < elements; e++) begin
         x_re[e] = rand_range(-4, 4);
         x_im[e] = rand_range(-4, 4);
       end
@@ -1736,7 +1797,7 @@ module ebtrack_tb;
 
     // random elements around |x|^2 = 256
     for (int s = 0; s < 16; s++) begin
-      for (int e = 0; e < 32; e++) begin
+      for (int e = 0; e < elements; e++) begin
         int re;
         int im;
         do begin
@@ -1757,7 +1818,7 @@ module ebtrack_tb;
     wait (core_sync == 2);
     write_ctrl(7, 2);
     for (int s = 0; s < 16; s++) begin
-      for (int e = 0; e < 32; e++) begin
+      for (int e = 0; e < elements; e++) begin
         x_re[e] = (e % 3 == 0) ? 32 : rand_range(-46, 46);
         x_im[e] = (e % 3 == 0) ? 32 : rand_range(-46, 46);
       end
@@ -1868,7 +1929,7 @@ module ebtrack_tb;
 
     // real random elements give a real matrix and real bases
     for (int s = 0; s < 16; s++) begin
-      for (int e = 0; e < 32; e++) begin
+      for (int e = 0; e < elements; e++) begin
         x_re[e] = rand_range(-200, 200);
         x_im[e] = 0;
       end
@@ -1892,7 +1953,7 @@ module ebtrack_tb;
     wait_sweeps(3, 4);
     if (weight_log[0][0] !== 24'h0007ff && weight_log[0][0] !== 24'h000800)
       report($sformatf("single-element matrix: beam 0 element 0 weight %0h", weight_log[0][0]));
-    for (int e = 1; e < 32; e++)
+    for (int e = 1; e < elements; e++)
       if (weight_log[0][e] !== 24'h0)
         report($sformatf("single-element matrix: beam 0 element %0d weight %0h", e, weight_log[0][e]));
     for (int k = 1; k < 4; k++)
@@ -1933,7 +1994,7 @@ module ebtrack_tb;
     if (weight_sweep[0] != float_blocks && float_blocks != blocks_needed)
       $display("float blocks %0d, sweeps %0d", float_blocks, weight_sweep[0]);
     float_eigen(2);
-    for (int e = 0; e < 32; e++) begin
+    for (int e = 0; e < elements; e++) begin
       steer_re[e] = $cos(scene_step[0] * e);
       steer_im[e] = $sin(scene_step[0] * e);
       top_re[e] = eigen_re[0][e];
@@ -1947,7 +2008,7 @@ module ebtrack_tb;
       real dot_im;
       dot_re = 0.0;
       dot_im = 0.0;
-      for (int e = 0; e < 32; e++) begin
+      for (int e = 0; e < elements; e++) begin
         dot_re += top_re[e] * steer_re[e] + top_im[e] * steer_im[e];
         dot_im += top_re[e] * steer_im[e] - top_im[e] * steer_re[e];
       end
@@ -1959,21 +2020,22 @@ module ebtrack_tb;
     $display("float: beam 0 against the float eigenvector %0.4f, against the satellite %0.4f (float %0.4f)",
              to_top, to_satellite, float_to_satellite);
 
-    // After five blocks at k = 7 the matrix holds about 62 snapshots' worth,
-    // which puts the satellite's eigenvector about 0.9 from its steering
-    // vector; two power steps a sweep settle the device within a few percent
-    // of the float eigenvector.
+    // After five blocks at k = 7 the matrix weighs about 90 snapshots, which
+    // leaves the satellite's eigenvector about 0.93 from its steering vector.
+    // Two power steps a sweep keep beam 0 within a few tenths of a percent of
+    // the float eigenvector.
     if (to_top < 0.95)
       report($sformatf("beam 0 against the float eigenvector: correlation %0.4f below 0.95", to_top));
     if (to_satellite < 0.8)
       report($sformatf("beam 0 against the satellite: correlation %0.4f below 0.8", to_satellite));
 
-    // A rounding bias adds a matrix of its own, which shows as a level above
-    // what the float matrix can give.
-    if (level_to_eigen(levels[0]) < 0.9 * eigen_value[0] || level_to_eigen(levels[0]) > 1.1 * eigen_value[0])
+    // LEVEL0 is |R v| for a converged v, so it sits at or just below the float
+    // eigenvalue. Truncating the update instead of rounding it, half an LSB per
+    // snapshot, already lifts it by 2% and the second eigenvalue by 10%.
+    if (level_to_eigen(levels[0]) < 0.97 * eigen_value[0] || level_to_eigen(levels[0]) > 1.01 * eigen_value[0])
       report($sformatf("LEVEL0 gives %0.1f against the float eigenvalue %0.1f", level_to_eigen(levels[0]), eigen_value[0]));
     for (int k = 1; k < 4; k++)
-      if (level_to_eigen(levels[k]) > 1.15 * eigen_value[1])
+      if (level_to_eigen(levels[k]) > 1.1 * eigen_value[1])
         report($sformatf("LEVEL%0d gives %0.1f, above the float second eigenvalue %0.1f", k, level_to_eigen(levels[k]), eigen_value[1]));
     for (int k = 1; k < 4; k++)
       if (beam_correlation(k, top_re, top_im) > 0.3)
@@ -1998,7 +2060,7 @@ module ebtrack_tb;
       make_scene_snapshot();
       push_snapshot(0);
     end
-    while (!(exp_beat == 3 && assembling >= 0 && beats_taken >= 3 * 8 + 3))
+    while (!(exp_beat == 3 && beats_taken >= 3 * 8 + 3))
       @(negedge clk);
     pulse_reset(1'b1, 1'b0, 150.0);
     wait (core_sync == 2);
@@ -2144,6 +2206,7 @@ module ebtrack_tb;
   initial begin
     real limit_ns;
     string rev;
+    string revision;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -2156,7 +2219,8 @@ module ebtrack_tb;
     // ring_clk edges on even ones, so no edges of the two clocks coincide.
     core_first_rise = period_ns / 2.0;
     ring_first_rise = 13.3;
-    $display("test %s, seed %0d, clk %0.3f ns, revision %s", test_name, seed, period_ns, rev_b ? "B" : "base");
+    revision = rev_b ? "B" : "base";
+    $display("test %s, seed %0d, clk %0.3f ns, revision %s", test_name, seed, period_ns, revision);
 
     fork
       core_clock();
@@ -2164,12 +2228,8 @@ module ebtrack_tb;
       feeder();
     join_none
 
-    case (test_name)
-      "workload":   limit_ns = 400_000.0;
-      "swap":       limit_ns = 800_000.0;
-      "float":      limit_ns = 500_000.0;
-      default:      limit_ns = 400_000.0;
-    endcase
+    // Every run ends well inside its limit, which only catches a hang
+    limit_ns = test_name == "swap" ? 1_500_000.0 : 1_000_000.0;
     fork
       begin
         #(limit_ns);

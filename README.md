@@ -22,7 +22,7 @@ The design is **not signed off**. It has been placed, given a clock tree and rou
 | core insertion delay | 2.7 ns | 2.582 ns max, 2.315 ns mean (run 6) | met before routing |
 | port registers near the mean arrival | 300 ps | -0.096 to +0.255 ns (run 6) | met before routing |
 | throughput, `bench_block_cycles` | 8,448 cycles | 8,448 | met |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 26/30 and 14/20 | 11 of 11 runs, 100% lines, 97.5% branches, 28/30 and 17/20 | met (5 survivors listed in doc/verification.rst) |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 26/30 and 14/20 | 11 of 11 runs, 100% lines, 97.5% branches, 28/30 and 18/20 | met (4 survivors listed in doc/verification.rst) |
 | planned size | 33,000 cells (check at 1.5 x 66,000) | 46,077 logic cells, 93,499 with ABC buffers | within the size check, 40% over plan |
 | outline | 50% starting utilization, width 1.3 x height | 2,044.32 x 1,572.48 um core, 50.0% at the floorplan | computed, not frozen |
 | scan | 8 core chains of at most 800 flops, 1 ring chain | 7 chains of 785 and one of 781, ring chain 74 | met |
@@ -40,7 +40,7 @@ Open:
 - Global routing is clear of overflow since run 7, but its antenna repair has not finished, so there is no routed database, GDS or sign-off run yet (`runs/06-congestion.rst`).
 - After the tree, setup misses by 0.344 ns on a multiplier path strung with repair buffers and hold by 0.088 ns at the fast corner (run 7), `scan_en` is not buffered, and slew repair is not run.
 - The clock tree uses the tree builder's H-tree for the band branches, not a trunk drawn up the spine.
-- Five surviving mutants need better tests or reasons (`doc/verification.rst`).
+- Four surviving mutants need better tests or reasons (`doc/verification.rst`).
 - RTL freeze, gate-level simulation, the scan flush and four-state reset simulations, rev B and its ECO.
 
 ## Building and testing
