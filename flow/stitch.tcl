@@ -70,10 +70,13 @@ proc port_net {name} {
 }
 
 set enable [port_net scan_en]
+# The chain order, from scan_in to scan_out, one flop a line, for the shift simulation
+set order [open $build_dir/scan_chains.txt w]
 set index 0
 foreach chain $chains {
   set previous [port_net "scan_in\[$index\]"]
   foreach inst $chain {
+    puts $order "$index [$inst getName]"
     [$inst findITerm SCE] connect $enable
     [$inst findITerm SCD] connect $previous
     set previous [[$inst findITerm Q] getNet]
@@ -84,5 +87,6 @@ foreach chain $chains {
   puts [format "Stitch: chain %d, %d flops, clock %s" $index [llength $chain] [expr {$index < $scan_core_chains ? "clk" : "ring_clk"}]]
   incr index
 }
+close $order
 
 write_db $build_dir/stitch.odb
