@@ -92,11 +92,12 @@ clean:
 	rm -rf $(BUILD)
 
 # Clock tree, routing and layout
-.PHONY: cts grt route final gds check-insertion check-insertion-bad check-tm2 check-tm2-bad signoff-full
+.PHONY: cts grt route eco final gds check-insertion check-insertion-bad check-tm2 check-tm2-bad signoff-full
 
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -112,7 +113,10 @@ $(BUILD)/grt.odb: $(BUILD)/cts.odb $(call sources,flow/grt.tcl $(SETTINGS) $(SDC
 $(BUILD)/route.odb: $(BUILD)/grt.odb $(call sources,flow/drt.tcl $(SETTINGS))
 	$(OPENROAD) flow/drt.tcl 2>&1 | tee $(LOGS)/drt.log
 
-$(BUILD)/final.odb: $(BUILD)/route.odb $(call sources,flow/final.tcl $(SETTINGS))
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(call sources,flow/eco.tcl $(SETTINGS) $(SDC))
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+
+$(BUILD)/final.odb: $(BUILD)/eco.odb $(call sources,flow/final.tcl $(SETTINGS))
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(call sources,flow/gds.py)

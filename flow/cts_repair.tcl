@@ -32,7 +32,49 @@ unset_case_analysis [get_ports scan_en]
 # clocks repair_design ran for over ten minutes here without a result.
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10000
+repair_timing -setup -sequence "sizeup,swap,buffer" -max_passes 10000
+report_worst_slack -max -digits 3
+
+# Rebuffer strings
+# Setup repair can string rebuffer cells one behind the other on a side path and then fail on it, as it did
+# with 27 from u_product.factor_row to shared_product in run 7. We take out every string of four or more
+# and repair once more. No move removes buffers here, so the electrical repair of placement stands.
+proc rebuffer_strings {min_length} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} continue
+    set chain [list $inst]
+    set current $inst
+    while 1 {
+      set next ""
+      foreach iterm [[[$current findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+          set next [$iterm getInst]
+          break
+        }
+      }
+      if {$next eq ""} break
+      lappend chain $next
+      set current $next
+    }
+    if {[llength $chain] >= $min_length} {
+      lappend names {*}[lmap item $chain { $item getName }]
+    }
+  }
+  return $names
+}
+
+set strings [rebuffer_strings 4]
+puts "Repair: [llength $strings] rebuffer cells in strings of four or more"
+# remove_buffers with no argument would strip every buffer, the clock tree too.
+if {[llength $strings] > 0} {
+  remove_buffers {*}$strings
+  estimate_parasitics -placement
+  repair_timing -setup -sequence "sizeup,swap,buffer" -max_passes 10000
+  puts "Repair: [llength [rebuffer_strings 4]] rebuffer cells in strings of four or more after the second repair"
+}
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -17,6 +17,14 @@ set_placement_padding -global -left 0 -right 0
 # Legalization stretches some nets of the multipliers, so we repair once more and legalize the few new cells.
 estimate_parasitics -placement
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10000
+
+# Electrical repair after setup repair
+# Setup repair takes out buffers that the first electrical repair put in, which left SRAM outputs over
+# their 0.06 pF limit and SRAM inputs over their 0.6 ns slew limit in run 8. We repair again with margin.
+# The test controls are freed as in the first repair, since a constant net gets no repair.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -match_cell_footprint -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0

@@ -19,7 +19,8 @@ set_global_routing_layer_adjustment Metal4-$max_signal_layer 0.15
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/grt_congestion.rpt -verbose
 
 # Antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+# Diodes only, since in run 7 the second round after 78 jumpers had not ended 18 minutes later.
+repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10 -diode_only
 check_placement -verbose
 check_antennas
 

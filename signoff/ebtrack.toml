@@ -1,4 +1,5 @@
-include = "signoff/ebtrack.limits.toml"
+include = ["signoff/ebtrack.limits.toml", "signoff/ebtrack.power.toml"]
+patience = 4
 design = "design.json"
 
 [files]

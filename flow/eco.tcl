@@ -1,0 +1,95 @@
+# Timing ECO on the routed database, with extracted parasitics
+source flow/settings.tcl
+source flow/libraries.tcl
+source flow/checks.tcl
+read_db $build_dir/route.odb
+set ::clock_tree_built 1
+read_constraints constraints/ebtrack_func.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+
+# Crossing bounds and test controls as in the clock-tree repair
+unset_path_exceptions -setup -from [get_clocks ring_clk] -to [get_clocks clk]
+unset_path_exceptions -setup -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 7.518 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 7.518 -from [get_clocks clk] -to [get_clocks ring_clk]
+unset_case_analysis [get_ports scan_en]
+
+# Extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/route.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/route.spef
+}
+
+proc report_corners {title} {
+  puts "\n==== $title"
+  foreach corner {slow fast} {
+    report_checks -path_delay max -corner $corner -digits 3 -format end
+    report_checks -path_delay min -corner $corner -digits 3 -format end
+  }
+  report_tns -digits 3
+}
+report_corners "Routed timing before the ECO"
+
+# Snapshot of the placement
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair
+# Only cells that the repair adds or resizes may move, so every other cell is locked while we legalize.
+global_route -start_incremental
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 2000
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+
+# Changed nets
+# Each net on a new, resized or moved cell loses its detailed wires and is routed again.
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
+  }
+}
+foreach net [dict values $changed] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets to route again"
+global_route -end_incremental
+global_connect
+check_placement -verbose
+
+set_thread_count 8
+detailed_route \
+  -bottom_routing_layer Metal1 \
+  -top_routing_layer $max_signal_layer \
+  -output_drc $build_dir/eco_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+check_antennas
+write_db $build_dir/eco.odb
+
+# Timing after the ECO
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/eco.spef
+}
+report_corners "Routed timing after the ECO"
