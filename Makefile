@@ -146,3 +146,22 @@ check-tm2-bad: scripts/check_tm2.py | $(LOGS)
 
 signoff-full: $(BUILD)/final.odb $(BUILD)/final.gds
 	signoff run signoff/ebtrack.toml --out build/signoff/ebtrack_full -j 8 2>&1 | tee $(LOGS)/signoff_full.log
+
+# Four-state reset simulation
+.PHONY: check-xstate check-xstate-gate check-xstate-bad
+
+XCHECK_BUILD := /var/cache/ebtrack-xcheck
+
+check-xstate: tb/ebtrack_xcheck_tb.sv scripts/reset_xcheck.sh $(RTL_FILES)
+	bash scripts/reset_xcheck.sh rtl
+
+check-xstate-gate: $(BUILD)/synth.v tb/ebtrack_xcheck_tb.sv scripts/reset_xcheck.sh
+	bash scripts/reset_xcheck.sh gate
+
+# The check must refuse the RTL with the ring slice's waiting flag left unreset.
+check-xstate-bad: tb/ebtrack_xcheck_tb.sv scripts/reset_xcheck.sh $(RTL_FILES)
+	@mkdir -p $(XCHECK_BUILD)
+	@if bash scripts/reset_xcheck.sh bad > $(XCHECK_BUILD)/check_xstate_bad.log 2>&1; then \
+	  echo "reset_xcheck passed the bad case"; exit 1; \
+	fi
+	@grep "^ring_out_valid unknown" $(XCHECK_BUILD)/check_xstate_bad.log

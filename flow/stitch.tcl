@@ -80,10 +80,23 @@ foreach chain $chains {
     [$inst findITerm SCE] connect $enable
     [$inst findITerm SCD] connect $previous
     set previous [[$inst findITerm Q] getNet]
+    set last $inst
   }
-  set out [[ord::get_db_block] findBTerm "scan_out\[$index\]"]
+
+  # Output gate
+  # The interface keeps scan_out low in functional mode, so the last flop reaches the port through an AND
+  # with scan_mode. Without it the port follows an unreset data flop and is unknown after reset.
+  set block [ord::get_db_block]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] scan_out_gate_$index]
+  set gated [odb::dbNet_create $block scan_out_gate_${index}_net]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [port_net scan_mode]
+  [$gate findITerm X] connect $gated
+  $gate setLocation {*}[$last getLocation]
+  $gate setPlacementStatus PLACED
+  set out [$block findBTerm "scan_out\[$index\]"]
   $out disconnect
-  $out connect $previous
+  $out connect $gated
   puts [format "Stitch: chain %d, %d flops, clock %s" $index [llength $chain] [expr {$index < $scan_core_chains ? "clk" : "ring_clk"}]]
   incr index
 }

@@ -19,7 +19,7 @@ proc next_links {net} {
       set master [[$inst getMaster] getName]
       if {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "SCD"} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} $master] || ([string match sg13g2_and2* $master] && [[$iterm getMTerm] getName] eq "A")} {
         set output [$inst findITerm X]
         if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
       }
