@@ -92,7 +92,7 @@ clean:
 	rm -rf $(BUILD)
 
 # Clock tree, routing and layout
-.PHONY: cts grt route eco final gds check-insertion check-insertion-bad check-tm2 check-tm2-bad signoff-full
+.PHONY: cts grt route eco final gds views check-insertion check-insertion-final check-insertion-bad check-tm2 check-tm2-bad check-scan check-scan-bad signoff
 
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
@@ -122,9 +122,22 @@ $(BUILD)/final.odb: $(BUILD)/eco.odb $(call sources,flow/final.tcl $(SETTINGS))
 $(BUILD)/final.gds: $(BUILD)/final.odb $(call sources,flow/gds.py)
 	python3 flow/gds.py $(BUILD)/final.def $@ 2>&1 | tee $(LOGS)/gds.log
 
+# Hand-off views: GDS, LEF, netlist, SPEF, SDC and a Liberty model for each corner
+views: $(BUILD)/views/ebtrack_fast.lib
+
+$(BUILD)/views/ebtrack_slow.lib: $(BUILD)/final.odb $(BUILD)/final.gds $(call sources,flow/views.tcl flow/settings.tcl $(SDC))
+	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_slow.log
+
+$(BUILD)/views/ebtrack_fast.lib: $(BUILD)/views/ebtrack_slow.lib
+	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_fast.log
+
 # Clock and layout checks
 check-insertion: $(BUILD)/cts.odb scripts/check_insertion.tcl
 	$(OPENROAD) scripts/check_insertion.tcl 2>&1 | tee $(LOGS)/check_insertion.log
+
+# The same on the final layout, with the parasitics extracted after the ECO
+check-insertion-final: $(BUILD)/final.odb scripts/check_insertion.tcl
+	CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/eco.spef $(OPENROAD) scripts/check_insertion.tcl 2>&1 | tee $(LOGS)/check_insertion_final.log
 
 # The insertion check must refuse a limit that no tree meets.
 check-insertion-bad: $(BUILD)/cts.odb scripts/check_insertion.tcl
@@ -144,8 +157,30 @@ check-tm2-bad: scripts/check_tm2.py | $(LOGS)
 	fi
 	@grep "^FAIL" $(LOGS)/check_tm2_bad.log
 
-signoff-full: $(BUILD)/final.odb $(BUILD)/final.gds
-	signoff run signoff/ebtrack.toml --out build/signoff/ebtrack_full -j 8 2>&1 | tee $(LOGS)/signoff_full.log
+# Scan shift simulation of the final netlist
+check-scan: $(BUILD)/final.odb scripts/scan_flush.py scripts/scan_flush_tb.sv
+	python3 scripts/scan_flush.py $(BUILD)/final.odb $(BUILD)/scan_chains.txt 2>&1 | tee $(LOGS)/check_scan.log
+
+# The shift simulation must refuse two exchanged flops and an open link.
+check-scan-bad: $(BUILD)/final.odb scripts/scan_flush.py scripts/scan_flush_tb.sv
+	@for fault in reorder cut; do \
+	  if python3 scripts/scan_flush.py $(BUILD)/final.odb $(BUILD)/scan_chains.txt --bad-case $$fault \
+	      --work $(BUILD)/scan_flush_$$fault > $(LOGS)/check_scan_$$fault.log 2>&1; then \
+	    echo "scan_flush passed the $$fault case"; exit 1; \
+	  fi; \
+	  grep "^FAIL scan_shift" $(LOGS)/check_scan_$$fault.log; \
+	done
+
+# Sign-off
+# The command and the project's own checks run on the final layout. Every check runs, and any failure fails the target.
+OWN_CHECKS := check-floorplan check-bad-case check-insertion-final check-insertion-bad check-tm2 check-tm2-bad \
+  check-scan check-scan-bad check-xstate check-xstate-gate check-xstate-bad
+
+signoff: $(BUILD)/final.odb $(BUILD)/final.gds views
+	@status=0; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	signoff run signoff/ebtrack.toml --out build/signoff/ebtrack -j 8 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	exit $$status
 
 # Four-state reset simulation
 .PHONY: check-xstate check-xstate-gate check-xstate-bad

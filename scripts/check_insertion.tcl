@@ -11,7 +11,11 @@ foreach lib [dict get $corner_libs slow] {
 set ::clock_tree_built 1
 read_sdc constraints/ebtrack_func.sdc
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(CHECK_SPEF)]} {
+  read_spef $::env(CHECK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 proc macro_pin {pin} {
   return [string match RM_* [get_property [get_cells -of_objects $pin] ref_name]]
