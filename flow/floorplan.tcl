@@ -40,6 +40,11 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
+# Frozen outline
+# The RTL froze at commit 51afde2, and the core keeps the size that its netlist gave at 50% utilization.
+set core_width 2044.32
+set core_height 1572.48
+
 if {[info exists core_width] && [info exists core_height]} {
   puts [format "Floorplan: fixed core %.2f x %.2f um" $core_width $core_height]
 } else {
