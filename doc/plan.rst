@@ -246,7 +246,7 @@ Clocks, resets and test mode
 
 Clock gates (``sg13g2_slgcp_1`` behind ``ebt_clock_gate``) sit on the snapshot buffer (one per beat slot), the accumulator file, the vector registers, the bank port registers, and each unit's pipeline where it is idle for long. The flops at the ``snap_*`` pins are not gated.
 
-Scan is full, with eight core chains of at most 800 flops and one ring chain, each within one clock domain and stitched by placement. The chains are inserted in the flow, and the scan ports are declared in the RTL with ``scan_out`` tied low until then.
+Scan is full, with eight core chains of at most 800 flops and one ring chain, each within one clock domain and stitched by placement. The chains are inserted in the flow, and the scan ports are declared in the RTL with ``scan_out`` tied low until then. The flow drives each ``scan_out`` through an AND with ``scan_mode``, so the port stays low in functional mode.
 
 The ring crossing
 ~~~~~~~~~~~~~~~~~
@@ -298,7 +298,12 @@ Port budgets count from the mean clock arrival at the registers, so the insertio
 Floorplan
 ---------
 
-The core is sized at RTL freeze for 50% starting utilization, counting the standard cells after scan replacement and the macros (819,600 um2) over the core area, with a width 1.3 times the height. The planned 0.65 mm2 of cells gives a core of about 1,950 x 1,500 um. Until the freeze the floorplan script derives the core from the synthesized netlist, with every flop counted at the scan flop's area and the ABC buffers left out. For run 4 that was 786,642 um2 of cells, so the core is (786,642 + 819,621) / 0.50 = 3,212,526 um2, or 2,044.32 x 1,572.48 um after rounding to the row and site grid.
+The core is sized at RTL freeze for 50% starting utilization, counting the standard cells after scan replacement and the macros (819,600 um2) over the core area, with a width 1.3 times the height. The planned 0.65 mm2 of cells gives a core of about 1,950 x 1,500 um. Until the freeze the floorplan script derived the core from the synthesized netlist, with every flop counted at the scan flop's area and the ABC buffers left out.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 51afde2. Its synthesized netlist has 93,499 cells, of which 46,077 are logic cells once the ABC buffers are left out. It gives 786,259 um2 of cells, so the core is (786,259 + 819,621) / 0.50 = 3,211,760 um2, or 2,044.32 x 1,572.48 um (3,214,652 um2) after rounding to the row and site grid, with a width 1.300 times the height. The die adds 10.08 um at each side and 11.34 um at the top and bottom, for 2,064.48 x 1,595.16 um and a die area of 3,293,176 um2. The floorplan stage reports 50.0% utilization on this outline, and ``scripts/check_floorplan.tcl`` measures 51.3% on the stitched placement of run 8, where the tie cells and port buffers have been added. The floorplan script now fixes this outline. After the freeze an RTL change needs a reason from a report, a review finding or a failing test.
 
 .. code-block:: none
 

@@ -12,10 +12,67 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
 
-# Test controls
+# Test control trees
 # The functional constraints hold scan_en and scan_mode constant, and buffer_ports and repair_design leave a
-# constant net alone, so scan_en reached all 6,350 scan flops from its port unbuffered in run 7. Both are freed
-# here so that they get a port buffer and a buffer tree, and held again for timing repair.
+# constant net alone, so scan_en reached all 6,350 scan flops from its port unbuffered in run 7. Gain buffering
+# groups sinks by required time, not by place, and in run 8 gave scan_en 909 nets of 621 mm half-perimeter in
+# all, which overflowed global routing. So we build both trees by place: the sinks are halved along the longer
+# side of their box until each group holds at most eight, a buffer goes at each group's centre, and the
+# buffers are grouped the same way, level by level, until eight or fewer remain on the port.
+proc split_groups {items size} {
+  if {[llength $items] <= $size} { return [list $items] }
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $items]
+  set groups [expr {int(ceil(double([llength $sorted]) / $size))}]
+  set left [expr {($groups / 2) * $size}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$left - 1}]] $size] [split_groups [lrange $sorted $left end] $size]]
+}
+
+proc build_tree {port leaf_cell upper_cell} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    lappend items [list $x $y $iterm]
+  }
+  set level 0
+  set count 0
+  while {[llength $items] > 8} {
+    set cell [expr {$level == 0 ? $leaf_cell : $upper_cell}]
+    set next {}
+    foreach group [split_groups $items 8] {
+      set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
+      set name ${port}_tree_${level}_[llength $next]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      foreach item $group {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend next [list $x $y [$buffer findITerm A]]
+      incr count
+    }
+    set items $next
+    incr level
+  }
+  puts "Repair: $port tree of $count buffers in $level levels, [llength $items] on the port"
+}
+
+build_tree scan_en sg13g2_buf_2 sg13g2_buf_8
+build_tree scan_mode sg13g2_buf_2 sg13g2_buf_8
+
+# The trees are then freed for the port buffers and the electrical repair, and held again for timing repair.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 
 # Port buffers
