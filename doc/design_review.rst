@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and worked only from the requirements and the plan. Each finding below came with a failing case. The plan and the specification were fixed as stated, and no requirement was eased. DR9 to DR11 come from a second reading of the plan and the requirements.
+The plan was checked against the requirements before design work, working only from the requirements and the plan. Each finding below came with a failing case. The plan and the specification were fixed as stated, and no requirement was eased. DR9 to DR11 come from a second reading of the plan and the requirements.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 Verification
 ============
 
-The top-level testbench (``tb/ebtrack_tb.sv``) drives the device and the reference model (``model/ebtrack_model.sv``) with the same inputs and compares every output in every cycle of its clock, sampled just before each rising edge. The model was written from :doc:`plan` and :doc:`interface` alone, and the bench from the same pages by another engineer, so a shared misreading is the main risk that these runs cannot catch.
+The top-level testbench (``tb/ebtrack_tb.sv``) drives the device and the reference model (``model/ebtrack_model.sv``) with the same inputs and compares every output in every cycle of its clock, sampled just before each rising edge. The model was written from :doc:`plan` and :doc:`interface` alone, and the bench separately from the same pages, so a shared misreading is the main risk that these runs cannot catch.
 
 Runs
 ----
