@@ -78,8 +78,6 @@ check_placement -verbose
 
 set_thread_count 8
 detailed_route \
-  -bottom_routing_layer Metal1 \
-  -top_routing_layer $max_signal_layer \
   -output_drc $build_dir/eco_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
