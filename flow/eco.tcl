@@ -41,8 +41,11 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# Only cells that the repair adds or resizes may move, so every other cell is locked while we legalize.
+# Long nets that placement underestimated miss their slew and capacitance limits once routed, so the
+# electrical repair comes first. Only cells that the repair adds or resizes may move, so every other cell
+# is locked while we legalize.
 global_route -start_incremental
+repair_design -match_cell_footprint -slew_margin 10 -cap_margin 10
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 2000
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
 foreach inst [$block getInsts] {

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design at 7.518 ns. Slack is setup at the slow corner (1.08 V, 125 C) with 5% OCV and 225 ps of uncertainty, ideal clocks, on placement parasitics. Hold, overflow and DRC are not measured before the clock tree and routing, and are marked n/a. Area is the OpenROAD design area (standard cells and macros) after detailed placement. The records explain the runs that decided something.
+Each row is one run of the flow on the full design at 7.518 ns. Slack is setup at the slow corner (1.08 V, 125 C) with 5% OCV and 225 ps of uncertainty, on placement parasitics with ideal clocks unless the column says otherwise. Hold, overflow and DRC are not measured before the clock tree and routing, and are marked n/a. Area is the OpenROAD design area (standard cells and macros), after detailed placement for runs 1 to 7 and at the stage of the slack figure from run 8 on. The records explain the runs that decided something.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,33 @@ Each row is one run of the flow on the full design at 7.518 ns. Slack is setup a
      - n/a
      - 1,718,976
      - :doc:`06-congestion`
+   * - 8
+     - 51afde2, f87e43e
+     - global route (failed)
+     - -0.061 (after the tree)
+     - -0.608
+     - +0.003 fast
+     - 201
+     - n/a
+     - 1,833,791
+     - :doc:`07-test-control-trees`
+   * - 9
+     - 51afde2, 2b62b0e
+     - global route (failed)
+     - -0.340 (after the tree)
+     - -50.472
+     - -0.041 fast
+     - 2
+     - n/a
+     - 1,838,904
+     - :doc:`07-test-control-trees`
+   * - 10
+     - 51afde2, e47768b
+     - global route
+     - -2.056 (global route)
+     - -847.6
+     - -0.539 fast
+     - 0
+     - n/a
+     - 1,841,490
+     - :doc:`07-test-control-trees`
