@@ -85,8 +85,8 @@ check-bad-case: $(BUILD)/stitch.odb tests/cases/bad_floorplan.tcl
 	@grep "^FAIL" $(LOGS)/check_bad_case.log
 
 # Layout picture for the README
-image: $(BUILD)/dpl.odb scripts/layout_image.tcl
-	IMAGE_DB=$(BUILD)/dpl.odb IMAGE_PNG=doc/images/ebtrack_placed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_image.tcl
+image: $(BUILD)/final.odb scripts/layout_image.tcl
+	IMAGE_DB=$(BUILD)/final.odb IMAGE_PNG=doc/images/ebtrack_routed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_image.tcl
 
 clean:
 	rm -rf $(BUILD)
@@ -113,10 +113,16 @@ $(BUILD)/grt.odb: $(BUILD)/cts.odb $(call sources,flow/grt.tcl $(SETTINGS) $(SDC
 $(BUILD)/route.odb: $(BUILD)/grt.odb $(call sources,flow/drt.tcl $(SETTINGS))
 	$(OPENROAD) flow/drt.tcl 2>&1 | tee $(LOGS)/drt.log
 
-$(BUILD)/eco.odb: $(BUILD)/route.odb $(call sources,flow/eco.tcl $(SETTINGS) $(SDC))
+$(BUILD)/route.spef: $(BUILD)/route.odb $(call sources,flow/extract.tcl $(SETTINGS) $(SDC))
+	EXTRACT_DB=$(BUILD)/route.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_route.log
+
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/route.spef $(call sources,flow/eco.tcl $(SETTINGS) $(SDC))
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 
-$(BUILD)/final.odb: $(BUILD)/eco.odb $(call sources,flow/final.tcl $(SETTINGS))
+$(BUILD)/eco.spef: $(BUILD)/eco.odb $(call sources,flow/extract.tcl $(SETTINGS) $(SDC))
+	EXTRACT_DB=$(BUILD)/eco.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_eco.log
+
+$(BUILD)/final.odb: $(BUILD)/eco.odb $(BUILD)/eco.spef $(call sources,flow/final.tcl $(SETTINGS))
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(call sources,flow/gds.py)
@@ -136,7 +142,7 @@ check-insertion: $(BUILD)/cts.odb scripts/check_insertion.tcl
 	$(OPENROAD) scripts/check_insertion.tcl 2>&1 | tee $(LOGS)/check_insertion.log
 
 # The same on the final layout, with the parasitics extracted after the ECO
-check-insertion-final: $(BUILD)/final.odb scripts/check_insertion.tcl
+check-insertion-final: $(BUILD)/final.odb $(BUILD)/eco.spef scripts/check_insertion.tcl
 	CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/eco.spef $(OPENROAD) scripts/check_insertion.tcl 2>&1 | tee $(LOGS)/check_insertion_final.log
 
 # The insertion check must refuse a limit that no tree meets.

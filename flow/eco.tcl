@@ -15,10 +15,7 @@ set_max_delay 7.518 -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 7.518 -from [get_clocks clk] -to [get_clocks ring_clk]
 unset_case_analysis [get_ports scan_en]
 
-# Extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/route.spef
+# Parasitics extracted from the routed database
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/route.spef
 }
@@ -38,6 +35,13 @@ set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} { dict set pins_before [$net getName] [net_pins $net] }
 }
 
 # Repair
@@ -60,8 +64,16 @@ foreach inst [$block getInsts] {
 }
 
 # Changed nets
-# Each net on a new, resized or moved cell loses its detailed wires and is routed again.
+# Each net on a new, resized or moved cell, and each net whose pins changed, as by a pin swap, loses its
+# detailed wires and is routed again.
 set changed [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set changed $name $net
+  }
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
@@ -86,11 +98,3 @@ detailed_route \
   -verbose 1
 check_antennas
 write_db $build_dir/eco.odb
-
-# Timing after the ECO
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/eco.spef
-}
-report_corners "Routed timing after the ECO"
