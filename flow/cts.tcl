@@ -41,6 +41,11 @@ proc output_net {inst} {
   return [[$inst findITerm X] getNet]
 }
 
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # Floorplan figures
 set core [$block getCoreArea]
 set macros {}
@@ -113,11 +118,88 @@ foreach inst $ready_insts {
 }
 puts "Clock: [llength $ready_insts] snapshot ready registers set aside: [lmap inst $ready_insts { $inst getName }]"
 
-# Register trees
+# Trunk
+# The trunk climbs the spine from the clk pin in buf_16 stages, one at each band row and one at mid-height,
+# and each band row node sends a branch west and east along its band. Branch repeaters stand at the middle
+# of equal segments no longer than 400 um, so the last one also covers the band's outer end.
+set pin_box [[$block findBTerm clk] getBBox]
+set trunk_root [add_buffer clock_trunk_root sg13g2_buf_16 [um [$pin_box xMin]] [expr {[um [$core yMin]] + 5.0}] $core_clock]
+set trunk_south [add_buffer clock_trunk_south sg13g2_buf_16 $spine_x $band_s_y [output_net $trunk_root]]
+set trunk_middle [add_buffer clock_trunk_middle sg13g2_buf_16 $spine_x $middle_y [output_net $trunk_south]]
+set trunk_north [add_buffer clock_trunk_north sg13g2_buf_16 $spine_x $band_n_y [output_net $trunk_middle]]
+set trunk_nodes [list $trunk_root $trunk_south $trunk_middle $trunk_north]
+
+foreach {band node y} [list s $trunk_south $band_s_y n $trunk_north $band_n_y] {
+  foreach {side edge} [list west [um [$core xMin]] east [um [$core xMax]]] {
+    set length [expr {abs($spine_x - $edge)}]
+    set count [expr {int(ceil($length / 400.0))}]
+    set step [expr {($edge - $spine_x) / $count}]
+    set driver $node
+    for {set index 1} {$index <= $count} {incr index} {
+      set x [expr {$spine_x + $step * ($index - 0.5)}]
+      set driver [add_buffer clock_branch_${band}_${side}_$index sg13g2_buf_16 $x $y [output_net $driver]]
+      lappend trunk_nodes $driver
+    }
+  }
+}
+puts "Clock: trunk of [llength $trunk_nodes] buffers"
+
+# Taps
+# Every trunk buffer is a tap for the sinks nearest to it. Free registers and clock gates get a tap buffer
+# each, since a gated register sits a gate and a subtree deeper than a free one, and each tap is padded
+# on its own once the local trees exist.
+proc tap_kind {iterm} {
+  set cell [[[$iterm getInst] getMaster] getName]
+  if {[string match sg13g2_sdf* $cell]} { return registers }
+  if {[string match sg13g2_slgcp* $cell]} { return gates }
+  error "Clock: unexpected sink [[$iterm getInst] getName] ($cell) on clk"
+}
+
+set tap_sinks [dict create]
+foreach iterm [$core_clock getITerms] {
+  if {[$iterm isOutputSignal] || [$iterm getInst] eq $trunk_root} continue
+  lassign [$iterm getAvgXY] found x y
+  set nearest ""
+  foreach node $trunk_nodes {
+    lassign [centre $node] node_x node_y
+    set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $node
+      set best $distance
+    }
+  }
+  dict lappend tap_sinks [list $nearest [tap_kind $iterm]] $iterm
+}
+
+set taps {}
+set local_nets {}
+dict for {key sinks} $tap_sinks {
+  lassign $key node kind
+  lassign [centre $node] x y
+  set tap [add_buffer [$node getName]_$kind sg13g2_buf_8 [um $x] [um $y] [output_net $node]]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect [output_net $tap]
+  }
+  lappend taps $tap
+  lappend local_nets [[output_net $tap] getName]
+}
+puts "Clock: [llength $taps] taps on the trunk"
+
+# Local trees
+# The builder gets the tap nets, the gated nets and the ring clock by name. Given no list it would
+# buffer the trunk again, and a gated net that is left off gets no tree at all.
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    lappend local_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+lappend local_nets [[port_net ring_clk] getName]
+
 # Leaves hold at most eight sinks (the Liberty fanout limit binds clock nets too) within 100 um, with one
-# level of clustering. Repeaters stand every 400 um, so that the trunk crosses a band and a bank row in two
-# stages. At 100 um apart the extra stages put the gated registers 0.7 ns further from the 2.7 ns limit.
+# level of clustering.
 clock_tree_synthesis \
+  -clk_nets [join $local_nets] \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable \
@@ -158,11 +240,6 @@ proc register_latencies {} {
     dict set times $inst [get_property $pin arrival_max_rise]
   }
   return $times
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Fanout split
@@ -249,7 +326,6 @@ while {[llength $remaining] > 0} {
 # A branch of its own runs up the spine and out along each band to a buffer at every SRAM's clock pins.
 # We then pad its root until the SRAMs see the clock about 0.5 ns ahead of the mean register at the slow corner,
 # which takes that much off their input hold and gives it to the read path.
-set pin_box [[$block findBTerm clk] getBBox]
 set root_x [um [$pin_box xMin]]
 set root_y [expr {[um [$core yMin]] + 5.0}]
 set sram_root [add_buffer clock_sram_root sg13g2_buf_16 $root_x $root_y $core_clock]
@@ -285,6 +361,100 @@ detailed_placement
 set_placement_padding -global -left 0 -right 0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Tap and gate balance
+# Taps near the spine, and free registers, see the clock earlier than the far gated registers, and a small
+# gated net sees it earlier than a large one. We first pad each tap, between its trunk buffer and its tap
+# buffer, and then each clock gate, at its clock pin, until the mean arrival of its registers is within
+# 0.1 ns of the latest tap's. Each pad is the largest delay cell that fits.
+proc registers_below {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      if {[string match sg13g2_sdf* $cell]} {
+        lappend found $inst
+      } elseif {[string match sg13g2_slgcp* $cell]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[string match sg13g2_buf* $cell] || [string match sg13g2_dlygate* $cell]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc unit_means {units} {
+  set times [register_latencies]
+  set means [dict create]
+  dict for {iterm registers} $units {
+    set arrivals [lmap inst $registers { dict get $times $inst }]
+    if {[llength $arrivals] == 0} continue
+    dict set means $iterm [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+      [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+  }
+  return $means
+}
+
+proc pad_pin {iterm cell} {
+  set input [$iterm getNet]
+  $iterm disconnect
+  lassign [$iterm getAvgXY] found x y
+  set pad [add_buffer clock_pad_$::pads_placed $cell [um $x] [um $y] $input]
+  $iterm connect [output_net $pad]
+  incr ::pads_placed
+}
+
+proc balance {label units target} {
+  set pad_cells {sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd2_1 0.35 sg13g2_dlygate4sd1_1 0.26 sg13g2_buf_2 0.14}
+  for {set round 0} {$round < 6} {incr round} {
+    set means [unit_means $units]
+    if {$target eq ""} {
+      set target [tcl::mathfunc::max {*}[lmap figures [dict values $means] { lindex $figures 0 }]]
+    }
+    set padded 0
+    dict for {iterm figures} $means {
+      set deficit [expr {$target - [lindex $figures 0]}]
+      if {$deficit < 0.1} continue
+      foreach {cell delay} $pad_cells {
+        if {$delay <= $deficit + 0.03} break
+      }
+      pad_pin $iterm $cell
+      incr padded
+    }
+    estimate_parasitics -placement
+    set times [dict values [register_latencies]]
+    puts [format "Clock: %s round %d padded %d to %.3f ns, registers %.3f to %.3f ns" \
+      $label $round $padded $target [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    if {$padded == 0} break
+  }
+  return $target
+}
+
+set pads_placed 0
+set tap_units [dict create]
+foreach tap $taps {
+  dict set tap_units [$tap findITerm A] [registers_below [output_net $tap]]
+}
+dict for {iterm figures} [unit_means $tap_units] {
+  puts [format "Clock: tap %s, %d registers, %.3f to %.3f ns, mean %.3f" \
+    [[$iterm getInst] getName] [lindex $figures 3] [lindex $figures 1] [lindex $figures 2] [lindex $figures 0]]
+}
+set target [balance taps $tap_units ""]
+
+set gate_units [dict create]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    dict set gate_units [$inst findITerm CLK] [registers_below [[$inst findITerm GCLK] getNet]]
+  }
+}
+balance gates $gate_units $target
+puts "Clock: $pads_placed pads on taps and gates"
 
 # Late leaves
 # A few leaves come out a stage later than the rest once the tree is legalized, mostly bank port registers
