@@ -456,6 +456,40 @@ foreach inst [$block getInsts] {
 balance gates $gate_units $target
 puts "Clock: $pads_placed pads on taps and gates"
 
+# Useful skew
+# The builder's own tree from the pin happens to clock the accumulator file and the vector registers late,
+# and their failing capture paths need that. Balancing takes it away, so a gate whose registers capture
+# failing paths but launch with 0.3 ns more room gets one more buf_2 pad a round. Only gates whose latest
+# register is at 2.4 ns or earlier take one, which keeps every register well inside the 2.7 ns limit.
+proc worst_slack {registers pin_name} {
+  set worst 1e9
+  foreach inst $registers {
+    set slack [get_property [get_pins [$inst getName]/$pin_name] slack_max]
+    if {$slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+for {set round 0} {$round < 2} {incr round} {
+  set times [register_latencies]
+  set skewed 0
+  dict for {iterm registers} $gate_units {
+    if {[llength $registers] == 0} continue
+    set latest [tcl::mathfunc::max {*}[lmap inst $registers { dict get $times $inst }]]
+    if {$latest > 2.4} continue
+    set capture [worst_slack $registers D]
+    if {$capture >= 0} continue
+    if {[worst_slack $registers Q] - $capture < 0.3} continue
+    pad_pin $iterm sg13g2_buf_2
+    incr skewed
+  }
+  estimate_parasitics -placement
+  set times [dict values [register_latencies]]
+  puts [format "Clock: skew round %d padded %d gates, registers %.3f to %.3f ns" \
+    $round $skewed [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  if {$skewed == 0} break
+}
+
 # Late leaves
 # A few leaves come out a stage later than the rest once the tree is legalized, mostly bank port registers
 # strung along a bank's edge. Each leaf whose registers see the clock after 2.6 ns at the slow corner moves
