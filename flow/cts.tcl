@@ -366,7 +366,7 @@ estimate_parasitics -placement
 # Taps near the spine, and free registers, see the clock earlier than the far gated registers, and a small
 # gated net sees it earlier than a large one. We first pad each tap, between its trunk buffer and its tap
 # buffer, and then each clock gate, at its clock pin, until the mean arrival of its registers is within
-# 0.1 ns of the latest tap's. Each pad is the largest delay cell that fits.
+# 0.1 ns of the latest tap's.
 proc registers_below {net} {
   set found {}
   set nets [list $net]
@@ -401,17 +401,38 @@ proc unit_means {units} {
   return $means
 }
 
-proc pad_pin {iterm cell} {
+# Pad cells, with their slow-corner delay into a single clock pin
+# A pad that already stands alone in front of the pin grows to a larger cell where one fits, so a pin
+# takes a second pad only when no single cell covers the whole delay.
+set pad_delays [dict create sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd2_1 0.35 sg13g2_dlygate4sd1_1 0.26 sg13g2_buf_2 0.14]
+
+proc pad_cell {delay} {
+  dict for {cell nominal} $::pad_delays {
+    if {$nominal <= $delay + 0.03} { return $cell }
+  }
+  return sg13g2_buf_2
+}
+
+proc pad_pin {iterm delay} {
   set input [$iterm getNet]
+  set driver [$input getFirstOutput]
+  if {$driver ne "NULL" && [string match clock_pad_* [[$driver getInst] getName]] && [llength [$input getITerms]] == 2} {
+    set pad [$driver getInst]
+    set previous [dict get $::pad_delays [[$pad getMaster] getName]]
+    set cell [pad_cell [expr {$previous + $delay}]]
+    if {[dict get $::pad_delays $cell] > $previous} {
+      $pad swapMaster [master $cell]
+      return
+    }
+  }
   $iterm disconnect
   lassign [$iterm getAvgXY] found x y
-  set pad [add_buffer clock_pad_$::pads_placed $cell [um $x] [um $y] $input]
+  set pad [add_buffer clock_pad_$::pads_placed [pad_cell $delay] [um $x] [um $y] $input]
   $iterm connect [output_net $pad]
   incr ::pads_placed
 }
 
 proc balance {label units target} {
-  set pad_cells {sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd2_1 0.35 sg13g2_dlygate4sd1_1 0.26 sg13g2_buf_2 0.14}
   for {set round 0} {$round < 6} {incr round} {
     set means [unit_means $units]
     if {$target eq ""} {
@@ -421,10 +442,7 @@ proc balance {label units target} {
     dict for {iterm figures} $means {
       set deficit [expr {$target - [lindex $figures 0]}]
       if {$deficit < 0.1} continue
-      foreach {cell delay} $pad_cells {
-        if {$delay <= $deficit + 0.03} break
-      }
-      pad_pin $iterm $cell
+      pad_pin $iterm $deficit
       incr padded
     }
     estimate_parasitics -placement
@@ -459,8 +477,8 @@ puts "Clock: $pads_placed pads on taps and gates"
 # Useful skew
 # The builder's own tree from the pin happens to clock the accumulator file and the vector registers late,
 # and their failing capture paths need that. Balancing takes it away, so a gate whose registers capture
-# failing paths but launch with 0.3 ns more room gets one more buf_2 pad a round. Only gates whose latest
-# register is at 2.4 ns or earlier take one, which keeps every register well inside the 2.7 ns limit.
+# failing paths but launch with 0.3 ns more room gets 0.14 ns more padding a round. Only gates whose latest
+# register is at 2.45 ns or earlier take one, which keeps every register under about 2.6 ns.
 proc worst_slack {registers pin_name} {
   set worst 1e9
   foreach inst $registers {
@@ -470,17 +488,17 @@ proc worst_slack {registers pin_name} {
   return $worst
 }
 
-for {set round 0} {$round < 2} {incr round} {
+for {set round 0} {$round < 3} {incr round} {
   set times [register_latencies]
   set skewed 0
   dict for {iterm registers} $gate_units {
     if {[llength $registers] == 0} continue
     set latest [tcl::mathfunc::max {*}[lmap inst $registers { dict get $times $inst }]]
-    if {$latest > 2.4} continue
+    if {$latest > 2.45} continue
     set capture [worst_slack $registers D]
     if {$capture >= 0} continue
     if {[worst_slack $registers Q] - $capture < 0.3} continue
-    pad_pin $iterm sg13g2_buf_2
+    pad_pin $iterm 0.14
     incr skewed
   }
   estimate_parasitics -placement
@@ -489,6 +507,7 @@ for {set round 0} {$round < 2} {incr round} {
     $round $skewed [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   if {$skewed == 0} break
 }
+puts "Clock: $pads_placed pads on taps and gates after the skew"
 
 # Late leaves
 # A few leaves come out a stage later than the rest once the tree is legalized, mostly bank port registers
