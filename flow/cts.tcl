@@ -475,10 +475,10 @@ balance gates $gate_units $target
 puts "Clock: $pads_placed pads on taps and gates"
 
 # Useful skew
-# The builder's own tree from the pin happens to clock the accumulator file and the vector registers late,
-# and their failing capture paths need that. Balancing takes it away, so a gate whose registers capture
-# failing paths but launch with 0.3 ns more room gets 0.14 ns more padding a round. Only gates whose latest
-# register is at 2.45 ns or earlier take one, which keeps every register under about 2.6 ns.
+# After balancing, the accumulator file and the vector registers capture the worst setup paths, and the
+# builder's own tree helps them only when its skew happens to fall the right way. So a gate whose registers
+# capture failing paths but launch with 0.3 ns more room gets 0.14 ns more padding a round. Only gates whose
+# latest register is at 2.45 ns or earlier take one, which keeps every register under about 2.6 ns.
 proc worst_slack {registers pin_name} {
   set worst 1e9
   foreach inst $registers {
