@@ -21,6 +21,32 @@ set_global_routing_layer_adjustment Metal5 0.10
 
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/grt_congestion.rpt -verbose
 
+# Repair on global routes
+# Nets that cross between the bands detour round the SRAM rows, which placement cannot see. In run 10 such a
+# net gave a 4.99 ns slew at global route and the worst routed path missed by 3.68 ns, so we repair
+# slew, capacitance, setup and hold here, on global-route parasitics, and legalize and reroute what moved.
+# The crossing bounds and the free scan enable are as in the clock-tree repair.
+unset_path_exceptions -setup -from [get_clocks ring_clk] -to [get_clocks clk]
+unset_path_exceptions -setup -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 7.518 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 7.518 -from [get_clocks clk] -to [get_clocks ring_clk]
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+repair_design -match_cell_footprint -slew_margin 10 -cap_margin 10
+proc legalize {} {
+  global_route -start_incremental
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  global_route -end_incremental -congestion_report_file $::build_dir/grt_congestion_repair.rpt
+  estimate_parasitics -global_routing
+}
+legalize
+repair_timing -setup -sequence "sizeup,swap,buffer" -max_passes 10000
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+legalize
+report_worst_slack -max -digits 3
+
 # Antennas
 # Diodes only, since in run 7 the second round after 78 jumpers had not ended 18 minutes later.
 repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10 -diode_only
