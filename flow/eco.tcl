@@ -92,9 +92,19 @@ global_connect
 check_placement -verbose
 
 set_thread_count 8
-detailed_route \
-  -output_drc $build_dir/eco_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
+proc route {} {
+  detailed_route \
+    -output_drc $::build_dir/eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+}
+route
+
+# Antennas on the rerouted nets
+# In run 10 the ECO's rerouted nets left 26 antenna violations, so the same rounds as after routing follow.
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only
+  route
+}
 check_antennas
 write_db $build_dir/eco.odb
