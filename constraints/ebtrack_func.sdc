@@ -53,10 +53,7 @@ set_output_delay {*}$ring_reference -min 0.0 [get_ports {ring_out_valid ring_out
 set_max_delay 7.518 -from [get_ports {scan_in[*]}]
 # No hold check on an unsampled scan input.
 set_false_path -hold -from [get_ports {scan_in[*]}]
-# The chain's last flop still drives scan_out, which nothing samples in functional mode.
-set_max_delay 7.518 -to [get_ports {scan_out[*]}]
-# No hold check on an unsampled scan output.
-set_false_path -hold -to [get_ports {scan_out[*]}]
+# scan_out needs no bound here, since scan_mode holds it low in functional mode.
 
 # Resets
 # Both resets are asynchronous and only their release is timed, to the synchronizers' flops. We bound it to one core period.

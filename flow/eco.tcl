@@ -15,6 +15,13 @@ set_max_delay 7.518 -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 7.518 -from [get_clocks clk] -to [get_clocks ring_clk]
 unset_case_analysis [get_ports scan_en]
 
+# Scan inputs in shift mode
+# The functional constraints give scan_in no hold check, and shift mode times it from the mean clock arrival,
+# where run 10 missed hold into u_norm.root[26] by 0.050 ns at the fast corner. So the hold repair sees that check.
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0.0 [get_ports {scan_in[8]}]
+
 # Parasitics extracted from the routed database
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/route.spef
