@@ -268,6 +268,51 @@ foreach net [$block getNets] {
 }
 puts "Clock: $split roots over eight sinks split in two"
 
+# Sinks across an SRAM row
+# The builder clusters sinks by straight distance, and Metal5, the only layer over an SRAM, runs across
+# it, so a clock net whose driver and sink lie on opposite sides of a row detours round the row's end.
+# In run 12 one such leaf clocked u_cov.col_element[5] at 3.245 ns with a 526 ps slew. Each sink that
+# an SRAM separates from its driver both ways round moves to a copy of the driver on the driver's own
+# input, placed among those sinks.
+set macro_boxes [lmap macro $macros { set box [$macro getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+proc crosses_macro {x y0 y1} {
+  if {$y0 > $y1} { lassign [list $y0 $y1] y1 y0 }
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y0 < $top && $y1 > $bottom} { return 1 }
+  }
+  return 0
+}
+
+set across 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set blocked {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || [[[$iterm getInst] getMaster] isBlock]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {[crosses_macro $x $y $driver_y] && [crosses_macro $driver_x $y $driver_y]} { lappend blocked $iterm }
+  }
+  if {[llength $blocked] == 0} continue
+  set parent [[[$driver getInst] findITerm A] getNet]
+  if {[llength [$parent getITerms]] > 8} {
+    puts "Clock: [$net getName] has [llength $blocked] sinks across an SRAM, but its parent has no free fanout"
+    continue
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap iterm $blocked { lindex [$iterm getAvgXY] 1 }]] / [llength $blocked]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap iterm $blocked { lindex [$iterm getAvgXY] 2 }]] / [llength $blocked]}]
+  set copy [add_buffer [[$driver getInst] getName]_across [[[$driver getInst] getMaster] getName] [um $x] [um $y] $parent]
+  foreach iterm $blocked {
+    $iterm disconnect
+    $iterm connect [output_net $copy]
+  }
+  incr across
+}
+puts "Clock: $across drivers copied across an SRAM row"
+
 # Ready leaves
 # Each ready register joins a new leaf of six sinks at most. The leaf copies the nearest leaf buffer
 # whose parent net still has a free fanout, so its arrival matches the registers around it.
