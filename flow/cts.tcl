@@ -297,10 +297,10 @@ foreach net [$block getNets] {
     if {[crosses_macro $x $y $driver_y] && [crosses_macro $driver_x $y $driver_y]} { lappend blocked $iterm }
   }
   if {[llength $blocked] == 0} continue
+  # Where the parent has no free fanout, the copy hangs on the driver's output and only its one input crosses.
   set parent [[[$driver getInst] findITerm A] getNet]
   if {[llength [$parent getITerms]] > 8} {
-    puts "Clock: [$net getName] has [llength $blocked] sinks across an SRAM, but its parent has no free fanout"
-    continue
+    set parent $net
   }
   set x [expr {[tcl::mathop::+ {*}[lmap iterm $blocked { lindex [$iterm getAvgXY] 1 }]] / [llength $blocked]}]
   set y [expr {[tcl::mathop::+ {*}[lmap iterm $blocked { lindex [$iterm getAvgXY] 2 }]] / [llength $blocked]}]
