@@ -297,13 +297,22 @@ foreach net [$block getNets] {
     if {[crosses_macro $x $y $driver_y] && [crosses_macro $driver_x $y $driver_y]} { lappend blocked $iterm }
   }
   if {[llength $blocked] == 0} continue
+  set x [expr {[tcl::mathop::+ {*}[lmap iterm $blocked { lindex [$iterm getAvgXY] 1 }]] / [llength $blocked]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap iterm $blocked { lindex [$iterm getAvgXY] 2 }]] / [llength $blocked]}]
+
+  # A driver whose sinks all lie across moves among them, so that no stage is added.
+  set sinks [lmap iterm [$net getITerms] { expr {$iterm eq $driver ? [continue] : $iterm} }]
+  if {[llength $blocked] == [llength $sinks]} {
+    place_at [$driver getInst] [um $x] [um $y]
+    incr across
+    continue
+  }
+
   # Where the parent has no free fanout, the copy hangs on the driver's output and only its one input crosses.
   set parent [[[$driver getInst] findITerm A] getNet]
   if {[llength [$parent getITerms]] > 8} {
     set parent $net
   }
-  set x [expr {[tcl::mathop::+ {*}[lmap iterm $blocked { lindex [$iterm getAvgXY] 1 }]] / [llength $blocked]}]
-  set y [expr {[tcl::mathop::+ {*}[lmap iterm $blocked { lindex [$iterm getAvgXY] 2 }]] / [llength $blocked]}]
   set copy [add_buffer [[$driver getInst] getName]_across [[[$driver getInst] getMaster] getName] [um $x] [um $y] $parent]
   foreach iterm $blocked {
     $iterm disconnect
@@ -311,7 +320,7 @@ foreach net [$block getNets] {
   }
   incr across
 }
-puts "Clock: $across drivers copied across an SRAM row"
+puts "Clock: $across drivers moved or copied across an SRAM row"
 
 # Ready leaves
 # Each ready register joins a new leaf of six sinks at most. The leaf copies the nearest leaf buffer
