@@ -72,4 +72,11 @@ These four survived. Each changes only the activity of an SRAM port or a read wh
 - ``u_bank_s1_b3.a_hit`` with its bank compare inverted.
 - ``u_bank_s0_b2.b_read_hit`` with the set compare stuck true. It adds product reads on port B of the accumulating set, whose data nothing uses.
 
-Not yet run: gate-level simulation, the scan shift simulation through every chain, and the four-state reset simulation in Icarus.
+Gate level and test
+-------------------
+
+``signoff run`` simulates the bench on the synthesized netlist and on the final netlist that it writes from the routed database, without cell delays. In the full run on run 12's layout all 22 gate-level items passed, and the workload's activity gave the power figure.
+
+``scripts/scan_flush.py`` writes a netlist from a database, builds it in Verilator with cell models read from the kit's Liberty, and shifts a random pattern through all nine chains at once with ``scan_mode`` and ``scan_en`` high. After as many shifts as the chain has flops, every flop must hold the bit that its place in the stitch stage's chain list predicts, and ``scan_out`` must return the pattern that many shifts late. On run 12's final database all nine chains passed (seven of 785 flops, one of 781 and the ring chain of 74), in 37 s. The same script refuses a netlist in which two flops of chain 0 trade places, and one in which a link of chain 0 is cut. It simulates without delays, so it says nothing about shift timing, which the shift mode's sign-off covers.
+
+``scripts/reset_xcheck.sh`` runs a four-state simulation in Icarus Verilog. Every input starts unknown, both resets are held low for 120 ns, and then each reset is also applied alone in traffic. ``snap_ready``, ``wgt_valid``, ``ring_out_valid`` and every ``scan_out`` must be known in every cycle after release. It passes on the RTL and on the synthesized netlist with the kit's cell models, and it refuses a copy of the RTL in which the ring slice's ``waiting`` flag has lost its reset. The RTL run and the refusal are part of CI. The bench's concurrent assertions are not evaluated by Icarus, and no scan-mode case is run.
