@@ -84,3 +84,37 @@ Sign-off of runs 10 and 12
 Run 12's worst setup path runs from ``acc_set`` through its buffer tree into the enable of the ``b_addr`` clock gate of ``u_bank_s0_b2``, and the next endpoints are the same gate in the other banks of set 0 and ``u_product.bank_word``. ``acc_set`` selects between the two sets and reaches every bank port and the product engine's read mux in one cycle, across the die. Timing repair cannot shorten that, and the plan's rule that bank transport is registered at both ends does not hold for it. It needs a registered copy of the set select at each bank, which is an RTL change with this report as its reason.
 
 The project's own checks on run 12: the TopMetal2 check passed on the GDS, the scan shift simulation passed on all nine chains of the final netlist, and the insertion check failed. On extracted parasitics 53 registers lie over 2.7 ns, the worst ``u_cov.col_element[5]`` at 3.245 ns. Its leaf buffer stood above the centre SRAM row and its registers below it, so the leaf net went round the row's end. The same pin has the clock slew failure.
+
+Run 13: clock sinks across an SRAM row
+--------------------------------------
+
+Run 12's latest register sat below the centre SRAM row while its leaf buffer stood above it, since the tree builder clusters by straight distance. The clock-tree stage now checks every clock net driven by a buffer. Where an SRAM lies between the driver and a sink on both L-shaped routes, the driver moves among those sinks if they are all across, and otherwise a copy of it takes them. The copy hangs on the driver's input net, or on its output where the parent net already has eight loads. Run 13 moved or copied 26 drivers. A first version that always copied put 113 registers over 2.7 ns at placement, and was dropped before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 12
+     - run 13
+   * - setup at global route, after its repair (ns)
+     - -0.652, TNS -25.4
+     - -0.461, TNS -11.4
+   * - setup routed, own extraction, before and after the ECO (ns)
+     - -1.958 and -1.974
+     - -0.897 and -0.909
+   * - setup at sign-off, func, slow corner (ns)
+     - -2.823, 1,509 endpoints, 306.5 in all
+     - -1.391, 1,653 endpoints, 322.8 in all
+   * - sign-off electrical, slow corner
+     - 42 pins over slew, 69 over capacitance
+     - 29 pins over slew, 66 over capacitance
+   * - clock pins over 150 ps at typical
+     - 2, worst 459.2 ps
+     - 1, 304.3 ps
+   * - registers over 2.7 ns, own check on extracted parasitics
+     - 53, worst 3.245 ns
+     - 98, worst 3.318 ns
+
+The move helped setup and the clock slew, but not the insertion delay. The latest registers are still those of the covariance lane's issue gate. Its ``sg13g2_slgcp_1`` drives 81 fF with a 0.515 ns slew, the first buffer below it drives 502 fF, and the leaf of ``u_cov.col_element[5]`` still drives 338 fF, because the lane's registers under that gate lie on both sides of the centre row and along the bands. The ECO made run 13's setup TNS worse (-10.8 to -26.9 ns on our extraction) while it fixed hold, so its setup repair on SPEF-annotated nets is not worth its moves.
+
+The worst setup paths of run 13 run from the product engine's operand registers into ``shared_product``, and from ``acc_set`` into the bank ports, as in run 12.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design at 7.518 ns. Slack is setup at the slow corner (1.08 V, 125 C) with 5% OCV and 225 ps of uncertainty, on placement parasitics with ideal clocks unless the column says otherwise. Hold, overflow and DRC are not measured before the clock tree and routing, and are marked n/a. Area is the OpenROAD design area (standard cells and macros), after detailed placement for runs 1 to 7 and at the stage of the slack figure from run 8 on. The records explain the runs that decided something.
+Each row is one run of the flow on the full design at 7.518 ns. Slack is setup at the slow corner (1.08 V, 125 C) with 5% OCV and 225 ps of uncertainty, on placement parasitics with ideal clocks unless the column says otherwise. Hold, overflow and DRC are not measured before the clock tree and routing, and are marked n/a. From run 10 on, sign-off figures are from ``signoff run`` on the final layout, and the area column there is the standard-cell area that sign-off reports. Area is the OpenROAD design area (standard cells and macros), after detailed placement for runs 1 to 7 and at the stage of the slack figure from run 8 on. The records explain the runs that decided something.
 
 .. list-table::
    :header-rows: 1
@@ -108,12 +108,32 @@ Each row is one run of the flow on the full design at 7.518 ns. Slack is setup a
      - 1,838,904
      - :doc:`07-test-control-trees`
    * - 10
-     - 51afde2, e47768b
-     - global route
-     - -2.056 (global route)
-     - -847.6
-     - -0.539 fast
+     - 51afde2, f2c2984 (ECO without antenna rounds)
+     - GDS and full sign-off
+     - -2.200 (sign-off)
+     - -559.5
+     - -0.050 shift fast
+     - 0
+     - 0
+     - 1,033,647 (cells)
+     - :doc:`08-first-route`
+   * - 11
+     - 51afde2, trunk on f2c2984
+     - GDS
+     - -1.997 (routed, own extraction)
+     - -122.5
+     - met
+     - 0
      - 0
      - n/a
-     - 1,841,490
-     - :doc:`07-test-control-trees`
+     - :doc:`08-first-route`
+   * - 12
+     - 51afde2, fcb050f
+     - GDS and full sign-off
+     - -2.823 (sign-off)
+     - -306.5
+     - +0.001
+     - 0
+     - 0
+     - 1,036,411 (cells)
+     - :doc:`08-first-route`
