@@ -137,3 +137,13 @@ Each row is one run of the flow on the full design at 7.518 ns. Slack is setup a
      - 0
      - 1,036,411 (cells)
      - :doc:`08-first-route`
+   * - 13
+     - 51afde2, ee6c73f
+     - GDS and full sign-off
+     - -1.391 (sign-off)
+     - -322.8
+     - +0.035
+     - 0
+     - 0
+     - 1,037,389 (cells)
+     - :doc:`08-first-route`

@@ -8,12 +8,12 @@ The picture is the final database of run 13 (RTL 51afde2, flow ee6c73f): set 0 b
 
 ## Targets and results
 
-The design is **not signed off**. Run 13 is routed, streamed to GDS and has been through a full `signoff run` in modes `func` and `shift` at the slow, typical and fast corners. Its verdict is SIGNOFF FAIL on setup, clock pin slew and electrical limits, which are listed with their figures in `signoff/pending`. Unless a row says otherwise, figures are from that sign-off run of run 13 (RTL 51afde2, flow ee6c73f), and `runs/signoff.csv` holds its recorded figures.
+The design is **not signed off**. Run 13 is routed, streamed to GDS and has been through a full `signoff run` in modes `func` and `shift` at the slow, typical and fast corners. It ended SIGNOFF FAIL on setup, clock pin slew and electrical limits, the only failing checks. Each is now listed with its figure in `signoff/pending`, and a rerun of those three groups with the list reads OPEN for each. Unless a row says otherwise, figures are from that sign-off run of run 13 (RTL 51afde2, flow ee6c73f), `runs/signoff.csv` holds its recorded figures, and `runs/13-excerpts.txt` the verdict lines and the project's own checks.
 
 | target | limit | measured | state |
 |---|---|---|---|
 | core clock, setup at the slow corner | 7.518 ns | -1.391 ns, 1,653 endpoints (func); +1.07 ns at typical | open |
-| hold, every mode and corner | 0 ns | met | met |
+| hold, every mode and corner | 0 ns | +0.035 ns worst | met |
 | scan shift, both clocks at 40 ns | 0 ns | met in mode `shift` | met |
 | throughput, `bench_block_cycles` | 8,448 cycles | 8,448 | met |
 | bench, coverage, mutants | all runs pass, 90% lines and branches, 26/30 and 14/20 | 11 of 11 runs, 100% lines, 97.5% branches, 28/30 and 18/20 | met (4 survivors listed in doc/verification.rst) |
@@ -29,9 +29,9 @@ The design is **not signed off**. Run 13 is routed, streamed to GDS and has been
 | routing | no violation, signals on Metal1 to Metal5 | 0 router violations, no signal above Metal5 | met |
 | TopMetal2 | no shape, TM2.bR | no shape (own check on the GDS) | met |
 | antennas | none | none | met |
-| DRC and LVS | SIGNOFF PASS | see below | see below |
-| static IR drop | 3% per rail | see below | see below |
-| power on the workload | reported | see below | reported |
+| DRC and LVS | clean, no waiver | 0 DRC markers with the kit's deck, LVS passed with the SRAMs as the kit's black boxes | met |
+| static IR drop | 3% per rail | 0.071% (0.85 mV), fed only at the 297 VDD and 270 VSS points of the assumed TopMetal2 straps | met |
+| power on the workload | reported | 41.8 mW at typical, 12.7 mW of it in the clock | reported |
 
 ## What is closed and what is open
 
