@@ -118,3 +118,8 @@ Run 12's latest register sat below the centre SRAM row while its leaf buffer sto
 The move helped setup and the clock slew, but not the insertion delay. The latest registers are still those of the covariance lane's issue gate. Its ``sg13g2_slgcp_1`` drives 81 fF with a 0.515 ns slew, the first buffer below it drives 502 fF, and the leaf of ``u_cov.col_element[5]`` still drives 338 fF, because the lane's registers under that gate lie on both sides of the centre row and along the bands. The ECO made run 13's setup TNS worse (-10.8 to -26.9 ns on our extraction) while it fixed hold, so its setup repair on SPEF-annotated nets is not worth its moves.
 
 The worst setup paths of run 13 run from the product engine's operand registers into ``shared_product``, and from ``acc_set`` into the bank ports, as in run 12.
+
+A trial that was dropped
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran run 13's ECO again from its routed database without the ECO's setup repair, keeping the electrical and hold repairs. Setup after the ECO came out at -1.095 ns and TNS -94.0 ns on our extraction, against -0.909 and -26.9 ns with the setup repair. So the setup repair stays, and the loss between routing and the end of the ECO comes from its hold buffers and rerouted nets rather than from its resizing.
