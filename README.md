@@ -42,7 +42,7 @@ Open:
 - Setup misses by 1.391 ns at the slow corner. The worst paths run into the product engine's `shared_product` and from the set select `acc_set`, which reaches every bank port and the product read mux in one cycle without a register at the bank. A registered copy of the set select at each bank is the RTL change that run 12's report calls for (`runs/08-first-route.rst`).
 - The covariance lane's issue-gated clock tree lies across the centre SRAM row. It puts 98 registers over the 2.7 ns insertion limit and one clock pin over 150 ps of slew.
 - 29 pins over the slew limit and 66 over the capacitance limit, on nets that detour round the SRAM rows after the last repair, and on `scan_out` gates that stand far from their ports.
-- The ECO stage's setup repair on extracted parasitics cannot buffer, and in run 13 it made setup TNS worse while it fixed hold.
+- The ECO stage fixes hold on the routed layout but costs setup. In run 13 its hold buffers and rerouted nets took setup TNS from -10.8 to -26.9 ns on our extraction, and its setup repair cannot buffer on extracted parasitics. Without that repair it ended worse, at -94.0 ns.
 - Four surviving mutants need better tests or reasons (`doc/verification.rst`). Decay of a covariance entry into the dead band is not tested.
 - Rev B and its ECO.
 
