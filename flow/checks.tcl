@@ -51,3 +51,24 @@ proc check_constraints {} {
   }
   puts "Constraints: check_setup is clean"
 }
+
+# Read one extraction for every corner, with each corner's capacitance factor in the SPEF unit line
+proc read_corner_spefs {spef {corners {}}} {
+  if {$corners eq ""} { set corners [dict keys $::cap_scale] }
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  foreach corner $corners {
+    set scale [dict get $::cap_scale $corner]
+    set scaled [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+    if {$scaled eq $text} {
+      error "Parasitics: $spef has no *C_UNIT 1 PF line to scale"
+    }
+    set copy [file join $::env(TMPDIR) "[file rootname [file tail $spef]]_${corner}_[pid].spef"]
+    set file [open $copy w]
+    puts -nonewline $file $scaled
+    close $file
+    read_spef -corner $corner $copy
+    file delete $copy
+  }
+}

@@ -4,7 +4,7 @@ source flow/libraries.tcl
 source flow/checks.tcl
 read_db $build_dir/repair.odb
 read_constraints constraints/ebtrack_func.sdc
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 # Legalization

@@ -5,7 +5,7 @@ source flow/checks.tcl
 read_db $build_dir/route.odb
 set ::clock_tree_built 1
 read_constraints constraints/ebtrack_func.sdc
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 
 # Crossing bounds and test controls as in the clock-tree repair
@@ -23,9 +23,7 @@ set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports {scan_in[0] scan_in
 set_input_delay {*}[at_mean_arrival ring_clk] -min 0.0 [get_ports {scan_in[8]}]
 
 # Parasitics extracted from the routed database
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/route.spef
-}
+read_corner_spefs $build_dir/route.spef
 
 proc report_corners {title} {
   puts "\n==== $title"

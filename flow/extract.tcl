@@ -12,9 +12,7 @@ unset_case_analysis [get_ports scan_en]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(EXTRACT_SPEF)
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(EXTRACT_SPEF)
-}
+read_corner_spefs $::env(EXTRACT_SPEF)
 
 foreach corner {slow fast} {
   puts "\n==== Setup and hold, $corner corner"

@@ -54,6 +54,12 @@ set top_stripe_pitch 75.6
 set sram_stripe_width 2.2
 set sram_stripe_pitch 20.0
 
+# Parasitics by corner
+# Sign-off extracts once and times the slow corner at 1.12 times that capacitance and the fast corner at 0.88.
+# Our estimates and extractions take the same factors, since run 13 timed nominal capacitance and its worst
+# path read 0.48 ns better than sign-off's.
+set cap_scale [dict create slow 1.12 fast 0.88]
+
 # Placement
 set place_density 0.60
 set buffer_gain 4.0

@@ -2,6 +2,7 @@
 # With several corners loaded, a timing model takes the slow corner's clock-to-output into the fast view, so
 # each corner is written by a session of its own.
 source flow/settings.tcl
+source flow/checks.tcl
 set corner $::env(VIEW_CORNER)
 set views $build_dir/views
 file mkdir $views
@@ -28,7 +29,8 @@ if {$corner eq "slow"} {
   file copy -force constraints/ebtrack_shift.sdc $views/${design}_shift.sdc
   file copy -force $build_dir/final.gds $views/$design.gds
 }
-read_spef $views/$design.spef
+# The hand-off SPEF is nominal, and the model takes this corner's capacitance factor as sign-off does.
+read_corner_spefs $views/$design.spef $corner
 
 # Timing model
 # The model counts the input driver into every arc, so the inputs are given an ideal edge instead.

@@ -10,9 +10,11 @@ foreach lib [dict get $corner_libs slow] {
 }
 set ::clock_tree_built 1
 read_sdc constraints/ebtrack_func.sdc
-source $platform_dir/setRC.tcl
+source flow/checks.tcl
+set rc_corners slow
+source flow/rc.tcl
 if {[info exists ::env(CHECK_SPEF)]} {
-  read_spef $::env(CHECK_SPEF)
+  read_corner_spefs $::env(CHECK_SPEF) slow
 } else {
   estimate_parasitics -placement
 }
