@@ -92,9 +92,13 @@ foreach chain $chains {
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect [port_net scan_mode]
   [$gate findITerm X] connect $gated
-  $gate setLocation {*}[$last getLocation]
-  $gate setPlacementStatus PLACED
+  # The gate stands at its port, so that the repair stage buffers the long net from the last flop. Placed by
+  # that flop in run 13, it drove 412 fF to the port.
   set out [$block findBTerm "scan_out\[$index\]"]
+  set port_box [$out getBBox]
+  set core_box [$block getCoreArea]
+  $gate setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [$core_box yMin]
+  $gate setPlacementStatus PLACED
   $out disconnect
   $out connect $gated
   puts [format "Stitch: chain %d, %d flops, clock %s" $index [llength $chain] [expr {$index < $scan_core_chains ? "clk" : "ring_clk"}]]
