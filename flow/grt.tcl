@@ -6,7 +6,7 @@ read_db $build_dir/cts.odb
 set ::clock_tree_built 1
 read_constraints constraints/ebtrack_func.sdc
 unset_case_analysis [get_ports scan_en]
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 
 # Layers and capacity
 # Crowding Metal2 slows detailed routing most on this kit, so we reserve most of its capacity and
@@ -42,7 +42,8 @@ proc legalize {} {
   estimate_parasitics -global_routing
 }
 legalize
-repair_timing -setup -sequence "sizeup,swap,buffer" -max_passes 10000
+# Run 13 lost 0.44 ns of setup between this repair and its routed extraction, so we repair to a margin.
+repair_timing -setup -sequence "sizeup,swap,buffer" -setup_margin 0.2 -max_passes 10000
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 legalize
 report_worst_slack -max -digits 3
