@@ -68,6 +68,56 @@ set band_s_y [expr {($middle_y + $band_s_bottom) / 2}]
 set spine_x [expr {($spine_left + $spine_right) / 2}]
 puts [format "Clock: spine %.1f to %.1f um, branch rows at %.1f and %.1f um" $spine_left $spine_right $band_s_y $band_n_y]
 
+set macro_boxes [lmap macro $macros { set box [$macro getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+proc crosses_macro {x y0 y1} {
+  if {$y0 > $y1} { lassign [list $y0 $y1] y1 y0 }
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y0 < $top && $y1 > $bottom} { return 1 }
+  }
+  return 0
+}
+
+# Gates across the centre row
+# A gate whose registers lie both above and below the middle of the die, some of them beside the centre
+# SRAM row, gets a twin for the smaller half, placed among its registers, so that neither tree crosses the row.
+# In runs 13 and 14 the lane's issue gate served registers on both sides, and its tree went round the row's
+# end and clocked u_cov.col_element[5] at 3.318 ns once routed.
+set twins 0
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$gate getMaster] getName]]} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  set north {}
+  set south {}
+  set beside 0
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {[um $y] > $middle_y} { lappend north $iterm } else { lappend south $iterm }
+    if {[um $x] < $spine_left || [um $x] > $spine_right} { incr beside }
+  }
+  if {[llength $north] == 0 || [llength $south] == 0 || $beside == 0} continue
+  set moved [expr {[llength $north] < [llength $south] ? $north : $south}]
+  set side [expr {[llength $north] < [llength $south] ? "north" : "south"}]
+  set x [expr {[tcl::mathop::+ {*}[lmap iterm $moved { lindex [$iterm getAvgXY] 1 }]] / [llength $moved]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap iterm $moved { lindex [$iterm getAvgXY] 2 }]] / [llength $moved]}]
+  set twin [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$side]
+  foreach pin {CLK GATE SCE} {
+    [$twin findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set twin_net [odb::dbNet_create $block [$gated getName]_$side]
+  $twin_net setSigType CLOCK
+  [$twin findITerm GCLK] connect $twin_net
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  place_at $twin [um $x] [um $y]
+  puts [format "Clock: gate %s splits, %d registers north and %d south" [$gate getName] [llength $north] [llength $south]]
+  incr twins
+}
+puts "Clock: $twins gates split across the centre row"
+
 # SRAM clock pins
 # The tree builder ignores set_clock_latency on pins, so we take the SRAM clock pins off the core net
 # here and hang them on their own branch once the register tree is built.
@@ -274,15 +324,6 @@ puts "Clock: $split roots over eight sinks split in two"
 # In run 12 one such leaf clocked u_cov.col_element[5] at 3.245 ns with a 526 ps slew. Each sink that
 # an SRAM separates from its driver both ways round moves to a copy of the driver on the driver's own
 # input, placed among those sinks.
-set macro_boxes [lmap macro $macros { set box [$macro getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
-proc crosses_macro {x y0 y1} {
-  if {$y0 > $y1} { lassign [list $y0 $y1] y1 y0 }
-  foreach box $::macro_boxes {
-    lassign $box left bottom right top
-    if {$x > $left && $x < $right && $y0 < $top && $y1 > $bottom} { return 1 }
-  }
-  return 0
-}
 
 set across 0
 foreach net [$block getNets] {
@@ -420,7 +461,9 @@ estimate_parasitics -placement
 # Taps near the spine, and free registers, see the clock earlier than the far gated registers, and a small
 # gated net sees it earlier than a large one. We first pad each tap, between its trunk buffer and its tap
 # buffer, and then each clock gate, at its clock pin, until the mean arrival of its registers is within
-# 0.1 ns of the latest tap's.
+# 0.1 ns of the latest tap's. No pad takes a unit's latest register past the cap, since in run 14 the padding
+# put 172 registers of wide gated trees, such as u_norm's main gate, over the 2.7 ns insertion limit.
+set insertion_cap 2.55
 proc registers_below {net} {
   set found {}
   set nets [list $net]
@@ -494,7 +537,7 @@ proc balance {label units target} {
     }
     set padded 0
     dict for {iterm figures} $means {
-      set deficit [expr {$target - [lindex $figures 0]}]
+      set deficit [expr {min($target - [lindex $figures 0], $::insertion_cap - [lindex $figures 2])}]
       if {$deficit < 0.1} continue
       pad_pin $iterm $deficit
       incr padded
