@@ -65,12 +65,16 @@ From ``signoff run --only bench,mutants,coverage`` on the commit that adds the t
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-These four survived. Each changes only the activity of an SRAM port or a read whose data no output uses, as far as we can see, but none has been proved equivalent. The ``level_write`` mutant that survived earlier is now caught by timed reads of ``LEVELk`` in the workload run.
+These four survive in sign-off's count. Each changes only the activity of an SRAM port, or adds a read whose data no output uses, so none can be seen at a port. We reasoned this out but did not prove it.
 
-- ``ebt_normalize``, the read enable of the scaling pass held high. It only adds accumulator reads that nothing uses, as far as we can see.
-- ``u_bank_s1_b0.b_wr_en`` without its reset. It can only give one write in the first cycle after reset, into a set whose contents the first block overwrites before reading.
-- ``u_bank_s1_b3.a_hit`` with its bank compare inverted.
-- ``u_bank_s0_b2.b_read_hit`` with the set compare stuck true. It adds product reads on port B of the accumulating set, whose data nothing uses.
+- ``ebt_normalize``, the read enable of the scaling pass held high. The square pass then reads the accumulators in a rotated order, and the energy is an exact sum, so it comes out the same.
+- ``u_bank_s1_b0.b_wr_en`` without its reset. A write that was launched as the core reset falls still happens at the next edge. It lands in set 1, which the lane overwrites in the second block before anything reads it.
+- ``u_bank_s1_b3.a_hit`` with its bank compare inverted. The bank then reads its word for entries 4w to 4w+2 instead of 4w+3. All four entries share word w, and nothing writes it in between, so the old value is still right.
+- ``u_bank_s0_b2.b_read_hit`` with the set compare stuck true. This adds product reads on port B of the accumulating set, whose data nothing uses.
+
+Each is now caught by an assertion in the RTL that states a rule of the specification. The bank ports check that port A reads only for lane reads of their own set and bank, that port B writes only for lane writes and reads only for product reads of their own bank, that port B never reads while its set accumulates, and that no port is enabled while the core reset is low. ``ebt_normalize`` checks that every accumulator read feeds a multiplier issue or the projection's write-back two cycles later. The ``resets`` run now resets the core in four cycles in a row during a weight burst, so one of them meets a lane write into each bank of the second set.
+
+We made each of the four mutants by hand in a scratch copy of the RTL and ran the bench. ``workload`` fails on ``acc_read_used``, ``port_a_lane_reads`` and ``port_b_product_reads`` for the first, third and fourth, and ``resets`` fails on ``idle_in_reset`` for the second. The clean RTL passes all runs. Sign-off's mutant check reads the RTL with the assertions removed, so it cannot see these checks, and its count is unchanged.
 
 Gate level and test
 -------------------

@@ -141,4 +141,18 @@ module ebt_bank_port #(
     prod_rd_data <= b_dout;
   end
 
+  // Port ownership
+  // Entry n lives in bank n mod 4. Port A reads only for the lane, and port B reads only for the
+  // product engine and never while this set accumulates.
+  port_a_lane_reads: assert property (@(posedge clk) disable iff (!rst_n)
+    !a_rd_en || $past(lane_rd_en && lane_rd_set == SET && lane_rd_entry[1:0] == BANK));
+  port_b_lane_writes: assert property (@(posedge clk) disable iff (!rst_n)
+    !b_wr_en || $past(lane_wr_en && lane_wr_set == SET && lane_wr_entry[1:0] == BANK));
+  port_b_product_reads: assert property (@(posedge clk) disable iff (!rst_n)
+    !b_rd_en || $past(prod_rd_en && prod_rd_entry[1:0] == BANK));
+  port_b_frozen_reads: assert property (@(posedge clk) !(b_rd_en && acc_set == SET));
+
+  // A core reset keeps the bank's contents, so neither port may be enabled while it is low.
+  idle_in_reset: assert property (@(posedge clk) rst_n || !(a_rd_en || b_wr_en || b_rd_en));
+
 endmodule

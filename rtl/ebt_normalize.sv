@@ -605,4 +605,9 @@ module ebt_normalize (
   assign level_beam  = sweep_beam;
   assign level_value = root_zero ? 16'd0 : {exponent, root[25:15]};
 
+  // An accumulator read is made only for a pass that takes its word two cycles after the request,
+  // at the multipliers or at the projection's write-back.
+  acc_read_used: assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(read_enable) || (issue_valid && issue_op != OP_SUB) || (combine_valid && combine_op == OP_SUB));
+
 endmodule

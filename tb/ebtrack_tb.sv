@@ -1434,29 +1434,32 @@ module ebtrack_tb;
     ring_junk_ok = 1'b0;
     expect_read(8'h01, 16'h0034, "CTRL after the first reset");
 
-    // traffic, then a core reset during a weight burst
+    // traffic, then a core reset during a weight burst, once in each of four consecutive
+    // cycles, so that the resets meet the lane's writes to every bank of the second set
     set_scene_workload();
     feeder_on = 1'b1;
-    write_ctrl(4, 4);
-    ring_write(8'h05, 16'hbeef);
-    while (!(wgt_valid === 1'b1 && wgt_elem == 5'd9))
-      @(negedge clk);
-    pulse_reset(1'b1, 1'b0, 200.0);
-    release_cycle = core_cycle;
-    wait (core_sync == 2);
-    wait_core_cycles(6);
+    for (int element = 9; element < 13; element++) begin
+      write_ctrl(4, 4);
+      ring_write(8'h05, 16'hbeef);
+      while (!(wgt_valid === 1'b1 && wgt_elem == 5'(element)))
+        @(negedge clk);
+      pulse_reset(1'b1, 1'b0, 200.0);
+      release_cycle = core_cycle;
+      wait (core_sync == 2);
+      wait_core_cycles(6);
 
-    // the release falls in cycle release_cycle, so core cycle 0 is two later
-    first_taken = -1;
-    foreach (taken_cycle_log[i])
-      if (first_taken < 0 && taken_cycle_log[i] >= release_cycle - 30)
-        first_taken = taken_cycle_log[i];
-    if (first_taken != release_cycle + 3)
-      report($sformatf("first beat after the core reset taken in cycle %0d, core cycle 1 is %0d",
-                       first_taken, release_cycle + 3));
-    expect_read(8'h05, 16'h0000, "SCRATCH after a core reset");
-    expect_read(8'h01, 16'h0034, "CTRL after a core reset");
-    expect_read(8'h03, 16'h0000, "BLOCKS after a core reset");
+      // the release falls in cycle release_cycle, so core cycle 0 is two later
+      first_taken = -1;
+      foreach (taken_cycle_log[i])
+        if (first_taken < 0 && taken_cycle_log[i] >= release_cycle - 30)
+          first_taken = taken_cycle_log[i];
+      if (first_taken != release_cycle + 3)
+        report($sformatf("first beat after the core reset taken in cycle %0d, core cycle 1 is %0d",
+                         first_taken, release_cycle + 3));
+      expect_read(8'h05, 16'h0000, "SCRATCH after a core reset");
+      expect_read(8'h01, 16'h0034, "CTRL after a core reset");
+      expect_read(8'h03, 16'h0000, "BLOCKS after a core reset");
+    end
 
     // ring reset alone while a read waits, then a packet in ring cycle 0
     ring_write(8'h05, 16'ha5c3);
