@@ -64,7 +64,8 @@ proc read_corner_spefs {spef {corners {}}} {
     if {$scaled eq $text} {
       error "Parasitics: $spef has no *C_UNIT 1 PF line to scale"
     }
-    set copy [file join $::env(TMPDIR) "[file rootname [file tail $spef]]_${corner}_[pid].spef"]
+    set scratch [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}]
+    set copy [file join $scratch "[file rootname [file tail $spef]]_${corner}_[pid].spef"]
     set file [open $copy w]
     puts -nonewline $file $scaled
     close $file

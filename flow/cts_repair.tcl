@@ -75,7 +75,7 @@ if {[llength $strings] > 0} {
   repair_timing -setup -sequence "sizeup,swap,buffer" -max_passes 10000
   puts "Repair: [llength [rebuffer_strings 4]] rebuffer cells in strings of four or more after the second repair"
 }
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+repair_hold -hold_margin 0.05 -max_buffer_percent 20
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0

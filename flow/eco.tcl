@@ -56,7 +56,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design -match_cell_footprint -slew_margin 10 -cap_margin 10
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 2000
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 2
+repair_hold -hold_margin 0.03 -max_buffer_percent 2
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {

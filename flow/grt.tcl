@@ -44,9 +44,10 @@ proc legalize {} {
 legalize
 # Run 13 lost 0.44 ns of setup between this repair and its routed extraction, so we repair to a margin.
 repair_timing -setup -sequence "sizeup,swap,buffer" -setup_margin 0.2 -max_passes 10000
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+repair_hold -hold_margin 0.05 -max_buffer_percent 5
 legalize
 report_worst_slack -max -digits 3
+report_checks -path_delay max -corner slow -digits 3 -fields {cap slew fanout}
 
 # Antennas
 # Diodes only, since in run 7 the second round after 78 jumpers had not ended 18 minutes later.
@@ -57,6 +58,7 @@ check_antennas
 # Timing on global routes
 # This OpenROAD's report_worst_slack takes no corner, so each corner's endpoints come from report_checks.
 estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -digits 3 -fields {cap slew fanout}
 report_design_area
 write_db $build_dir/grt.odb
 
