@@ -10,7 +10,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 OPENROAD := openroad -no_init -exit
 export TMPDIR := /tmp
 
-SETTINGS := flow/settings.tcl flow/libraries.tcl flow/checks.tcl flow/rc.tcl
+SETTINGS := flow/settings.tcl flow/libraries.tcl flow/checks.tcl flow/rc.tcl flow/repair_cells.tcl
 SDC := constraints/ebtrack_func.sdc constraints/ebtrack_shift.sdc
 
 # Content stamps

@@ -8,6 +8,7 @@ read_db $build_dir/tree.odb
 # The port delays count from the mean register arrival, so the constraints are read once the tree exists,
 # in a session of their own, since a port delay's reference pin can't be replaced.
 source flow/rc.tcl
+source flow/repair_cells.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 estimate_parasitics -placement
 set ::clock_tree_built 1

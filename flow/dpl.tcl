@@ -5,6 +5,7 @@ source flow/checks.tcl
 read_db $build_dir/repair.odb
 read_constraints constraints/ebtrack_func.sdc
 source flow/rc.tcl
+source flow/repair_cells.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 # Legalization

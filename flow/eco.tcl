@@ -6,6 +6,7 @@ read_db $build_dir/route.odb
 set ::clock_tree_built 1
 read_constraints constraints/ebtrack_func.sdc
 source flow/rc.tcl
+source flow/repair_cells.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 
 # Crossing bounds and test controls as in the clock-tree repair

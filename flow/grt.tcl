@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 read_constraints constraints/ebtrack_func.sdc
 unset_case_analysis [get_ports scan_en]
 source flow/rc.tcl
+source flow/repair_cells.tcl
 
 # Layers and capacity
 # Crowding Metal2 slows detailed routing most on this kit, so we reserve most of its capacity and
