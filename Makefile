@@ -97,7 +97,7 @@ clean:
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
-eco: $(BUILD)/eco.odb
+eco: $(BUILD)/eco2.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -117,12 +117,21 @@ $(BUILD)/route.spef: $(BUILD)/route.odb $(call sources,flow/extract.tcl $(SETTIN
 	EXTRACT_DB=$(BUILD)/route.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_route.log
 
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(BUILD)/route.spef $(call sources,flow/eco.tcl $(SETTINGS) $(SDC))
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+	ECO_FROM=route ECO_TO=eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 
 $(BUILD)/eco.spef: $(BUILD)/eco.odb $(call sources,flow/extract.tcl $(SETTINGS) $(SDC))
 	EXTRACT_DB=$(BUILD)/eco.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_eco.log
 
-$(BUILD)/final.odb: $(BUILD)/eco.odb $(BUILD)/eco.spef $(call sources,flow/final.tcl $(SETTINGS))
+# Second ECO round
+# The first round repairs its new and rerouted nets on estimates. In run 15 they left it 0.062 ns short once
+# extracted, so a second round repairs on their extracted parasitics.
+$(BUILD)/eco2.odb: $(BUILD)/eco.odb $(BUILD)/eco.spef $(call sources,flow/eco.tcl $(SETTINGS) $(SDC))
+	ECO_FROM=eco ECO_TO=eco2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco2.log
+
+$(BUILD)/eco2.spef: $(BUILD)/eco2.odb $(call sources,flow/extract.tcl $(SETTINGS) $(SDC))
+	EXTRACT_DB=$(BUILD)/eco2.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_eco2.log
+
+$(BUILD)/final.odb: $(BUILD)/eco2.odb $(BUILD)/eco2.spef $(call sources,flow/final.tcl $(SETTINGS))
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(call sources,flow/gds.py)
@@ -142,8 +151,8 @@ check-insertion: $(BUILD)/cts.odb scripts/check_insertion.tcl
 	$(OPENROAD) scripts/check_insertion.tcl 2>&1 | tee $(LOGS)/check_insertion.log
 
 # The same on the final layout, with the parasitics extracted after the ECO
-check-insertion-final: $(BUILD)/final.odb $(BUILD)/eco.spef scripts/check_insertion.tcl
-	CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/eco.spef $(OPENROAD) scripts/check_insertion.tcl 2>&1 | tee $(LOGS)/check_insertion_final.log
+check-insertion-final: $(BUILD)/final.odb $(BUILD)/eco2.spef scripts/check_insertion.tcl
+	CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/eco2.spef $(OPENROAD) scripts/check_insertion.tcl 2>&1 | tee $(LOGS)/check_insertion_final.log
 
 # The insertion check must refuse a limit that no tree meets.
 check-insertion-bad: $(BUILD)/cts.odb scripts/check_insertion.tcl

@@ -2,7 +2,10 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 source flow/checks.tcl
-read_db $build_dir/route.odb
+# Each round starts from the last routed database and its extraction.
+set eco_from $::env(ECO_FROM)
+set eco_to $::env(ECO_TO)
+read_db $build_dir/$eco_from.odb
 set ::clock_tree_built 1
 read_constraints constraints/ebtrack_func.sdc
 source flow/rc.tcl
@@ -24,7 +27,7 @@ set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports {scan_in[0] scan_in
 set_input_delay {*}[at_mean_arrival ring_clk] -min 0.0 [get_ports {scan_in[8]}]
 
 # Parasitics extracted from the routed database
-read_corner_spefs $build_dir/route.spef
+read_corner_spefs $build_dir/$eco_from.spef
 
 proc report_corners {title} {
   puts "\n==== $title"
@@ -100,7 +103,7 @@ check_placement -verbose
 set_thread_count 8
 proc route {} {
   detailed_route \
-    -output_drc $::build_dir/eco_drc.rpt \
+    -output_drc $::build_dir/${::eco_to}_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
 }
@@ -113,4 +116,4 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
   route
 }
 check_antennas
-write_db $build_dir/eco.odb
+write_db $build_dir/$eco_to.odb

@@ -1,7 +1,7 @@
 # Fill, supply connections and the final database
 source flow/settings.tcl
 source flow/libraries.tcl
-read_db $build_dir/eco.odb
+read_db $build_dir/eco2.odb
 
 # Plain fill only, since the kit's decap cells break M1.b.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
