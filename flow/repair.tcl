@@ -76,20 +76,6 @@ build_tree scan_mode sg13g2_buf_2 sg13g2_buf_8
 # The trees are then freed for the port buffers and the electrical repair, and held again for timing repair.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 
-# Placement buffers
-# Timing-driven global placement keeps the buffers of its trial repair, mostly of strength 1 and 2. Run 15
-# still had 4,139 of its sg13g2_buf_1 after routing, and two of them gave 3.3 ns of its worst path, on nets
-# that detour round the centre SRAM row. So we take them out and let the repair below buffer those nets again.
-set weak {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match place* [$inst getName]]} continue
-  if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} { lappend weak [$inst getName] }
-}
-puts "Repair: [llength $weak] placement buffers of strength 1 and 2 removed"
-if {[llength $weak] > 0} {
-  remove_buffers {*}$weak
-}
-
 # Port buffers
 buffer_ports
 
