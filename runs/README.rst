@@ -147,3 +147,33 @@ Each row is one run of the flow on the full design at 7.518 ns. Slack is setup a
      - 0
      - 1,037,389 (cells)
      - :doc:`08-first-route`
+   * - 14
+     - 51afde2, 0013acf
+     - GDS and full sign-off
+     - -1.159 (sign-off)
+     - -43.1
+     - +0.013
+     - 0
+     - 0
+     - 1,041,819 (cells)
+     - :doc:`09-parasitics-and-repair`
+   * - 15
+     - 51afde2, 57c0b20
+     - GDS and full sign-off
+     - +0.008 (sign-off)
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 1,130,946 (cells)
+     - :doc:`09-parasitics-and-repair`
+   * - 16
+     - 51afde2, 3aac252
+     - global route, failed
+     - -0.569 (after the clock-tree repair)
+     - -117.9
+     - met
+     - 460
+     - n/a
+     - n/a
+     - :doc:`09-parasitics-and-repair`
