@@ -71,7 +71,7 @@ The lane therefore stays where the placer puts it, and its paths rely on the str
 Run 15
 ------
 
-Run 15 starts from run 14's stitched placement. Three changes came in before the clock tree:
+Run 15 starts from run 14's stitched placement. Its stages ran from working copies at 7d70268 (through the first ECO round) and 3a05a99 (the second round, fill and GDS). Their scripts are those of 57c0b20, where the repair cells sit in a file of their own that placement does not read, as run 14's placement did not. Three changes came in before the clock tree:
 
 - Repair and hold buffering start at strength 4 (``flow/repair_cells.tcl``). With strength 1 and 2 out, the delay cells became the smallest buffers, and a first attempt put ``sg13g2_dlygate4sd3_1`` at 110 input ports and on 162 long wires, for -2.629 ns at placement. So the delay cells are now held back for hold repair alone. Global placement keeps the full set, since it keeps the buffers of its timing-driven pass, and with strength 4 as the smallest it came to 53.5% utilization, over the floorplan check's 50 +/- 3%.
 - A clock gate whose registers lie on both sides of the centre row gets a twin for the smaller half. Five gates split, among them the lane's issue gate and the normalize unit's main gate.
