@@ -59,6 +59,40 @@ foreach net [$block getNets] {
 # is locked while we legalize.
 global_route -start_incremental
 repair_design -match_cell_footprint -slew_margin 10 -cap_margin 10
+
+# Drivers still over their limits
+# repair_design estimates the nets it works on with wire load models here (EST-0027), and in run 15 it left
+# 36 drivers over 300 fF, most of them strength 1 buffers from placement. So each driver that the extracted
+# parasitics still show over a slew or capacitance limit takes the next larger cell of its kind.
+proc larger_master {master} {
+  if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> kind size]} { return "" }
+  foreach step {2 4 8 16} {
+    if {$step <= $size || ($kind eq "sg13g2_buf" && $step < 4)} continue
+    set found [[ord::get_db] findMaster ${kind}_$step]
+    if {$found ne "NULL"} { return $found }
+  }
+  return ""
+}
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violations [sta::redirect_string_end]
+set resized [dict create]
+foreach line [split $violations \n] {
+  if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+  if {$inst eq "NULL"} continue
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+  if {[dict exists $resized [[$driver getInst] getName]]} continue
+  set larger [larger_master [[$driver getInst] getMaster]]
+  if {$larger eq ""} continue
+  [$driver getInst] swapMaster $larger
+  dict set resized [[$driver getInst] getName] [$larger getName]
+}
+puts "ECO: [dict size $resized] drivers over their limits took a larger cell"
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 2000
 repair_hold -hold_margin 0.03 -max_buffer_percent 2
 foreach inst [$block getInsts] {
