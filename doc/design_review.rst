@@ -36,22 +36,22 @@ The plan was checked against the requirements before design work, working only f
      - One ready flop cannot drive the pin alone and also feed the handshake and its own next value.
      - minor
      - Two ready flops share one next value. The pin copy drives only the output buffer.
-     - placed timing of ``snap_ready`` in run 5 (+1.415 ns), and the full sign-off of run 15, where the ``snap_ready`` output budget passed with +1.835 ns and the ready decision from ``snap_valid`` with +0.363 ns. The rev B equivalence run comes with the rev B configuration
+     - placed timing of ``snap_ready`` in run 5 (+1.415 ns), and the full sign-off of run 17, where the ``snap_ready`` output budget passed with +1.832 ns and the ready decision from ``snap_valid`` with +0.366 ns. The rev B equivalence run comes with the rev B configuration
    * - DR6
      - At realistic slews the SRAM input hold at the slow corner is 0.88 to 1.07 ns on DIN and 0.72 to 1.00 ns on ADDR, so a launch flop is 0.35 ns short even with an early SRAM clock.
      - minor
      - The budget gives 0.7 to 1.07 ns, and delay cells are planned on every used SRAM input at both corners.
-     - hold at every corner in both modes in the full sign-off of run 15, worst +0.033 ns. The SRAM branch is clocked 0.5 ns early, and the hold repair adds the delay cells
+     - hold at every corner in both modes in the full sign-off of run 17, worst +0.035 ns. The SRAM branch is clocked 0.5 ns early, and the hold repair adds the delay cells
    * - DR7
      - Bank transport from the outer corner of a north or south bank to mid-spine is about 1.55 mm, not 1 mm.
      - minor
      - One cycle covers up to 1.6 mm, registered at both ends, and the outer corners are named as the worst case.
-     - placed timing of the north-west and north-east bank paths in run 5 (+4.569 and +2.885 ns). In routed run 12 the set select ``acc_set``, which reaches every bank in one cycle without a register at the bank, missed by up to 2.82 ns. With strength 4 repair buffers and a second ECO round it meets in the sign-off of run 15, at +0.433 ns into the product read mux, and the capture of the north-west bank's read data meets at +1.641 ns (Runs 14 to 16 in the run records)
+     - placed timing of the north-west and north-east bank paths in run 5 (+4.569 and +2.885 ns). In routed run 12 the set select ``acc_set``, which reaches every bank in one cycle without a register at the bank, missed by up to 2.82 ns. With strength 4 repair buffers and a second ECO round it meets in the sign-off of run 17, at +0.387 ns into the product read mux, and the capture of the north-west bank's read data meets at +1.641 ns (Runs 14 to 17 in the run records)
    * - DR8
      - With the ready flop clocked at 2.0 ns and the budget counted from an ideal edge, ready arrives 0.31 ns late.
      - rejected
      - Port budgets count from the mean clock arrival at the registers, so the flop keeps its 2.39 ns while it lies within 300 ps of that mean.
-     - sign-off port budget and port register skew checks in mode ``func`` of run 15, which passed
+     - sign-off port budget and port register skew checks in mode ``func`` of run 17, which passed
    * - DR9
      - With R - (R >>> k), negative entries gain 1 per snapshot and positive ones keep their remainder, so uncorrelated noise builds a positive bias on every off-diagonal entry. At k = 8 and 128 rms the bias outweighs a satellite 10 dB below the noise, and a bit-exact model repeats the bias.
      - serious

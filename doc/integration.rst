@@ -18,7 +18,7 @@ We assume that the chip's TopMetal2 straps run east to west over the block, one 
 Clocks
 ------
 
-``clk`` (7.518 ns) enters at the south end of the spine, and ``ring_clk`` (40 ns) has a small tree of its own beside it. The port budgets in :doc:`interface` count from the mean clock arrival at the block's registers, so the chip's clock to the channelizer and the weight memory should be balanced to the ``clk`` pin plus that mean insertion delay. In run 15 that mean arrival is 2.37 ns at the slow corner, as sign-off measured it on the routed layout. The hand-off views (``make views``) give a Liberty model at the slow and the fast corner, the abstract LEF, the netlist, the SPEF and both modes' SDC.
+``clk`` (7.518 ns) enters at the south end of the spine, and ``ring_clk`` (40 ns) has a small tree of its own beside it. The port budgets in :doc:`interface` count from the mean clock arrival at the block's registers, so the chip's clock to the channelizer and the weight memory should be balanced to the ``clk`` pin plus that mean insertion delay. In run 17 that mean arrival is 2.37 ns at the slow corner, as sign-off measured it on the routed layout. The hand-off views (``make views``) give a Liberty model at the slow and the fast corner, the abstract LEF, the netlist, the SPEF and both modes' SDC.
 
 Resets and test controls
 ------------------------

@@ -79,8 +79,8 @@ We made each of the four mutants by hand in a scratch copy of the RTL and ran th
 Gate level and test
 -------------------
 
-``signoff run`` simulates the bench on the synthesized netlist and on the final netlist that it writes from the routed database, without cell delays. In the full run on run 15's layout all 22 gate-level items passed, and the workload's activity gave the power figure.
+``signoff run`` simulates the bench on the synthesized netlist and on the final netlist that it writes from the routed database, without cell delays. In the full run on run 17's layout all 22 gate-level items passed, and the workload's activity gave the power figure.
 
-``scripts/scan_flush.py`` writes a netlist from a database, builds it in Verilator with cell models read from the kit's Liberty, and shifts a random pattern through all nine chains at once with ``scan_mode`` and ``scan_en`` high. After as many shifts as the chain has flops, every flop must hold the bit that its place in the stitch stage's chain list predicts, and ``scan_out`` must return the pattern that many shifts late. On run 15's final database all nine chains passed (seven of 785 flops, one of 781 and the ring chain of 74), in 38 s. The same script refuses a netlist in which two flops of chain 0 trade places, and one in which a link of chain 0 is cut. It simulates without delays, so it says nothing about shift timing, which the shift mode's sign-off covers.
+``scripts/scan_flush.py`` writes a netlist from a database, builds it in Verilator with cell models read from the kit's Liberty, and shifts a random pattern through all nine chains at once with ``scan_mode`` and ``scan_en`` high. After as many shifts as the chain has flops, every flop must hold the bit that its place in the stitch stage's chain list predicts, and ``scan_out`` must return the pattern that many shifts late. On run 17's final database all nine chains passed (seven of 785 flops, one of 781 and the ring chain of 74), in 40 s. The same script refuses a netlist in which two flops of chain 0 trade places, and one in which a link of chain 0 is cut. It simulates without delays, so it says nothing about shift timing, which the shift mode's sign-off covers.
 
 ``scripts/reset_xcheck.sh`` runs a four-state simulation in Icarus Verilog. Every input starts unknown, both resets are held low for 120 ns, and then each reset is also applied alone in traffic. ``snap_ready``, ``wgt_valid``, ``ring_out_valid`` and every ``scan_out`` must be known in every cycle after release. It passes on the RTL and on the synthesized netlist with the kit's cell models, and it refuses a copy of the RTL in which the ring slice's ``waiting`` flag has lost its reset. The RTL run and the refusal are part of CI. The bench's concurrent assertions are not evaluated by Icarus, and no scan-mode case is run.

@@ -158,3 +158,34 @@ Run 15, after its second ECO round, went through the full ``signoff run`` with `
 The cell area grew by 8.6%, since the repair buffers are now of strength 4 to 16. The project's own checks on run 15: the scan shift simulation passed on all nine chains, the TopMetal2 check passed on the GDS, the floorplan check passed on the stitched placement (51.5%), and the insertion check failed with 114 registers over 2.7 ns (2.224 to 2.834 ns, mean 2.490 ns). The hand-off views were written from run 15's final database.
 
 The capacitance misses are mostly strength 1 buffers from timing-driven placement, such as ``place16775`` at 356.6 fF. The ECO's electrical repair warns that it has no estimated parasitics and uses wire load models (EST-0027), and we take that to be why it leaves these nets, but we have not shown it.
+
+Run 17: drivers over their limits in the ECO
+--------------------------------------------
+
+Run 17 takes run 15's routed database and runs both ECO rounds again with one step added. After the electrical repair, each driver that the extracted parasitics still show over a slew or capacitance limit takes the next larger cell of its kind (buffers from strength 4 up). The first round resized 35 drivers, most of them placement's ``sg13g2_buf_1``, and the second round found none left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, own reading with sign-off's capacitance
+     - run 15
+     - run 17
+   * - after the first ECO round (ns)
+     - -0.062, TNS -0.107
+     - -0.177, TNS -0.460
+   * - after the second ECO round (ns)
+     - +0.008, TNS 0
+     - +0.012, TNS 0
+   * - hold, fast corner (ns)
+     - +0.033
+     - +0.035
+   * - drivers over 300 fF at the slow corner
+     - 36
+     - 0
+   * - registers over 2.7 ns insertion (own check)
+     - 114, worst 2.834 ns
+     - 90, worst 2.816 ns
+
+Two nets still miss the slew limit at the slow corner (4 pins, worst 3.399 ns on ``_154092_/B1``). Both are driven by ``sg13g2_o21ai_1``, which the kit has in one size only, so the new step cannot resize them, and the electrical repair does not buffer them. The capacitance misses that remain are SRAM read-data pins over the macro's own 64 fF limit (6 at the slow corner, worst ``A_DOUT[5]`` of ``u_bank_s1_b3`` at 74.07 fF, and 1 at typical), where the capture register stands too far from the pin.
+
+Run 17 went through the full ``signoff run`` with ``--record`` and ended SIGNOFF OPEN: 28 checks passed, and only the electrical group failed, on the items listed in ``signoff/pending``. Setup is +0.012 ns at the slow corner (the accumulator loop, ``add_select[30]`` to ``u_acc.entry_value[807]``), hold +0.035 ns, DRC and LVS clean, IR drop 0.058%, and power 45.7 mW on the workload. The cell area is 1,131,208 um2. The project's own checks on run 17: the scan shift simulation and the TopMetal2 check passed, and the insertion check failed as above. The hand-off views were written from run 17's final database.

@@ -177,3 +177,13 @@ Each row is one run of the flow on the full design at 7.518 ns. Slack is setup a
      - n/a
      - n/a
      - :doc:`09-parasitics-and-repair`
+   * - 17
+     - 51afde2, d6892c4
+     - GDS and full sign-off
+     - +0.012 (sign-off)
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 1,131,208 (cells)
+     - :doc:`09-parasitics-and-repair`
