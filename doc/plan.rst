@@ -15,6 +15,8 @@ Sizing
 
 The size is set by ``ENTRIES_PER_CYCLE``, the covariance entries processed per cycle. It is 1, which gives two complex multipliers in the product engine. At 1, a snapshot takes 528 cycles, a block 8,448 cycles (63.5 us at 7.518 ns), and all four beams update once per block. The RTL is written for 1 only. Trial synthesis at 1 is recorded in the runs, and a value of 2 would need three element reads a cycle and a double landing in the accumulator loop, which is not built.
 
+The planned size is 46,077 logic cells, the measured size at ``ENTRIES_PER_CYCLE = 1`` without the ABC buffers. The first estimate of about 33,000 cells was about 40% low. Of the measured cells, 6,350 are flops (311,000 um2, 45% of the logic area before scan replacement), and the rest is the arithmetic and read muxes that the RTL describes, with nothing added to reach a size. Since 1 is the smallest value in range, this is the corrected planned size. The sign-off limit of 66,000 cells is a ceiling at twice the first estimate, because synthesis settings alone move the count by about half, and the design is within it.
+
 Number formats
 --------------
 

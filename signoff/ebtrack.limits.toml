@@ -3,7 +3,8 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 66000                       # twice the planned 33,000 cells
+cells = 66000                       # a ceiling: twice the planned 33,000 cells, since
+                                    # synthesis settings alone move the count by half
 
 [limits]
 ir_drop_pct = 3                     # static drop per rail
@@ -69,3 +70,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_block_cycles"
 max = 8448
+
+# Outline, fixed at RTL freeze: die 2,064.48 x 1,595.16 um (core 2,044.32 x 1,572.48 um),
+# 50% starting utilization, width 1.3 times the height
+[[goal]]
+figure = "die_area_um2"
+min = 3289900
+max = 3296500
