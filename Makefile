@@ -137,15 +137,6 @@ $(BUILD)/final.odb: $(BUILD)/eco2.odb $(BUILD)/eco2.spef $(call sources,flow/fin
 $(BUILD)/final.gds: $(BUILD)/final.odb $(call sources,flow/gds.py)
 	python3 flow/gds.py $(BUILD)/final.def $@ 2>&1 | tee $(LOGS)/gds.log
 
-# Hand-off views: GDS, LEF, netlist, SPEF, SDC and a Liberty model for each corner
-views: $(BUILD)/views/ebtrack_fast.lib
-
-$(BUILD)/views/ebtrack_slow.lib: $(BUILD)/final.odb $(BUILD)/final.gds $(call sources,flow/views.tcl flow/settings.tcl $(SDC))
-	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_slow.log
-
-$(BUILD)/views/ebtrack_fast.lib: $(BUILD)/views/ebtrack_slow.lib
-	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_fast.log
-
 # Clock and layout checks
 check-insertion: $(BUILD)/cts.odb scripts/check_insertion.tcl
 	$(OPENROAD) scripts/check_insertion.tcl 2>&1 | tee $(LOGS)/check_insertion.log
@@ -215,3 +206,6 @@ check-xstate-bad: tb/ebtrack_xcheck_tb.sv scripts/reset_xcheck.sh $(RTL_FILES)
 	  echo "reset_xcheck passed the bad case"; exit 1; \
 	fi
 	@grep "^ring_out_valid unknown" $(XCHECK_BUILD)/check_xstate_bad.log
+
+# Hand-off views and the rev B ECO
+include mk/handoff.mk mk/revb.mk

@@ -1,0 +1,1 @@
+# Rev B ECO
