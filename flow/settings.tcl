@@ -2,6 +2,9 @@
 
 set design ebtrack
 set build_dir build/ebtrack
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir $::env(BUILD_DIR)
+}
 set threads 4
 
 # Kit views
