@@ -73,3 +73,55 @@ proc read_corner_spefs {spef {corners {}}} {
     file delete $copy
   }
 }
+
+# SRAM rows
+# Coordinates are in database units. Two points are separated when a vertical run at either one's x would
+# cross an SRAM between them, so that a wire joining them has to go round the end of a row.
+proc crosses_macro {x y0 y1} {
+  if {![info exists ::macro_boxes]} {
+    set ::macro_boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {$y0 > $y1} { lassign [list $y0 $y1] y1 y0 }
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y0 < $top && $y1 > $bottom} { return 1 }
+  }
+  return 0
+}
+
+proc separated {x0 y0 x1 y1} {
+  return [expr {[crosses_macro $x0 $y0 $y1] && [crosses_macro $x1 $y0 $y1]}]
+}
+
+# Loads of a signal net that an SRAM row separates from its driver
+proc across_loads {net driver} {
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || [[[$iterm getInst] getMaster] isBlock]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {[separated $driver_x $driver_y $x $y]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+# Signal nets across an SRAM row whose driver is not a buffer or inverter of strength 4 or more
+proc unbuffered_crossings {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+    if {[lsearch -exact [lmap iterm [$net getITerms] { [$iterm getMTerm] getSigType }] CLOCK] >= 0} continue
+    if {[llength [across_loads $net $driver]] == 0} continue
+    set cell [[[$driver getInst] getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_(\d+)$} $cell -> kind strength] && $strength >= 4} continue
+    lappend found $net
+  }
+  return $found
+}

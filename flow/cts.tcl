@@ -69,16 +69,6 @@ set band_s_y [expr {($middle_y + $band_s_bottom) / 2}]
 set spine_x [expr {($spine_left + $spine_right) / 2}]
 puts [format "Clock: spine %.1f to %.1f um, branch rows at %.1f and %.1f um" $spine_left $spine_right $band_s_y $band_n_y]
 
-set macro_boxes [lmap macro $macros { set box [$macro getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
-proc crosses_macro {x y0 y1} {
-  if {$y0 > $y1} { lassign [list $y0 $y1] y1 y0 }
-  foreach box $::macro_boxes {
-    lassign $box left bottom right top
-    if {$x > $left && $x < $right && $y0 < $top && $y1 > $bottom} { return 1 }
-  }
-  return 0
-}
-
 # Gates across the centre row
 # A gate whose registers lie both above and below the middle of the die, some of them beside the centre
 # SRAM row, gets a twin for the smaller half, placed among its registers, so that neither tree crosses the row.
@@ -96,6 +86,17 @@ foreach gate [$block getInsts] {
     lassign [$iterm getAvgXY] found x y
     if {[um $y] > $middle_y} { lappend north $iterm } else { lappend south $iterm }
     if {[um $x] < $spine_left || [um $x] > $spine_right} { incr beside }
+  }
+  # A gate on the other side of the row from all of its registers moves among them.
+  lassign [[$gate findITerm CLK] getAvgXY] found gate_x gate_y
+  foreach {near far} [list $north $south $south $north] {
+    if {[llength $near] == 0 || [llength $far] > 0 || $beside == 0} continue
+    set x [expr {[tcl::mathop::+ {*}[lmap iterm $near { lindex [$iterm getAvgXY] 1 }]] / [llength $near]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap iterm $near { lindex [$iterm getAvgXY] 2 }]] / [llength $near]}]
+    if {[separated $gate_x $gate_y $x $y]} {
+      place_at $gate [um $x] [um $y]
+      puts "Clock: gate [$gate getName] moves to its registers across the centre row"
+    }
   }
   if {[llength $north] == 0 || [llength $south] == 0 || $beside == 0} continue
   set moved [expr {[llength $north] < [llength $south] ? $north : $south}]
@@ -206,6 +207,9 @@ proc tap_kind {iterm} {
   error "Clock: unexpected sink [[$iterm getInst] getName] ($cell) on clk"
 }
 
+# A node that an SRAM row separates from the sink both ways round is never its tap, since its tree would
+# detour round the row's end. In run 17 the tree of one band S tap reached gates on both sides of the centre
+# row and clocked bank_prod_data[223] at 2.816 ns once routed, 0.29 ns later than at placement.
 set tap_sinks [dict create]
 foreach iterm [$core_clock getITerms] {
   if {[$iterm isOutputSignal] || [$iterm getInst] eq $trunk_root} continue
@@ -213,6 +217,7 @@ foreach iterm [$core_clock getITerms] {
   set nearest ""
   foreach node $trunk_nodes {
     lassign [centre $node] node_x node_y
+    if {[separated $x $y $node_x $node_y]} continue
     set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
     if {$nearest eq "" || $distance < $best} {
       set nearest $node
@@ -336,7 +341,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {$iterm eq $driver || [[[$iterm getInst] getMaster] isBlock]} continue
     lassign [$iterm getAvgXY] found x y
-    if {[crosses_macro $x $y $driver_y] && [crosses_macro $driver_x $y $driver_y]} { lappend blocked $iterm }
+    if {[separated $x $y $driver_x $driver_y]} { lappend blocked $iterm }
   }
   if {[llength $blocked] == 0} continue
   set x [expr {[tcl::mathop::+ {*}[lmap iterm $blocked { lindex [$iterm getAvgXY] 1 }]] / [llength $blocked]}]
@@ -465,6 +470,11 @@ estimate_parasitics -placement
 # 0.1 ns of the latest tap's. No pad takes a unit's latest register past the cap, since in run 14 the padding
 # put 172 registers of wide gated trees, such as u_norm's main gate, over the 2.7 ns insertion limit.
 set insertion_cap 2.55
+
+# The balance target is the latest tap's mean, but no higher than the ceiling. In run 17 it was 2.572 ns, and
+# the accumulator file, padded for useful skew on top of it, went from 2.592 ns at placement to 2.728 ns once
+# routed, so we balance lower and leave the latest tap a little late.
+set balance_ceiling 2.50
 proc registers_below {net} {
   set found {}
   set nets [list $net]
@@ -535,6 +545,7 @@ proc balance {label units target} {
     set means [unit_means $units]
     if {$target eq ""} {
       set target [tcl::mathfunc::max {*}[lmap figures [dict values $means] { lindex $figures 0 }]]
+      set target [expr {min($target, $::balance_ceiling)}]
     }
     set padded 0
     dict for {iterm figures} $means {

@@ -89,7 +89,10 @@ foreach line [split $violations \n] {
   if {[dict exists $resized [[$driver getInst] getName]]} continue
   set larger [larger_master [[$driver getInst] getMaster]]
   if {$larger eq ""} continue
+  set kept [[$driver getInst] isDoNotTouch]
+  [$driver getInst] setDoNotTouch 0
   [$driver getInst] swapMaster $larger
+  [$driver getInst] setDoNotTouch $kept
   dict set resized [[$driver getInst] getName] [$larger getName]
 }
 puts "ECO: [dict size $resized] drivers over their limits took a larger cell"

@@ -55,6 +55,35 @@ foreach side {west east} {
 # Timing-driven, since the snapshot capture and the accumulator loop need their cells close together.
 global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven
 
+# SRAM read capture
+# The placer balances a capture register between its SRAM pin and the logic that it feeds, so in run 17 some
+# stood up to 279 um from the pin and six read-data pins saw more than the macro's 64 fF. Each register whose
+# D input an SRAM's read data drives goes to the row next to its pin, outside the halo, and detailed
+# placement settles it there. The wire to the logic then starts at the register's output.
+set captured 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {![string match *_DOUT* [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set below [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y}]
+    foreach load [$net getITerms] {
+      if {$load eq $iterm || [[$load getMTerm] getName] ne "D"} continue
+      set register [$load getInst]
+      set width [[$register getMaster] getWidth]
+      set height [[$register getMaster] getHeight]
+      set x [expr {$pin_x - $width / 2}]
+      set y [expr {$below ? [$box yMin] - round($macro_halo * $dbu) - $height : [$box yMax] + round($macro_halo * $dbu)}]
+      $register setLocation $x $y
+      incr captured
+    }
+  }
+}
+puts "Placement: $captured SRAM read capture registers moved to their pins"
+
 check_constraints
 report_design_area
 write_db $build_dir/place.odb
