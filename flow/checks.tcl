@@ -110,18 +110,61 @@ proc across_loads {net driver} {
   return $loads
 }
 
-# Signal nets across an SRAM row whose driver is not a buffer or inverter of strength 4 or more
-proc unbuffered_crossings {} {
+# Signal nets across an SRAM row, with the driver of each and its loads across the row
+proc row_crossings {} {
   set found {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
     if {[lsearch -exact [lmap iterm [$net getITerms] { [$iterm getMTerm] getSigType }] CLOCK] >= 0} continue
-    if {[llength [across_loads $net $driver]] == 0} continue
-    set cell [[[$driver getInst] getMaster] getName]
-    if {[regexp {^sg13g2_(buf|inv)_(\d+)$} $cell -> kind strength] && $strength >= 4} continue
-    lappend found $net
+    set loads [across_loads $net $driver]
+    if {[llength $loads] > 0} { lappend found [list $net $driver $loads] }
   }
   return $found
+}
+
+proc strong_driver {inst} {
+  return [regexp {^sg13g2_(buf|inv)_(4|8|16)$} [[$inst getMaster] getName]]
+}
+
+proc unbuffered_crossings {} {
+  return [lmap crossing [row_crossings] { expr {[strong_driver [[lindex $crossing 1] getInst]] ? [continue] : [lindex $crossing 0]} }]
+}
+
+# Over an SRAM only Metal5 is free for signals, and it runs along the row, so a net whose driver and load
+# lie on opposite sides of a row goes round the row's end, which placement and the repairs do not see.
+# Each load across a row gets a buffer of strength 8 at the driver, and a weak buffer or inverter that
+# drives such a net grows in place. Setup repair may take such a buffer out again, so the stages that
+# unbuffer call this once more after their repair.
+proc buffer_row_crossings {label} {
+  set block [ord::get_db_block]
+  set added 0
+  set grown 0
+  foreach crossing [row_crossings] {
+    lassign $crossing net driver loads
+    set inst [$driver getInst]
+    if {[strong_driver $inst]} continue
+    if {[regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName] -> kind]} {
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_8]
+      incr grown
+      continue
+    }
+    set index 0
+    while {[$block findInst across_buffer_$index] ne "NULL"} { incr index }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] across_buffer_$index]
+    set output [odb::dbNet_create $block across_buffer_${index}_net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    lassign [$driver getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  global_connect
+  puts "$label: $added buffers on nets across an SRAM row, $grown weak drivers grown"
 }

@@ -18,6 +18,7 @@ set_placement_padding -global -left 0 -right 0
 # Legalization stretches some nets of the multipliers, so we repair once more and legalize the few new cells.
 estimate_parasitics -placement
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10000
+buffer_row_crossings Placement
 
 # Electrical repair after setup repair
 # Setup repair takes out buffers that the first electrical repair put in, which left SRAM outputs over

@@ -89,15 +89,13 @@ foreach line [split $violations \n] {
   if {[dict exists $resized [[$driver getInst] getName]]} continue
   set larger [larger_master [[$driver getInst] getMaster]]
   if {$larger eq ""} continue
-  set kept [[$driver getInst] isDoNotTouch]
-  [$driver getInst] setDoNotTouch 0
   [$driver getInst] swapMaster $larger
-  [$driver getInst] setDoNotTouch $kept
   dict set resized [[$driver getInst] getName] [$larger getName]
 }
 puts "ECO: [dict size $resized] drivers over their limits took a larger cell"
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 2000
 repair_hold -hold_margin 0.03 -max_buffer_percent 2
+buffer_row_crossings ECO
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {

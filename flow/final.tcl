@@ -5,13 +5,7 @@ read_db $build_dir/eco2.odb
 
 # Plain fill only, since the kit's decap cells break M1.b.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-
-# global_connect skips cells marked do-not-touch, such as the buffers on nets across an SRAM row, so the
-# mark is lifted around it.
-set kept [lmap inst [[ord::get_db_block] getInsts] { expr {[$inst isDoNotTouch] ? $inst : [continue]} }]
-foreach inst $kept { $inst setDoNotTouch 0 }
 global_connect
-foreach inst $kept { $inst setDoNotTouch 1 }
 check_placement -verbose
 
 # Nets across an SRAM row, reported

@@ -96,53 +96,8 @@ report_worst_slack -max -digits 3
 report_tns -digits 1
 
 # Nets across an SRAM row
-# Over an SRAM only Metal5 is free for signals, and it runs along the row, so a net whose driver and load
-# lie on opposite sides of a row goes round the row's end. Placement and the repairs see the straight
-# distance. In run 17 two such nets, driven by sg13g2_o21ai_1, reached 3.4 ns of slew once routed. Every
-# load that a row separates from its driver both ways round gets a strong buffer at the driver, and a weak
-# buffer or inverter that drives such a net grows in place. Both are kept from later unbuffering.
-set block [ord::get_db_block]
-set across_buffers 0
-set across_grown 0
-set kept {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set inst [$driver getInst]
-  if {[[$inst getMaster] isBlock]} continue
-  if {[lsearch -exact [lmap iterm [$net getITerms] { [$iterm getMTerm] getSigType }] CLOCK] >= 0} continue
-  set loads [across_loads $net $driver]
-  if {[llength $loads] == 0} continue
-  set cell [[$inst getMaster] getName]
-  if {[regexp {^sg13g2_(buf|inv)_(\d+)$} $cell -> kind strength]} {
-    if {$strength < 4} {
-      $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_8]
-      incr across_grown
-    }
-    lappend kept $inst
-    continue
-  }
-  lassign [$driver getAvgXY] found x y
-  set name across_buffer_$across_buffers
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  lappend kept $buffer
-  incr across_buffers
-}
-global_connect
-foreach inst $kept {
-  $inst setDoNotTouch 1
-}
-puts "Repair: $across_buffers buffers on nets across an SRAM row, $across_grown weak drivers grown"
+# In run 17 two nets that detoured round a row, driven by sg13g2_o21ai_1, reached 3.4 ns of slew once routed.
+buffer_row_crossings Repair
 
 report_design_area
 write_db $build_dir/repair.odb
