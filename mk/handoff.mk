@@ -1,10 +1,57 @@
 # Hand-off views
-.PHONY: views
+.PHONY: views views-revb views-check-bad
 
-views: $(BUILD)/views/ebtrack_fast.lib
+REVB_BUILD := build/revb
+VIEW_CORNERS := slow typ fast
+VIEW_SOURCES = $(call sources,flow/views.tcl flow/settings.tcl flow/checks.tcl)
 
-$(BUILD)/views/ebtrack_slow.lib: $(BUILD)/final.odb $(BUILD)/final.gds $(call sources,flow/views.tcl flow/settings.tcl $(SDC))
-	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_slow.log
+# Views of one build folder
+# $(1) is the folder and $(2) the target that builds all of its views. Each step reruns only when its
+# database or a stamp of its scripts and constraints changes.
+define view_rules
+$(2): $(1)/views/ebtrack.gds $(1)/views/ebtrack.lef $(1)/views/ebtrack.v \
+  $(foreach corner,$(VIEW_CORNERS),$(1)/views/ebtrack_$(corner).lib $(1)/views/ebtrack_$(corner).spef) \
+  $(1)/views/ebtrack_func.sdc $(1)/views/ebtrack_shift.sdc $(1)/handoff/arcs.txt \
+  $(foreach corner,$(VIEW_CORNERS),$(1)/handoff/clocks_$(corner).txt)
 
-$(BUILD)/views/ebtrack_fast.lib: $(BUILD)/views/ebtrack_slow.lib
-	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_fast.log
+$(1)/views/ebtrack.gds: $(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(1)/views/ebtrack.lef $(1)/views/ebtrack.v &: $(1)/final.odb $$(VIEW_SOURCES)
+	@mkdir -p $(1)/logs
+	BUILD_DIR=$(1) VIEW_STEP=physical $$(OPENROAD) flow/views.tcl 2>&1 | tee $(1)/logs/views_physical.log
+
+# One extraction serves every corner's SPEF and model, and the loop report.
+$(1)/handoff/ebtrack.spef: $(1)/final.odb $$(call sources,flow/extract.tcl $$(SETTINGS) $$(SDC))
+	@mkdir -p $$(@D) $(1)/logs
+	BUILD_DIR=$(1) EXTRACT_DB=$(1)/final.odb EXTRACT_SPEF=$$@ $$(OPENROAD) flow/extract.tcl 2>&1 | tee $(1)/logs/views_extract.log
+
+$(1)/views/ebtrack_%.lib $(1)/views/ebtrack_%.spef $(1)/handoff/clocks_%.txt: $(1)/final.odb $(1)/handoff/ebtrack.spef $$(VIEW_SOURCES) $$(call sources,$$(SDC))
+	BUILD_DIR=$(1) VIEW_STEP=model VIEW_CORNER=$$* $$(OPENROAD) flow/views.tcl 2>&1 | tee $(1)/logs/views_$$*.log
+
+$(1)/views/ebtrack_func.sdc: $(1)/final.odb $(1)/handoff/ebtrack.spef $$(VIEW_SOURCES) $$(call sources,$$(SETTINGS) $$(SDC))
+	BUILD_DIR=$(1) VIEW_STEP=constraints VIEW_MODE=func $$(OPENROAD) flow/views.tcl 2>&1 | tee $(1)/logs/views_func.log
+
+$(1)/views/ebtrack_shift.sdc: $(1)/final.odb $(1)/handoff/ebtrack.spef $$(VIEW_SOURCES) $$(call sources,$$(SETTINGS) $$(SDC))
+	BUILD_DIR=$(1) VIEW_STEP=constraints VIEW_MODE=shift $$(OPENROAD) flow/views.tcl 2>&1 | tee $(1)/logs/views_shift.log
+
+$(1)/handoff/arcs.txt: $(foreach corner,$(VIEW_CORNERS),$(1)/views/ebtrack_$(corner).lib) $$(VIEW_SOURCES)
+	BUILD_DIR=$(1) VIEW_STEP=check $$(OPENROAD) flow/views.tcl 2>&1 | tee $(1)/logs/views_check.log
+endef
+
+$(eval $(call view_rules,$(BUILD),views))
+$(eval $(call view_rules,$(REVB_BUILD),views-revb))
+
+# The arc check must refuse a fast view written in a session that also had the slow corner loaded.
+BAD_VIEWS := $(BUILD)/handoff/bad_views
+
+views-check-bad: $(BUILD)/views/ebtrack_slow.lib $(BUILD)/views/ebtrack_typ.lib $(BUILD)/handoff/ebtrack.spef $(VIEW_SOURCES)
+	@mkdir -p $(BAD_VIEWS)
+	cp $(BUILD)/views/ebtrack_slow.lib $(BUILD)/views/ebtrack_typ.lib $(BAD_VIEWS)/
+	VIEW_DIR=$(BAD_VIEWS) VIEW_STEP=model VIEW_CORNER=fast VIEW_LOAD="slow fast" $(OPENROAD) flow/views.tcl \
+	  > $(LOGS)/views_bad_model.log 2>&1
+	@if VIEW_DIR=$(BAD_VIEWS) VIEW_STEP=check $(OPENROAD) flow/views.tcl > $(LOGS)/views_check_bad.log 2>&1; then \
+	  echo "the arc check passed a fast view written with the slow corner loaded"; exit 1; \
+	fi
+	@grep "^FAIL" $(LOGS)/views_check_bad.log
