@@ -1,5 +1,5 @@
-# Hand-off views
-.PHONY: views views-revb views-check-bad
+# Hand-off views and loop timing
+.PHONY: views views-revb views-check-bad loop-report
 
 REVB_BUILD := build/revb
 VIEW_CORNERS := slow typ fast
@@ -55,3 +55,20 @@ views-check-bad: $(BUILD)/views/ebtrack_slow.lib $(BUILD)/views/ebtrack_typ.lib 
 	  echo "the arc check passed a fast view written with the slow corner loaded"; exit 1; \
 	fi
 	@grep "^FAIL" $(LOGS)/views_check_bad.log
+
+# Accumulator loop timing
+# LOOP_BUILD names the build folder, build/revb for rev B. Setup is reported at slow and hold at fast,
+# each in a session with only that corner loaded.
+LOOP_BUILD ?= $(BUILD)
+
+loop-report: $(LOOP_BUILD)/handoff/loop_timing.txt
+
+$(LOOP_BUILD)/handoff/loop_timing.txt: $(LOOP_BUILD)/final.odb $(LOOP_BUILD)/handoff/ebtrack.spef \
+    $(call sources,scripts/loop_report.tcl $(SETTINGS) $(SDC))
+	@mkdir -p $(LOOP_BUILD)/logs
+	for corner in slow fast; do \
+	  LOOP_CORNER=$$corner LOOP_DB=$(LOOP_BUILD)/final.odb LOOP_SPEF=$(LOOP_BUILD)/handoff/ebtrack.spef \
+	    LOOP_REPORT=$(LOOP_BUILD)/handoff/loop_$$corner.txt $(OPENROAD) scripts/loop_report.tcl \
+	    2>&1 | tee $(LOOP_BUILD)/logs/loop_$$corner.log; \
+	done
+	cat $(LOOP_BUILD)/handoff/loop_slow.txt $(LOOP_BUILD)/handoff/loop_fast.txt > $@
