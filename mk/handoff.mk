@@ -1,5 +1,5 @@
-# Hand-off views and loop timing
-.PHONY: views views-revb views-check-bad loop-report
+# Hand-off views, loop timing and pin tables
+.PHONY: views views-revb views-check-bad loop-report pin-tables pin-tables-bad
 
 REVB_BUILD := build/revb
 VIEW_CORNERS := slow typ fast
@@ -72,3 +72,24 @@ $(LOOP_BUILD)/handoff/loop_timing.txt: $(LOOP_BUILD)/final.odb $(LOOP_BUILD)/han
 	    2>&1 | tee $(LOOP_BUILD)/logs/loop_$$corner.log; \
 	done
 	cat $(LOOP_BUILD)/handoff/loop_slow.txt $(LOOP_BUILD)/handoff/loop_fast.txt > $@
+
+# Pin order tables for the integration notes
+# PIN_BUILD names the database's build folder. The script refuses a database whose edges differ from the
+# port lists of the floorplan.
+PIN_BUILD ?= $(BUILD)
+
+pin-tables: $(PIN_BUILD)/final.odb $(call sources,scripts/pin_table.tcl flow/pins.tcl)
+	PIN_DB=$(PIN_BUILD)/final.odb PIN_RST=doc/pins_generated.rst $(OPENROAD) scripts/pin_table.tcl 2>&1 \
+	  | tee $(LOGS)/pin_tables.log
+
+# The pin table must refuse a port list in which two west pins trade places.
+pin-tables-bad: $(BUILD)/final.odb scripts/pin_table.tcl
+	@mkdir -p $(BUILD)/handoff
+	printf '%s\n' 'source flow/pins.tcl' \
+	  'set west_pins [lreplace $$west_pins 3 4 [lindex $$west_pins 4] [lindex $$west_pins 3]]' \
+	  > $(BUILD)/handoff/pins_swapped.tcl
+	@if PIN_DB=$(BUILD)/final.odb PIN_ORDER=$(BUILD)/handoff/pins_swapped.tcl PIN_RST=$(BUILD)/handoff/pins_bad.rst \
+	    $(OPENROAD) scripts/pin_table.tcl > $(LOGS)/pin_tables_bad.log 2>&1; then \
+	  echo "pin_table passed a swapped port list"; exit 1; \
+	fi
+	@grep "^FAIL" $(LOGS)/pin_tables_bad.log
