@@ -241,11 +241,11 @@ The crossing's two sides have a reset of their own, taken from ``rst_n`` AND ``r
 Register map
 ------------
 
-Addresses are 8 bits and registers 16 bits. Unused bits read 0 and ignore writes.
+The registers sit in the core domain and are reached over the ring, one access at a time, as described under *Register ring*. Addresses are 8 bits and registers 16 bits. Every register is cleared by a core reset, and a ring reset alone leaves them all as they were. A read has no side effect on any register.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 16 10 14 50
+   :widths: 12 16 14 12 46
 
    * - address
      - name
@@ -261,22 +261,22 @@ Addresses are 8 bits and registers 16 bits. Unused bits read 0 and ignore writes
      - ``CTRL``
      - read, write
      - 0x0034
-     - bits 2..0 ``forget_shift`` k, bits 5..4 ``beams_minus_one``
+     - forgetting shift and beams per sweep
    * - 0x02
      - ``STATUS``
      - read
      - 0x0000
-     - bits 3..0 beams with a stored basis, bit 4 the accumulating set, bit 5 a sweep is running, bits 11..8 snapshots done in the current block
+     - stored beams, accumulating set, sweep running, snapshots in the block
    * - 0x03
      - ``BLOCKS``
      - read
      - 0x0000
-     - sweeps completed, wraps at 16 bits
+     - sweeps completed
    * - 0x04
      - ``SOS_ERRORS``
      - read, write clears
      - 0x0000
-     - beats discarded and early starts, saturates at 0xFFFF
+     - beats discarded and early starts
    * - 0x05
      - ``SCRATCH``
      - read, write
@@ -286,9 +286,149 @@ Addresses are 8 bits and registers 16 bits. Unused bits read 0 and ignore writes
      - ``LEVEL0`` to ``LEVEL3``
      - read
      - 0x0000
-     - level of beam k at its last sweep, see the plan's *Normalization*
+     - level of beam k at its last sweep
 
-Writes to read-only registers are ignored and answered without error. Any other address answers with ``error`` set, reads 0 and ignores writes.
+Fields
+~~~~~~
+
+Bits that the table does not list read 0 and ignore writes. For ``CTRL`` that is bit 3 and bits 15..6, so a write of 0xFFFF reads back as 0x0037.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 18 10 50
+
+   * - register
+     - bits
+     - field
+     - reset
+     - meaning
+   * - ``ID``
+     - 15..0
+     -
+     - 0xEB01
+     - constant
+   * - ``CTRL``
+     - 2..0
+     - ``forget_shift``
+     - 4
+     - forgetting shift k of the covariance update, 0 to 7 (the plan's *Covariance update*)
+   * - ``CTRL``
+     - 5..4
+     - ``beams_minus_one``
+     - 3
+     - beams per sweep, minus one
+   * - ``STATUS``
+     - 3..0
+     - stored basis
+     - 0
+     - bit k is set while beam k has a stored basis, which its next sweep loads instead of the seed
+   * - ``STATUS``
+     - 4
+     - accumulating set
+     - 0
+     - the bank set that the covariance lane writes, 0 or 1
+   * - ``STATUS``
+     - 5
+     - sweep running
+     - 0
+     - high from a sweep's start cycle S to its last cycle
+   * - ``STATUS``
+     - 11..8
+     - snapshots
+     - 0
+     - snapshots completed in the current block, 0 to 15
+   * - ``BLOCKS``
+     - 15..0
+     -
+     - 0
+     - sweeps completed, wrapping from 0xFFFF to 0
+   * - ``SOS_ERRORS``
+     - 15..0
+     -
+     - 0
+     - beats discarded while beat 0 was expected, plus early starts, held at 0xFFFF once reached. Any write clears it, whatever the data
+   * - ``SCRATCH``
+     - 15..0
+     -
+     - 0
+     - holds the last value written
+   * - ``LEVELk``
+     - 15..11
+     - exponent
+     - 0
+     - p of beam k's second normalization step, 0 to 26 (the plan's *Normalization*)
+   * - ``LEVELk``
+     - 10..0
+     - mantissa
+     - 0
+     - floor(q 2^11 / 2^p) - 2048 of the same step
+
+``LEVELk`` reads 0 before beam k's first output phase, when its vector came out as zero, and also for q = 1.
+
+Answers
+~~~~~~~
+
+Unless a reset intervenes, every access that reaches the slice while its crossing is out of reset gets an answer header 6 ring cycles after the request header, in ring cycle r+6, and the data word in r+7. The table gives what that answer holds, with c the core cycle in which the access is carried out (see *Register ring*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 24 32
+
+   * - access
+     - ``error``
+     - data word
+     - effect
+   * - read of a register
+     - 0
+     - the value held in cycle c
+     - none
+   * - write of ``CTRL``, ``SCRATCH`` or ``SOS_ERRORS``
+     - 0
+     - as received
+     - the new value shows from cycle c+1
+   * - write of a read-only register
+     - 0
+     - as received
+     - none
+   * - read of an unused address
+     - 1
+     - 0
+     - none
+   * - write of an unused address
+     - 1
+     - as received
+     - none
+
+Addresses 0x06, 0x07 and 0x0C to 0xFF are unused.
+
+A header that arrives while the core is in reset is answered at once, in r+2 with the data word in r+3. Both ``done`` and ``error`` are set, the data word is the one received (for a read too), and nothing is read or written. The slice answers this way as long as the ring side of the crossing is in reset in cycle r+1. That side is reset while ``rst_n`` or ``ring_rst_n`` is low, and it leaves reset at the second rising edge of ``ring_clk`` after both are high, so the core is already out of reset by then. *Ring accesses during a reset* gives the cases in which a reset arrives while an access is in flight.
+
+Some examples, with the request header and data word followed by the answer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - access
+     - request
+     - answer header
+     - answer data
+   * - read ``CTRL`` after reset
+     - 0x0001, any
+     - 0x4001
+     - 0x0034
+   * - write 0x0013 to ``CTRL`` (k = 3, two beams)
+     - 0x8001, 0x0013
+     - 0xC001
+     - 0x0013
+   * - read the unused address 0x06
+     - 0x0006, any
+     - 0x6006
+     - 0x0000
+   * - write 0x4321 to ``SCRATCH`` during a core reset
+     - 0x8005, 0x4321
+     - 0xE005, in r+2
+     - 0x4321
 
 When the fields take effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -304,6 +444,8 @@ When the fields take effect
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
+The core carries out one ring access in a cycle at most, so a ring access can only meet the core's own updates or a reset.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
@@ -313,13 +455,17 @@ Where requests meet
    * - a ring read of a counter or status bit that the core updates in the same cycle c
      - the read returns the value held in cycle c, before the update
    * - a write to ``SOS_ERRORS`` in the cycle in which an error is counted
-     - the register becomes 1
+     - the register becomes 1, so the new error stays counted
    * - a write to ``CTRL`` in the cycle in which a field is sampled
      - the sample takes the old value
-   * - a ring write during a core reset
-     - answered with ``error``, nothing written
-   * - a core reset while a write is in flight
-     - answered with ``error``, the write has taken effect in full or not at all
+   * - a ring access during a core reset
+     - answered at once with ``error``, nothing read or written
+   * - a core reset after the request was sent but before the slice has seen the acknowledge
+     - answered with ``error``. A write has taken effect in full or not at all, and the reset then clears the register anyway
+   * - a core reset after the slice has seen the acknowledge
+     - the normal answer, without ``error``
+   * - a ring reset while the slice holds a packet
+     - no answer. A write has taken effect in full or not at all, and the core register keeps whichever value it has
    * - a set swap while a sweep runs
      - cannot happen: a sweep lasts at most 6,656 cycles plus its 8-cycle start, and swaps are at least 8,448 cycles apart. The sequencer asserts it
    * - a beat offered while the lane is in row 0 of the same snapshot
