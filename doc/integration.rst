@@ -1,12 +1,16 @@
 Integration notes
 =================
 
-This page tells the chip team what the tracker expects from its surroundings: the outline, the supply, the clocks, the resets and the test controls. Ports and their timing at the pins are in :doc:`interface`, and the floorplan and clocking behind them in :doc:`plan`.
+This page tells the chip team what the tracker expects from its surroundings: the outline, the supply, the clocks, the resets and the test controls, and what the hand-off views contain. Ports and their timing at the pins are in :doc:`interface`, and the floorplan and clocking behind them in :doc:`plan`. Figures are those of the base's run 17 unless a row names another run.
 
 Outline and pins
 ----------------
 
-The die is 2,064.48 x 1,595.16 um (3,293,176 um2) with a core of 2,044.32 x 1,572.48 um. Snapshot pins are on the west edge, weight pins on the east edge, and the ring slice, clocks, resets and scan pins at the south end of the spine. Pins on the west and east edges are on Metal3, and those on the south edge on Metal2.
+The die is 2,064.48 x 1,595.16 um (3,293,176 um2) with a core of 2,044.32 x 1,572.48 um. Snapshot pins are on the west edge, weight pins on the east edge, and the ring slice, clocks, resets and scan pins at the south end of the spine. Pins on the west and east edges are on Metal3 at a 2.52 um pitch, and those on the south edge on Metal2 at a 3.84 um pitch. The north edge has no pins.
+
+The tables give the order on each edge as the floorplan places it. ``make pin-tables`` writes them again from a final database, and it stops if an edge differs from the port lists of the floorplan, so the tables and the layout cannot drift apart.
+
+.. include:: pins_generated.rst
 
 Supply
 ------
@@ -18,9 +22,144 @@ We assume that the chip's TopMetal2 straps run east to west over the block, one 
 Clocks
 ------
 
-``clk`` (7.518 ns) enters at the south end of the spine, and ``ring_clk`` (40 ns) has a small tree of its own beside it. The port budgets in :doc:`interface` count from the mean clock arrival at the block's registers, so the chip's clock to the channelizer and the weight memory should be balanced to the ``clk`` pin plus that mean insertion delay. In run 17 that mean arrival is 2.37 ns at the slow corner, as sign-off measured it on the routed layout. The hand-off views (``make views``) give a Liberty model at the slow and the fast corner, the abstract LEF, the netlist, the SPEF and both modes' SDC.
+``clk`` (7.518 ns) enters at the south end of the spine, and ``ring_clk`` (40 ns) has a small tree of its own beside it. The port budgets in :doc:`interface` count from the mean clock arrival at the block's registers, so the chip's clock to the channelizer and the weight memory should be balanced to the ``clk`` pin plus that mean insertion delay. The SRAMs are clocked about 0.8 ns ahead of the registers, so that their inputs meet hold.
+
+The figures below come from ``make views``, with each corner in a session of its own and the SDC's drivers at the clock pins, as sign-off measures them. The mean arrival is the mean over the registers of the midpoint between early and late arrival, which is what the SDC's port budgets use. Insertion is the late arrival of the rising edge at each register, derates included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure, run 17
+     - slow
+     - typ
+     - fast
+   * - ``clk`` mean arrival
+     - 2.370 ns
+     - 1.520 ns
+     - 1.034 ns
+   * - ``clk`` insertion, 6,276 registers
+     - 2.224 to 2.816 ns
+     - 1.412 to 1.894 ns
+     - 0.963 to 1.354 ns
+   * - ``clk`` at the 17 SRAM clock pins
+     - 1.504 to 1.657 ns
+     - 0.961 to 1.080 ns
+     - 0.658 to 0.754 ns
+   * - ``ring_clk`` mean arrival
+     - 0.431 ns
+     - 0.276 ns
+     - 0.185 ns
+   * - ``ring_clk`` insertion, 74 registers
+     - 0.441 to 0.462 ns
+     - 0.278 to 0.301 ns
+     - 0.182 to 0.207 ns
 
 Resets and test controls
 ------------------------
 
 ``rst_n`` and ``ring_rst_n`` assert asynchronously and are released through a synchronizer in their own clock domain. Each must be held low for at least 120 ns. ``scan_mode`` and ``scan_en`` are low in functional operation. In test mode the clock gates are open, the reset synchronizers are bypassed and the SRAM enables are held low. The nine scan chains shift at up to 25 MHz, eight on ``clk`` and one on ``ring_clk``, and each ``scan_out`` stays low while ``scan_mode`` is low.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the base into ``build/ebtrack/views``, and ``make views-revb`` those of rev B into ``build/revb/views``. Each view is rebuilt only when its database or one of the scripts and constraints behind it changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``ebtrack.gds``
+     - the layout, with the cell and SRAM layouts merged in
+   * - ``ebtrack.lef``
+     - the abstract, with the pins above and the supply stripes on TopMetal1
+   * - ``ebtrack.v``
+     - the netlist, without the fill cells and with the antenna diodes, whose pins the SPEF names
+   * - ``ebtrack_slow.lib``, ``ebtrack_typ.lib``, ``ebtrack_fast.lib``
+     - timing models at 1.08 V 125 C, 1.2 V 25 C and 1.32 V -40 C (the SRAMs at -55 C, the only fast view the kit gives them)
+   * - ``ebtrack_slow.spef``, ``ebtrack_typ.spef``, ``ebtrack_fast.spef``
+     - the one extraction of the final layout, with the corner's capacitance factor (1.12, 1.0 and 0.88) in its ``*C_UNIT`` line, as sign-off times it
+   * - ``ebtrack_func.sdc``, ``ebtrack_shift.sdc``
+     - the constraints of both modes, written on the layout
+
+Each model is written in an OpenROAD session that loads only its own corner. With two corners loaded, the fast model of run 17 came out with the slow corner's clock-to-output (3.464 ns for 1.428 ns on ``wgt_data[0]``), which would hide hold misses at the chip level. The views script therefore checks that every clock-to-output value falls from slow to typ to fast by at least 10%, and it stops otherwise. On run 17 each corner's values were 0.60 to 0.69 of the next slower corner's.
+
+The models are written without the SDC's driving cells, so every arc starts from an ideal edge at the block's pins, and the chip's own drivers add to them. They keep the SDC's 5% early and late derates, so a chip flow that derates the block's arcs again counts them twice.
+
+The committed SDC sources a helper that picks a reference register near the mean clock arrival. The SDC views are that SDC as read on the layout at all three corners and written out again, so they name the reference register and need no helper. The netlist, the slow SPEF and the functional SDC read into OpenSTA alone give the worst setup path of run 17's sign-off, +0.012 ns into ``u_acc.entry_value[807]``, without a warning.
+
+Timing at the pins
+~~~~~~~~~~~~~~~~~~
+
+From the run 17 models, at an output load of 1 fF and with the worst of rise and fall. Times count from the clock's edge at the block's pin, so they include the clock tree inside the block. A negative setup time lets data arrive after that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure, run 17
+     - slow
+     - typ
+     - fast
+   * - ``snap_*`` setup to ``clk``, worst
+     - -0.620 ns
+     - -0.424 ns
+     - -0.328 ns
+   * - ``snap_*`` hold after ``clk``, worst
+     - 1.531 ns
+     - 0.977 ns
+     - 0.683 ns
+   * - ``snap_ready`` clock to output
+     - 2.797 ns
+     - 1.759 ns
+     - 1.186 ns
+   * - ``wgt_*`` clock to output
+     - 3.102 to 4.372 ns
+     - 1.951 to 2.675 ns
+     - 1.312 to 1.724 ns
+   * - ``ring_in_*`` setup to ``ring_clk``, worst
+     - 0.482 ns
+     - 0.267 ns
+     - 0.159 ns
+   * - ``ring_out_*`` clock to output
+     - 0.781 to 0.932 ns
+     - 0.500 to 0.588 ns
+     - 0.339 to 0.398 ns
+
+Accumulator loop
+~~~~~~~~~~~~~~~~
+
+The accumulator loop (the registered one-hot select, the AND-OR read, the 24-bit add, the saturation and the write-back into ``u_acc.entry_value``) holds the worst setup path of the block. ``make loop-report`` reports it from a final database with one corner a session, and ``LOOP_BUILD=build/revb`` points it at rev B. In run 17 the worst setup path runs from ``add_select[30]`` into ``u_acc.entry_value[807]`` with +0.012 ns at the slow corner, the path from an entry round the loop back into the entries has +0.426 ns, and the worst hold path into the entries has +0.414 ns at the fast corner.
+
+Revisions
+---------
+
+Two revisions ship, the base and rev B, which is made by an ECO on the routed base. Both keep the cell name ``ebtrack``, so a chip reads the views of one of them only. ``ID`` reads 0xEB01 in the base. The rev B section gives that revision's own facts, and its figures go into the right-hand column below once its database has been through ``make views-revb`` and ``make loop-report LOOP_BUILD=build/revb``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - base, run 17
+     - rev B
+   * - ``clk`` mean arrival, slow
+     - 2.370 ns
+     - not measured yet
+   * - ``clk`` insertion, slow
+     - 2.224 to 2.816 ns
+     - not measured yet
+   * - loop setup slack, slow
+     - +0.012 ns
+     - not measured yet
+   * - loop hold slack, fast
+     - +0.414 ns
+     - not measured yet
+   * - slot b of the next snapshot may be written from lane entry
+     - 527 for every slot
+     - 121, 227, 317, 391, 449, 491, 517, 527 (the *Ready* table in :doc:`interface`)
+   * - how a chip selects it
+     - the views in ``build/ebtrack/views``
+     - the views in ``build/revb/views``
