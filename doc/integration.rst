@@ -88,7 +88,7 @@ Each model is written in an OpenROAD session that loads only its own corner. Wit
 
 The models are written without the SDC's driving cells, so every arc starts from an ideal edge at the block's pins, and the chip's own drivers add to them. They keep the SDC's 5% early and late derates, so a chip flow that derates the block's arcs again counts them twice.
 
-The committed SDC sources a helper that picks a reference register near the mean clock arrival. The SDC views are that SDC as read on the layout at all three corners and written out again, so they name the reference register and need no helper. Read into OpenSTA alone with the kit's Liberty, the views reproduce run 17's sign-off without a warning: the netlist, the slow SPEF and the functional SDC give its worst setup path, +0.012 ns into ``u_acc.entry_value[807]``, and the fast SPEF with either mode's SDC its worst hold, +0.035 ns.
+The committed SDC sources sign-off's clock arrival procedures, which pick a reference register near the mean clock arrival. The SDC views are that SDC as read on the layout at all three corners and written out again, so they name the reference register and read without those procedures. Read into OpenSTA alone with the kit's Liberty, the views reproduce run 17's sign-off without a warning: the netlist, the slow SPEF and the functional SDC give its worst setup path, +0.012 ns into ``u_acc.entry_value[807]``, and the fast SPEF with either mode's SDC its worst hold, +0.035 ns.
 
 Timing at the pins
 ~~~~~~~~~~~~~~~~~~

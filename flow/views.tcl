@@ -102,7 +102,7 @@ if {$step eq "model"} {
 # Constraints of one mode
 # The SDC is read as sign-off reads it, after the parasitics and with every corner loaded, so that
 # at_mean_arrival picks a reference register near the mean at all three. write_sdc then gives a file
-# that names that register and needs no helper script.
+# that names that register and reads without sign-off's procedures.
 if {$step eq "constraints"} {
   set mode $::env(VIEW_MODE)
   source flow/libraries.tcl
