@@ -21,9 +21,6 @@ set corner_libs [dict create \
   slow [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $sram_dir/lib/${bank_master}_slow_1p08V_125C.lib \
              $sram_dir/lib/${basis_master}_slow_1p08V_125C.lib] \
-  typ  [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-             $sram_dir/lib/${bank_master}_typ_1p20V_25C.lib \
-             $sram_dir/lib/${basis_master}_typ_1p20V_25C.lib] \
   fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $sram_dir/lib/${bank_master}_fast_1p32V_m55C.lib \
              $sram_dir/lib/${basis_master}_fast_1p32V_m55C.lib]]
@@ -64,7 +61,14 @@ set sram_stripe_pitch 20.0
 # Sign-off extracts once and times the slow corner at 1.12 times that capacitance and the fast corner at 0.88.
 # Our estimates and extractions take the same factors, since run 13 timed nominal capacitance and its worst
 # path read 0.48 ns better than sign-off's.
-set cap_scale [dict create slow 1.12 typ 1.0 fast 0.88]
+set cap_scale [dict create slow 1.12 fast 0.88]
+
+# The stages time the slow and fast corners. The hand-off views and their checks add the typical corner,
+# at the capacitance that sign-off gives it.
+set typ_libs [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                   $sram_dir/lib/${bank_master}_typ_1p20V_25C.lib \
+                   $sram_dir/lib/${basis_master}_typ_1p20V_25C.lib]
+set typ_cap_scale 1.0
 
 # Placement
 set place_density 0.60

@@ -1,6 +1,8 @@
 # Hand-off views of the final database in build_dir, one step a session
 source flow/settings.tcl
 source flow/checks.tcl
+dict set corner_libs typ $typ_libs
+dict set cap_scale typ $typ_cap_scale
 set step $::env(VIEW_STEP)
 if {$step ni {physical model constraints check}} {
   error "Views: unknown step $step"
