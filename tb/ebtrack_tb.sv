@@ -1,6 +1,15 @@
 // Self-checking top-level testbench of ebtrack against ebtrack_model
 `timescale 1ns / 1ps
 
+// The SRAM model reads the core reset from here. Each file that uses the package declares it,
+// and the first one read wins.
+`ifndef EBT_TB_RESET
+`define EBT_TB_RESET
+package ebt_tb_reset;
+  bit core_reset_n = 1'b1;
+endpackage
+`endif
+
 module ebtrack_tb;
 
   localparam int HOLD = 32'h7fff_ffff;
@@ -265,6 +274,9 @@ module ebtrack_tb;
       ring_clk = 1'b0;
     end
   endtask
+
+  always @(rst_n)
+    ebt_tb_reset::core_reset_n = rst_n;
 
   // Reset synchronizer shadows
   int core_sync = 0;
