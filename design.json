@@ -64,7 +64,8 @@
       "+test=zero",
       "+test=float",
       "+test=realign",
-      "+test=crossing"
+      "+test=crossing",
+      "+test=deadband"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1980,6 +1980,84 @@ module ebtrack_tb;
       expect_read(8'(8 + k), 16'h0000, "LEVEL of a beam deflated to zero");
   endtask
 
+  // Decay into the dead band
+  // With elements 0 and 1 at +c and -c and the rest silent, R(0,0) = R(1,1) = r and R(0,1) = -s.
+  // Beam 0 then has the eigenvalue r + s and beam 1 the eigenvalue r - s, so LEVEL0 and LEVEL1
+  // give both entries back to within a few hundredths.
+  task automatic pair_snapshots(input int count, input int amplitude);
+    for (int s = 0; s < count; s++) begin
+      make_constant_snapshot(0, 0);
+      x_re[0] = amplitude;
+      x_re[1] = -amplitude;
+      push_snapshot(0);
+    end
+  endtask
+
+  task automatic pair_entries(input int sweep, output real positive, output real negative, output logic [31:0] levels);
+    logic [15:0] larger;
+    logic [15:0] smaller;
+    wait_sweeps(sweep, 4);
+    ring_read(8'h08, larger);
+    ring_read(8'h09, smaller);
+    positive = (level_to_eigen(larger) + level_to_eigen(smaller)) / 2.0;
+    negative = -(level_to_eigen(larger) - level_to_eigen(smaller)) / 2.0;
+    levels = {smaller, larger};
+    $display("sweep %0d: LEVEL0 %0h LEVEL1 %0h, entries %0.2f and %0.2f", sweep, larger, smaller, positive, negative);
+  endtask
+
+  // An entry that decays from outside the band stops on its edge, at 2^(k-1) from above and at
+  // -2^(k-1)+1 from below, because within 2^k of the band each snapshot moves it by one.
+  task automatic check_band(input int shift, input int sweep, input bit settled, input real positive, input real negative);
+    int top;
+    int bottom;
+    top = 1 << (shift - 1);
+    bottom = 1 - top;
+    if (!settled && (positive < top + 1.5 || negative > bottom - 1.5))
+      report($sformatf("sweep %0d at k = %0d: entries %0.2f and %0.2f already inside the band %0d..%0d",
+                       sweep, shift, positive, negative, bottom, top));
+    if (settled && (positive < top - 0.25 || positive > top + 0.25 || negative < bottom - 0.25 || negative > bottom + 0.25))
+      report($sformatf("sweep %0d at k = %0d: entries %0.2f and %0.2f, expected the edges %0d and %0d of the dead band",
+                       sweep, shift, positive, negative, top, bottom));
+  endtask
+
+  // Beam 1 needs one sweep on the settled matrix before its basis lies on the second eigenvector,
+  // so the band is read one block after the entries have settled and again a block later.
+  task automatic test_deadband();
+    real positive;
+    real negative;
+    logic [31:0] settled;
+    logic [31:0] later;
+    initial_reset();
+
+    // k = 4 from reset: one block at 64 takes the entries to +82 and -81, and 35 snapshots of
+    // zero input then reach the band
+    pair_snapshots(16, 64);
+    pair_snapshots(80, 0);
+    pair_entries(1, positive, negative, later);
+    check_band(4, 1, 1'b0, positive, negative);
+    pair_entries(5, positive, negative, settled);
+    check_band(4, 5, 1'b1, positive, negative);
+    pair_entries(6, positive, negative, later);
+    if (later !== settled)
+      report($sformatf("k = 4: LEVEL0 and LEVEL1 moved from %0h to %0h on zero input inside the band", settled, later));
+
+    // k = 7: a block at k = 0 sets the entries to +98 and -98 at once, and 35 snapshots of zero
+    // input at k = 7 reach the band
+    wait_lane_idle();
+    write_ctrl(0, 4);
+    pair_snapshots(16, 56);
+    wait_lane_idle();
+    write_ctrl(7, 4);
+    pair_snapshots(80, 0);
+    pair_entries(7, positive, negative, later);
+    check_band(7, 7, 1'b0, positive, negative);
+    pair_entries(11, positive, negative, settled);
+    check_band(7, 11, 1'b1, positive, negative);
+    pair_entries(12, positive, negative, later);
+    if (later !== settled)
+      report($sformatf("k = 7: LEVEL0 and LEVEL1 moved from %0h to %0h on zero input inside the band", settled, later));
+  endtask
+
   // Weak satellite in noise at k = 7 against a float covariance
   task automatic test_float();
     logic [15:0] levels [4];
@@ -2244,7 +2322,7 @@ module ebtrack_tb;
     join_none
 
     // Every run ends well inside its limit, which only catches a hang
-    limit_ns = test_name == "swap" ? 1_500_000.0 : 1_000_000.0;
+    limit_ns = (test_name == "swap" || test_name == "deadband") ? 1_500_000.0 : 1_000_000.0;
     fork
       begin
         #(limit_ns);
@@ -2270,6 +2348,7 @@ module ebtrack_tb;
       "float":     test_float();
       "realign":   test_realign();
       "crossing":  test_crossing();
+      "deadband":  test_deadband();
       default:     report($sformatf("unknown test %s", test_name));
     endcase
     wait_core_cycles(50);
