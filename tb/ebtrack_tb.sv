@@ -546,6 +546,7 @@ module ebtrack_tb;
   int  last_t = -1;
   int  error_beats = 0;
   int  taken_cycle_log [$];
+  int  early_beats = 0;
 
   // Register values the shadow expects in each core cycle
   logic [15:0] pred_value [6][PRED_DEPTH];
@@ -707,6 +708,8 @@ module ebtrack_tb;
       taken_cycle_log.push_back(cycle);
       if (taken_cycle_log.size() > 64)
         void'(taken_cycle_log.pop_front());
+      if (assembling > 0 && entry < 527)
+        early_beats++;
       slot = exp_beat;
       if (exp_beat == 0 && !snap_sos) begin
         counted = 1'b1;
@@ -1852,6 +1855,13 @@ module ebtrack_tb;
     t = core_cycle + (527 - entry);
     release_hold(t + offset - 1);
     $display("block %0d ends in cycle %0d, the next one starts %0d cycles later", lane_blocks + 1, t, offset);
+
+    // the shadow must see the swap and the next entry 0 where the hold put them
+    while (!(last_t >= t && last_entry0 > last_t))
+      @(negedge clk);
+    if (last_t != t || last_entry0 != t + offset)
+      report($sformatf("swap in cycle %0d and the next entry 0 in cycle %0d, expected %0d and %0d",
+                       last_t, last_entry0, t, t + offset));
   endtask
 
   // The ring write reaches the core in cycle c; the held last snapshot of the
@@ -2351,6 +2361,12 @@ module ebtrack_tb;
       "deadband":  test_deadband();
       default:     report($sformatf("unknown test %s", test_name));
     endcase
+
+    // Each run with snapshot traffic keeps the source ahead of the lane somewhere, which is
+    // where the revisions differ.
+    $display("%0d beats taken before the lane issued entry 527 of the previous snapshot", early_beats);
+    if (rev_b && test_name != "ring" && early_beats == 0)
+      report("no beat was taken ahead of entry 527, so the rev B ready rule went untested");
     wait_core_cycles(50);
     finish_run();
   end
