@@ -16,7 +16,7 @@ The plan was checked against the requirements before design work, working only f
      - With the carry-forward read of a block's first snapshot on port B of the frozen set, a rev B snapshot that starts two cycles after the last issue reads the same banks in the cycles in which the lane's last four writes land there. The macro has no conflict handling, so R(31,31) or a carried entry is lost, while the base passes.
      - serious
      - Port A belongs to the lane's reads, the carry-forward included. Port B belongs to the lane's writes while a set accumulates and to the product engine's reads while it is frozen, and the sweep starts 8 cycles after the swap, once the writes have landed.
-     - bench run ``swap`` (swap at every offset from 1 to 8 cycles), with the port B assertion in ``ebt_sram_2p``. The rev B bench runs come with the rev B configuration
+     - bench run ``swap`` (swap at every offset from 1 to 8 cycles, each offset checked), with the SRAM model's port checks on every bank in every run, including one write or read a cycle on port B, and the port B assertion in ``ebt_sram_2p``. The same runs take ``+rev=b`` and check rev B's ready rule; they pass on a stand-in made from the model, and the rev B RTL runs come with the rev B configuration
    * - DR2
      - With every element at -512-512j, x_i x_j* is 2^19 against a 16-bit entry, and at k = 4 any element above about 45 LSB saturates every entry.
      - serious
@@ -56,7 +56,7 @@ The plan was checked against the requirements before design work, working only f
      - With R - (R >>> k), negative entries gain 1 per snapshot and positive ones keep their remainder, so uncorrelated noise builds a positive bias on every off-diagonal entry. At k = 8 and 128 rms the bias outweighs a satellite 10 dB below the noise, and a bit-exact model repeats the bias.
      - serious
      - The update rounds once, to nearest, after combining the old value and the new term, R + rnd(P - 32R, k+5), and k is bounded to 0..7.
-     - bench run ``float`` (noise and a weak satellite against a floating-point covariance), and run ``zero`` (a silent input gives the seeds, and deflation to a zero vector restarts a beam from its seed). Decay of an entry into the dead band is not tested yet
+     - bench run ``float`` (noise and a weak satellite against a floating-point covariance), run ``zero`` (a silent input gives the seeds, and deflation to a zero vector restarts a beam from its seed), and run ``deadband`` (on zero input, entries of both signs decay to the edges of the dead band at k = 4 and k = 7 and stay there)
    * - DR10
      - Nothing said how a snapshot is realigned. After a reset of the tracker alone in mid-snapshot, a beat counter puts elements 12 to 15 in slot 0 and every later snapshot is rotated.
      - serious

@@ -96,8 +96,8 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   localparam int SPACING = 4;
 
   // A core reset keeps the array, so no port may work at an edge while the tracker's rst_n is
-  // low. We judge nothing until the first reset of the run has ended, because from random flops
-  // a simulator clears an asynchronous reset only at the first clock edge.
+  // low. We judge nothing until the first reset of the run has ended. A run may start from
+  // random flops, and where the internal reset starts low, flops see it only at their next edge.
   wire core_reset_n = ebt_tb_reset::core_reset_n;
 
   wire a_read  = A_MEN && A_REN && !A_WEN;
