@@ -16,9 +16,6 @@ name = "shift"
 sdc = ["constraints/ebtrack_shift.sdc"]
 
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[inserted]]
