@@ -132,6 +132,25 @@ proc unbuffered_crossings {} {
   return [lmap crossing [row_crossings] { expr {[strong_driver [[lindex $crossing 1] getInst]] ? [continue] : [lindex $crossing 0]} }]
 }
 
+# A buffer of strength 8 at the driver of a net, which takes over the given loads
+proc buffer_loads {net driver loads prefix} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst ${prefix}_$index] ne "NULL"} { incr index }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${prefix}_$index]
+  set output [odb::dbNet_create $block ${prefix}_${index}_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  lassign [$driver getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # Over an SRAM only Metal5 is free for signals, and it runs along the row, so a net whose driver and load
 # lie on opposite sides of a row goes round the row's end, which placement and the repairs do not see.
 # Each load across a row gets a buffer of strength 8 at the driver, and a weak buffer or inverter that
@@ -150,19 +169,7 @@ proc buffer_row_crossings {label} {
       incr grown
       continue
     }
-    set index 0
-    while {[$block findInst across_buffer_$index] ne "NULL"} { incr index }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] across_buffer_$index]
-    set output [odb::dbNet_create $block across_buffer_${index}_net]
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    lassign [$driver getAvgXY] found x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    buffer_loads $net $driver $loads across_buffer
     incr added
   }
   global_connect

@@ -63,7 +63,8 @@ repair_design -match_cell_footprint -slew_margin 10 -cap_margin 10
 # Drivers still over their limits
 # repair_design estimates the nets it works on with wire load models here (EST-0027), and in run 15 it left
 # 36 drivers over 300 fF, most of them strength 1 buffers from placement. So each driver that the extracted
-# parasitics still show over a slew or capacitance limit takes the next larger cell of its kind.
+# parasitics still show over a slew or capacitance limit takes the next larger cell of its kind. A driver
+# that comes in one size only, such as sg13g2_o21ai_1 in run 19, gets a buffer at its output instead.
 proc larger_master {master} {
   if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> kind size]} { return "" }
   foreach step {2 4 8 16} {
@@ -88,12 +89,19 @@ foreach line [split $violations \n] {
   if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
   if {[dict exists $resized [[$driver getInst] getName]]} continue
   set larger [larger_master [[$driver getInst] getMaster]]
-  if {$larger eq ""} continue
+  if {$larger eq ""} {
+    set loads [lmap load [[$iterm getNet] getITerms] { expr {$load eq $driver ? [continue] : $load} }]
+    buffer_loads [$iterm getNet] $driver $loads limit_buffer
+    dict set resized [[$driver getInst] getName] sg13g2_buf_8
+    continue
+  }
   [$driver getInst] swapMaster $larger
   dict set resized [[$driver getInst] getName] [$larger getName]
 }
-puts "ECO: [dict size $resized] drivers over their limits took a larger cell"
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 2000
+puts "ECO: [dict size $resized] drivers over their limits took a larger cell or a buffer"
+# The new and rerouted nets are estimated until they are extracted, and in run 19 the first round read
+# -0.072 ns and the second -0.056 ns once extracted, so each round repairs to a small margin.
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -setup_margin 0.05 -max_passes 2000
 repair_hold -hold_margin 0.03 -max_buffer_percent 2
 buffer_row_crossings ECO
 foreach inst [$block getInsts] {
