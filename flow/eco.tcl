@@ -53,18 +53,15 @@ foreach net [$block getNets] {
   if {![$net isSpecial]} { dict set pins_before [$net getName] [net_pins $net] }
 }
 
-# Repair
-# Long nets that placement underestimated miss their slew and capacitance limits once routed, so the
-# electrical repair comes first. Only cells that the repair adds or resizes may move, so every other cell
-# is locked while we legalize.
+# Incremental global route, which follows every change from here
 global_route -start_incremental
-repair_design -match_cell_footprint -slew_margin 10 -cap_margin 10
 
-# Drivers still over their limits
-# repair_design estimates the nets it works on with wire load models here (EST-0027), and in run 15 it left
-# 36 drivers over 300 fF, most of them strength 1 buffers from placement. So each driver that the extracted
-# parasitics still show over a slew or capacitance limit takes the next larger cell of its kind. A driver
-# that comes in one size only, such as sg13g2_o21ai_1 in run 19, gets a buffer at its output instead.
+# Slow stages on failing paths
+# A net that the repair changes is timed with wire load models until it is extracted again, so setup repair
+# judges a weak stage that drives a long wire too kindly. In run 19 an sg13g2_xnor2_1 drove 69 fF into
+# u_norm.combine_y[40] at 0.91 ns of slew, which cost 0.53 ns of setup time there, and two rounds of pin
+# swaps left the path at -0.056 ns once extracted. So on the extracted parasitics, each stage of a path
+# within the margin whose output slew is over 0.6 ns takes a larger cell, or a buffer where there is none.
 proc larger_master {master} {
   if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> kind size]} { return "" }
   foreach step {2 4 8 16} {
@@ -74,6 +71,37 @@ proc larger_master {master} {
   }
   return ""
 }
+set slow_stages [dict create]
+foreach path [find_timing_paths -path_delay max -slack_max 0.05 -group_path_count 200 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= 0.6} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock] || [dict exists $slow_stages [$inst getName]]} continue
+    set larger [larger_master [$inst getMaster]]
+    if {$larger ne ""} {
+      $inst swapMaster $larger
+    } else {
+      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      set net [$iterm getNet]
+      buffer_loads $net $iterm [lmap load [$net getITerms] { expr {$load eq $iterm ? [continue] : $load} }] slow_stage_buffer
+    }
+    dict set slow_stages [$inst getName] 1
+  }
+}
+puts "ECO: [dict size $slow_stages] slow stages on paths within 0.05 ns took a larger cell or a buffer"
+
+# Repair
+# Long nets that placement underestimated miss their slew and capacitance limits once routed, so the
+# electrical repair comes first. Only cells that the repair adds or resizes may move, so every other cell
+# is locked while we legalize.
+repair_design -match_cell_footprint -slew_margin 10 -cap_margin 10
+
+# Drivers still over their limits
+# repair_design estimates the nets it works on with wire load models here (EST-0027), and in run 15 it left
+# 36 drivers over 300 fF, most of them strength 1 buffers from placement. So each driver that the extracted
+# parasitics still show over a slew or capacitance limit takes the next larger cell of its kind. A driver
+# that comes in one size only, such as sg13g2_o21ai_1 in run 19, gets a buffer at its output instead.
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set violations [sta::redirect_string_end]
