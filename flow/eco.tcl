@@ -72,7 +72,7 @@ proc larger_master {master} {
   return ""
 }
 set slow_stages [dict create]
-foreach path [find_timing_paths -path_delay max -slack_max 0.05 -group_path_count 200 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay max -slack_max 0.15 -group_path_count 200 -endpoint_path_count 1] {
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= 0.6} continue
@@ -89,7 +89,7 @@ foreach path [find_timing_paths -path_delay max -slack_max 0.05 -group_path_coun
     dict set slow_stages [$inst getName] 1
   }
 }
-puts "ECO: [dict size $slow_stages] slow stages on paths within 0.05 ns took a larger cell or a buffer"
+puts "ECO: [dict size $slow_stages] slow stages on paths within 0.15 ns took a larger cell or a buffer"
 
 # Repair
 # Long nets that placement underestimated miss their slew and capacitance limits once routed, so the
@@ -127,9 +127,9 @@ foreach line [split $violations \n] {
   dict set resized [[$driver getInst] getName] [$larger getName]
 }
 puts "ECO: [dict size $resized] drivers over their limits took a larger cell or a buffer"
-# The new and rerouted nets are estimated until they are extracted, and in run 19 the first round read
-# -0.072 ns and the second -0.056 ns once extracted, so each round repairs to a small margin.
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -setup_margin 0.05 -max_passes 2000
+# The new and rerouted nets are estimated until they are extracted. In run 19 the second round repaired
+# to +0.055 ns on those estimates and read -0.018 ns once extracted, so each round repairs to a margin.
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -setup_margin 0.15 -max_passes 2000
 repair_hold -hold_margin 0.03 -max_buffer_percent 2
 buffer_row_crossings ECO
 foreach inst [$block getInsts] {
