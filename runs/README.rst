@@ -187,3 +187,23 @@ Each row is one run of the flow on the full design at 7.518 ns. Slack is setup a
      - 0
      - 1,131,208 (cells)
      - :doc:`09-parasitics-and-repair`
+   * - 18
+     - 51afde2, fb53a23 (a clean checkout of run 17's flow)
+     - GDS and full sign-off
+     - +0.012 (sign-off)
+     - 0
+     - +0.035
+     - 0
+     - 0
+     - 1,131,208 (cells)
+     - :doc:`10-closure`
+   * - 19
+     - 51afde2, 6a9f897 and 9fd02e6
+     - GDS and full sign-off
+     - -0.056 (sign-off)
+     - -0.101
+     - +0.035
+     - 0
+     - 0
+     - 1,121,306 (cells)
+     - :doc:`10-closure`
