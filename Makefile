@@ -180,12 +180,28 @@ check-scan-bad: $(BUILD)/final.odb scripts/scan_flush.py scripts/scan_flush_tb.s
 # Sign-off
 # The command and the project's own checks run on the final layout. Every check runs, and any failure fails the target.
 OWN_CHECKS := check-floorplan check-bad-case check-insertion-final check-insertion-bad check-tm2 check-tm2-bad \
-  check-scan check-scan-bad check-xstate check-xstate-gate check-xstate-bad
+  check-scan check-scan-bad check-xstate check-xstate-gate check-xstate-bad views-check-bad pin-tables-bad
 
-signoff: $(BUILD)/final.odb $(BUILD)/final.gds views
+# SIGNOFF_FLAGS passes --release and --record to both configurations. The base's checks and the rev B ECO
+# with its checks run side by side, since rev B needs only the base's final database.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 6
+
+signoff:
+	$(MAKE) -k -j 2 signoff-base signoff-revb-all
+
+.PHONY: signoff-base signoff-revb-all
+signoff-base: $(BUILD)/final.odb $(BUILD)/final.gds views
 	@status=0; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
-	signoff run signoff/ebtrack.toml --out build/signoff/ebtrack -j 8 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) loop-report || status=1; \
+	signoff run signoff/ebtrack.toml --out build/signoff/ebtrack -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 \
+	  | tee $(LOGS)/signoff.log || status=1; \
+	exit $$status
+
+signoff-revb-all: $(BUILD)/final.odb
+	@status=0; \
+	$(MAKE) -k signoff-revb views-revb || status=1; \
+	$(MAKE) loop-report LOOP_BUILD=build/revb || status=1; \
 	exit $$status
 
 # Four-state reset simulation
