@@ -1,7 +1,7 @@
 # Rev B ECO
 # Rev B is the base with the overlapped ready decision. Its RTL is a patch on a copy of rtl/, and its layout
 # is an ECO on the base's routed database, so every rev B file lands in build/revb.
-.PHONY: revb-rtl revb-bench revb-bench-base revb-synth revb-diff revb-eco signoff-revb
+.PHONY: revb-rtl revb-bench revb-bench-base revb-synth revb-diff revb-diff-bad revb-eco signoff-revb
 
 REVB := build/revb
 REVB_LOGS := $(REVB)/logs
@@ -15,6 +15,15 @@ revb_sources = $(patsubst %,$(REVB_STAMPS)/%.sha256,$(1))
 $(REVB_STAMPS)/%.sha256: % FORCE
 	@mkdir -p $(@D)
 	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
+# The base's databases are taken as they stand, by content, and rev B never rebuilds them. The base is
+# rebuilt by its own targets, which its content stamps decide.
+revb_base = $(patsubst %,$(REVB_STAMPS)/base/%.sha256,$(1))
+
+$(REVB_STAMPS)/base/%.sha256: FORCE
+	@test -f $(BUILD)/$* || { echo "rev B: $(BUILD)/$* is missing, build the base first"; exit 1; }
+	@mkdir -p $(@D)
+	@sha256sum $(BUILD)/$* | cmp -s - $@ || sha256sum $(BUILD)/$* > $@
 
 $(REVB_LOGS):
 	mkdir -p $@
@@ -43,3 +52,58 @@ revb-bench-base: scripts/revb_bench.sh | $(REVB_LOGS)
 	  cat $(REVB_LOGS)/bench_base.log; echo "revb-bench-base: the base RTL passed the rev B bench"; exit 1; \
 	fi
 	@cat $(REVB_LOGS)/bench_base.log
+
+# Synthesis of the patched RTL, with the base's script and settings
+revb-synth: $(REVB)/synth.v
+
+$(REVB)/synth.v: $(REVB)/rtl/patched $(call revb_sources,flow/synth.tcl flow/settings.tcl) | $(REVB_LOGS)
+	BUILD_DIR=$(REVB) RTL_FILES="$(REVB_RTL_FILES)" yosys -c flow/synth.tcl 2>&1 | tee $(REVB_LOGS)/synth.log
+	@cat $(REVB)/synth_cells.txt
+
+# The rev B netlist must equal the base's everywhere but at the ready flops' inputs and the new release flags.
+REVB_CHANGED := u_snap_in.ready$$_DFF_PN0_ snap_ready$$_DFF_PN0_
+
+revb-diff: $(REVB)/netlist_diff.txt
+
+$(REVB)/netlist_diff.txt: $(call revb_base,synth.v) $(REVB)/synth.v $(call revb_sources,scripts/revb_netlist_diff.py)
+	python3 scripts/revb_netlist_diff.py $(BUILD)/synth.v $(REVB)/synth.v --allow $(foreach name,$(REVB_CHANGED),'$(name)') \
+	  --work $(REVB)/netlist_diff --report $@.tmp 2>&1 | tee $(REVB_LOGS)/netlist_diff.log
+	mv $@.tmp $@
+
+# The proof must refuse the same netlists with no register allowed to differ.
+revb-diff-bad: $(call revb_base,synth.v) $(REVB)/synth.v scripts/revb_netlist_diff.py | $(REVB_LOGS)
+	@if python3 scripts/revb_netlist_diff.py $(BUILD)/synth.v $(REVB)/synth.v --work $(REVB)/netlist_diff_bad \
+	    --report $(REVB)/netlist_diff_bad.txt > $(REVB_LOGS)/netlist_diff_bad.log 2>&1; then \
+	  echo "revb_netlist_diff passed with no register allowed to differ"; exit 1; \
+	fi
+	@grep "^FAIL" $(REVB_LOGS)/netlist_diff_bad.log
+
+# ECO on the routed base
+# The changed registers' cones come from the rev B netlist, and the ECO copies them into the base's final
+# database. Extraction and timing in both modes follow, and the GDS is streamed only once timing is met.
+revb-eco: $(REVB)/final.gds
+
+$(REVB)/cones.tcl: $(REVB)/synth.v $(REVB)/netlist_diff.txt $(call revb_sources,scripts/revb_cones.py)
+	python3 scripts/revb_cones.py $(REVB)/synth.v $(REVB)/netlist_diff.txt $@ 2>&1 | tee $(REVB_LOGS)/cones.log
+
+$(REVB)/final.odb: $(REVB)/cones.tcl $(call revb_base,final.odb eco2.spef scan_chains.txt) \
+    $(call revb_sources,flow/eco_revb.tcl $(SETTINGS) $(SDC))
+	BUILD_DIR=$(REVB) $(OPENROAD) flow/eco_revb.tcl 2>&1 | tee $(REVB_LOGS)/eco.log
+
+$(REVB)/final.spef: $(REVB)/final.odb $(call revb_sources,flow/extract.tcl $(SETTINGS) $(SDC))
+	BUILD_DIR=$(REVB) EXTRACT_DB=$(REVB)/final.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(REVB_LOGS)/extract.log
+
+$(REVB)/timing.txt: $(REVB)/final.spef $(call revb_sources,flow/timing_revb.tcl $(SETTINGS) $(SDC))
+	@for mode in func shift; do \
+	  TIMING_MODE=$$mode TIMING_DB=$(REVB)/final.odb TIMING_SPEF=$(REVB)/final.spef \
+	    $(OPENROAD) flow/timing_revb.tcl > $(REVB_LOGS)/timing_$$mode.log 2>&1 || status=1; \
+	  grep -h "^TIMING\|timing" $(REVB_LOGS)/timing_$$mode.log | grep -v "^\[" ; \
+	done; \
+	grep -h "^PASS timing\|^FAIL timing\|^TIMING" $(REVB_LOGS)/timing_func.log $(REVB_LOGS)/timing_shift.log > $@.tmp; \
+	if [ -n "$$status" ] || grep -q "^FAIL" $@.tmp || [ $$(grep -c "timing" $@.tmp) -ne 8 ]; then \
+	  echo "revb: timing missed or incomplete"; exit 1; \
+	fi; \
+	mv $@.tmp $@
+
+$(REVB)/final.gds: $(REVB)/final.odb $(REVB)/timing.txt $(call revb_sources,flow/gds.py)
+	python3 flow/gds.py $(REVB)/final.def $@ 2>&1 | tee $(REVB_LOGS)/gds.log
