@@ -107,3 +107,30 @@ $(REVB)/timing.txt: $(REVB)/final.spef $(call revb_sources,flow/timing_revb.tcl 
 
 $(REVB)/final.gds: $(REVB)/final.odb $(REVB)/timing.txt $(call revb_sources,flow/gds.py)
 	python3 flow/gds.py $(REVB)/final.def $@ 2>&1 | tee $(REVB_LOGS)/gds.log
+
+# Sign-off of rev B
+# The project's own checks run on the rev B layout, then the sign-off command. Every check runs, and any failure
+# fails the target. The reset simulation reads its RTL from design.json, so rev B's runs on its netlist.
+.PHONY: revb-check-scan revb-check-xstate revb-check-insertion revb-check-tm2
+REVB_OWN_CHECKS := revb-check-scan revb-check-xstate revb-check-insertion revb-check-tm2
+
+revb-check-scan: $(REVB)/final.odb scripts/scan_flush.py scripts/scan_flush_tb.sv | $(REVB_LOGS)
+	python3 scripts/scan_flush.py $(REVB)/final.odb $(REVB)/scan_chains.txt --work $(REVB)/scan_flush \
+	  2>&1 | tee $(REVB_LOGS)/check_scan.log
+
+revb-check-xstate: $(REVB)/synth.v tb/ebtrack_xcheck_tb.sv scripts/reset_xcheck.sh | $(REVB_LOGS)
+	NETLIST=$(REVB)/synth.v XCHECK_BUILD=$(abspath $(REVB))/xcheck bash scripts/reset_xcheck.sh gate \
+	  2>&1 | tee $(REVB_LOGS)/check_xstate_gate.log
+
+revb-check-insertion: $(REVB)/final.spef scripts/check_insertion.tcl | $(REVB_LOGS)
+	CHECK_DB=$(REVB)/final.odb CHECK_SPEF=$(REVB)/final.spef $(OPENROAD) scripts/check_insertion.tcl \
+	  2>&1 | tee $(REVB_LOGS)/check_insertion.log
+
+revb-check-tm2: $(REVB)/final.gds scripts/check_tm2.py | $(REVB_LOGS)
+	python3 scripts/check_tm2.py $(REVB)/final.gds 2>&1 | tee $(REVB_LOGS)/check_tm2.log
+
+signoff-revb: $(REVB)/final.gds
+	@status=0; \
+	$(MAKE) -k revb-bench revb-bench-base revb-diff revb-diff-bad $(REVB_OWN_CHECKS) || status=1; \
+	signoff run signoff/ebtrack_revb.toml --out build/signoff/ebtrack_revb -j 8 2>&1 | tee $(REVB_LOGS)/signoff.log || status=1; \
+	exit $$status
