@@ -63,6 +63,13 @@ set sram_stripe_pitch 20.0
 # path read 0.48 ns better than sign-off's.
 set cap_scale [dict create slow 1.12 fast 0.88]
 
+# The stages time the slow and fast corners. The hand-off views and their checks add the typical corner,
+# at the capacitance that sign-off gives it.
+set typ_libs [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                   $sram_dir/lib/${bank_master}_typ_1p20V_25C.lib \
+                   $sram_dir/lib/${basis_master}_typ_1p20V_25C.lib]
+set typ_cap_scale 1.0
+
 # Placement
 set place_density 0.60
 set buffer_gain 4.0

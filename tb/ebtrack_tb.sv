@@ -1,6 +1,15 @@
 // Self-checking top-level testbench of ebtrack against ebtrack_model
 `timescale 1ns / 1ps
 
+// The SRAM model reads the core reset from here. Each file that uses the package declares it,
+// and the first one read wins.
+`ifndef EBT_TB_RESET
+`define EBT_TB_RESET
+package ebt_tb_reset;
+  bit core_reset_n = 1'b1;
+endpackage
+`endif
+
 module ebtrack_tb;
 
   localparam int HOLD = 32'h7fff_ffff;
@@ -265,6 +274,9 @@ module ebtrack_tb;
       ring_clk = 1'b0;
     end
   endtask
+
+  always @(rst_n)
+    ebt_tb_reset::core_reset_n = rst_n;
 
   // Reset synchronizer shadows
   int core_sync = 0;
@@ -534,6 +546,7 @@ module ebtrack_tb;
   int  last_t = -1;
   int  error_beats = 0;
   int  taken_cycle_log [$];
+  int  early_beats = 0;
 
   // Register values the shadow expects in each core cycle
   logic [15:0] pred_value [6][PRED_DEPTH];
@@ -695,6 +708,8 @@ module ebtrack_tb;
       taken_cycle_log.push_back(cycle);
       if (taken_cycle_log.size() > 64)
         void'(taken_cycle_log.pop_front());
+      if (assembling > 0 && entry < 527)
+        early_beats++;
       slot = exp_beat;
       if (exp_beat == 0 && !snap_sos) begin
         counted = 1'b1;
@@ -1840,6 +1855,13 @@ module ebtrack_tb;
     t = core_cycle + (527 - entry);
     release_hold(t + offset - 1);
     $display("block %0d ends in cycle %0d, the next one starts %0d cycles later", lane_blocks + 1, t, offset);
+
+    // the shadow must see the swap and the next entry 0 where the hold put them
+    while (!(last_t >= t && last_entry0 > last_t))
+      @(negedge clk);
+    if (last_t != t || last_entry0 != t + offset)
+      report($sformatf("swap in cycle %0d and the next entry 0 in cycle %0d, expected %0d and %0d",
+                       last_t, last_entry0, t, t + offset));
   endtask
 
   // The ring write reaches the core in cycle c; the held last snapshot of the
@@ -1966,6 +1988,84 @@ module ebtrack_tb;
       report("LEVEL0 of a single-element matrix is 0");
     for (int k = 1; k < 4; k++)
       expect_read(8'(8 + k), 16'h0000, "LEVEL of a beam deflated to zero");
+  endtask
+
+  // Decay into the dead band
+  // With elements 0 and 1 at +c and -c and the rest silent, R(0,0) = R(1,1) = r and R(0,1) = -s.
+  // Beam 0 then has the eigenvalue r + s and beam 1 the eigenvalue r - s, so LEVEL0 and LEVEL1
+  // give both entries back to within a few hundredths.
+  task automatic pair_snapshots(input int count, input int amplitude);
+    for (int s = 0; s < count; s++) begin
+      make_constant_snapshot(0, 0);
+      x_re[0] = amplitude;
+      x_re[1] = -amplitude;
+      push_snapshot(0);
+    end
+  endtask
+
+  task automatic pair_entries(input int sweep, output real positive, output real negative, output logic [31:0] levels);
+    logic [15:0] larger;
+    logic [15:0] smaller;
+    wait_sweeps(sweep, 4);
+    ring_read(8'h08, larger);
+    ring_read(8'h09, smaller);
+    positive = (level_to_eigen(larger) + level_to_eigen(smaller)) / 2.0;
+    negative = -(level_to_eigen(larger) - level_to_eigen(smaller)) / 2.0;
+    levels = {smaller, larger};
+    $display("sweep %0d: LEVEL0 %0h LEVEL1 %0h, entries %0.2f and %0.2f", sweep, larger, smaller, positive, negative);
+  endtask
+
+  // An entry that decays from outside the band stops on its edge, at 2^(k-1) from above and at
+  // -2^(k-1)+1 from below, because within 2^k of the band each snapshot moves it by one.
+  task automatic check_band(input int shift, input int sweep, input bit settled, input real positive, input real negative);
+    int top;
+    int bottom;
+    top = 1 << (shift - 1);
+    bottom = 1 - top;
+    if (!settled && (positive < top + 1.5 || negative > bottom - 1.5))
+      report($sformatf("sweep %0d at k = %0d: entries %0.2f and %0.2f already inside the band %0d..%0d",
+                       sweep, shift, positive, negative, bottom, top));
+    if (settled && (positive < top - 0.25 || positive > top + 0.25 || negative < bottom - 0.25 || negative > bottom + 0.25))
+      report($sformatf("sweep %0d at k = %0d: entries %0.2f and %0.2f, expected the edges %0d and %0d of the dead band",
+                       sweep, shift, positive, negative, top, bottom));
+  endtask
+
+  // Beam 1 needs one sweep on the settled matrix before its basis lies on the second eigenvector,
+  // so the band is read one block after the entries have settled and again a block later.
+  task automatic test_deadband();
+    real positive;
+    real negative;
+    logic [31:0] settled;
+    logic [31:0] later;
+    initial_reset();
+
+    // k = 4 from reset: one block at 64 takes the entries to +82 and -81, and 35 snapshots of
+    // zero input then reach the band
+    pair_snapshots(16, 64);
+    pair_snapshots(80, 0);
+    pair_entries(1, positive, negative, later);
+    check_band(4, 1, 1'b0, positive, negative);
+    pair_entries(5, positive, negative, settled);
+    check_band(4, 5, 1'b1, positive, negative);
+    pair_entries(6, positive, negative, later);
+    if (later !== settled)
+      report($sformatf("k = 4: LEVEL0 and LEVEL1 moved from %0h to %0h on zero input inside the band", settled, later));
+
+    // k = 7: a block at k = 0 sets the entries to +98 and -98 at once, and 35 snapshots of zero
+    // input at k = 7 reach the band
+    wait_lane_idle();
+    write_ctrl(0, 4);
+    pair_snapshots(16, 56);
+    wait_lane_idle();
+    write_ctrl(7, 4);
+    pair_snapshots(80, 0);
+    pair_entries(7, positive, negative, later);
+    check_band(7, 7, 1'b0, positive, negative);
+    pair_entries(11, positive, negative, settled);
+    check_band(7, 11, 1'b1, positive, negative);
+    pair_entries(12, positive, negative, later);
+    if (later !== settled)
+      report($sformatf("k = 7: LEVEL0 and LEVEL1 moved from %0h to %0h on zero input inside the band", settled, later));
   endtask
 
   // Weak satellite in noise at k = 7 against a float covariance
@@ -2232,7 +2332,7 @@ module ebtrack_tb;
     join_none
 
     // Every run ends well inside its limit, which only catches a hang
-    limit_ns = test_name == "swap" ? 1_500_000.0 : 1_000_000.0;
+    limit_ns = (test_name == "swap" || test_name == "deadband") ? 1_500_000.0 : 1_000_000.0;
     fork
       begin
         #(limit_ns);
@@ -2258,8 +2358,15 @@ module ebtrack_tb;
       "float":     test_float();
       "realign":   test_realign();
       "crossing":  test_crossing();
+      "deadband":  test_deadband();
       default:     report($sformatf("unknown test %s", test_name));
     endcase
+
+    // Each run with snapshot traffic keeps the source ahead of the lane somewhere, which is
+    // where the revisions differ.
+    $display("%0d beats taken before the lane issued entry 527 of the previous snapshot", early_beats);
+    if (rev_b && test_name != "ring" && early_beats == 0)
+      report("no beat was taken ahead of entry 527, so the rev B ready rule went untested");
     wait_core_cycles(50);
     finish_run();
   end
