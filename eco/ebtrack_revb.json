@@ -64,7 +64,8 @@
       "+test=zero +rev=b",
       "+test=float +rev=b",
       "+test=realign +rev=b",
-      "+test=crossing +rev=b"
+      "+test=crossing +rev=b",
+      "+test=deadband +rev=b"
     ]
   },
   "spec": "doc/plan.rst",

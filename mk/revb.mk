@@ -45,10 +45,10 @@ $(REVB)/rtl/patched: $(call revb_sources,eco/revb.patch $(RTL_FILES))
 
 # Bench with +rev=b on the patched RTL, and on the base RTL, which must fail it
 revb-bench: $(REVB)/rtl/patched scripts/revb_bench.sh
-	bash scripts/revb_bench.sh $(REVB)/rtl $(REVB_DESIGN) $(REVB)/bench 2>&1 | tee $(REVB_LOGS)/bench.log
+	bash scripts/revb_bench.sh $(REVB)/rtl signoff/ebtrack_revb.toml $(REVB)/bench 2>&1 | tee $(REVB_LOGS)/bench.log
 
 revb-bench-base: scripts/revb_bench.sh | $(REVB_LOGS)
-	@if bash scripts/revb_bench.sh rtl $(REVB_DESIGN) $(REVB)/bench_base > $(REVB_LOGS)/bench_base.log 2>&1; then \
+	@if bash scripts/revb_bench.sh rtl signoff/ebtrack_revb.toml $(REVB)/bench_base > $(REVB_LOGS)/bench_base.log 2>&1; then \
 	  cat $(REVB_LOGS)/bench_base.log; echo "revb-bench-base: the base RTL passed the rev B bench"; exit 1; \
 	fi
 	@cat $(REVB_LOGS)/bench_base.log

@@ -1,19 +1,19 @@
 #!/usr/bin/env bash
-# Top-level bench in Verilator on a given RTL folder, every run of a design file. Usage:
-#   revb_bench.sh RTL_DIR DESIGN_JSON WORK_DIR
+# Top-level bench in Verilator on a given RTL folder, every run of a sign-off configuration's design. Usage:
+#   revb_bench.sh RTL_DIR CONFIG WORK_DIR
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 if [ $# -ne 3 ]; then
-  echo "usage: $0 RTL_DIR DESIGN_JSON WORK_DIR" >&2
+  echo "usage: $0 RTL_DIR CONFIG WORK_DIR" >&2
   exit 2
 fi
 rtl_dir="$1"
-design_json="$2"
+config="$2"
 work="$3"
-sram="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+export PDK_ROOT="${PDK_ROOT:-/opt/pdk}"
 
-for path in "$rtl_dir" "$design_json" "$sram"; do
+for path in "$rtl_dir" "$config"; do
   if [ ! -e "$path" ]; then
     echo "BENCH FAIL: $path is missing"
     exit 1
@@ -23,6 +23,21 @@ mkdir -p "$work"
 
 # Sources
 # The design file names the RTL by path, so only the file names are taken from it and looked up in RTL_DIR.
+# An SRAM takes the model that the configuration gives it, else the kit's.
+design_json=$(python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["design"])' "$config")
+read -r -a models <<< "$(python3 -c '
+import os, sys, tomllib
+sram = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
+files = []
+for macro in tomllib.load(open(sys.argv[1], "rb")).get("macro", []):
+    if "model" in macro:
+        files += [os.path.expandvars(name) for name in macro["model"]]
+    else:
+        name = macro["name"]
+        kind = "2P_core_behavioral_bm_bist_ideal" if "_2P_" in name else "1P_core_behavioral_bm_bist"
+        files += [f"{sram}/{name}.v", f"{sram}/RM_IHPSG13_{kind}.v"]
+print(" ".join(files))
+' "$config")"
 read -r -a rtl_files <<< "$(python3 -c '
 import json, os, sys
 design = json.load(open(sys.argv[1]))
@@ -48,8 +63,12 @@ endmodule
 EOF
 
 # Build
-models=("$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-        "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
+for path in "${models[@]}"; do
+  if [ ! -f "$path" ]; then
+    echo "BENCH FAIL: model $path is missing"
+    exit 1
+  fi
+done
 if ! verilator --binary --timing --top-module ebtrack_tb --timescale 1ns/1ps -DFUNCTIONAL \
     -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD --x-initial unique --x-assign unique \
     --build-jobs 4 --Mdir "$work/obj" -o bench \

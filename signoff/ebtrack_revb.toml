@@ -17,9 +17,6 @@ name = "shift"
 sdc = ["constraints/ebtrack_shift.sdc"]
 
 [[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[inserted]]
@@ -64,6 +61,10 @@ reason = "the ring slice holds the request still from before its toggle until th
 scheme = "qualified"
 from = ["ack_data", "ack_error"]
 reason = "the register block loads the answer before it toggles the acknowledge, and holds it until the next request"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/ebt_sram_2p_model.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 # The ECO keeps the base's ports, pin shapes and order, outline and clock tree. The release flags are new
 # sinks on the two ready leaves, which were built with free sinks for them.
