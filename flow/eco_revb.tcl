@@ -303,7 +303,18 @@ puts "ECO: [dict size $new_insts] cells from the rev B cones, $removed cells swe
 
 # Placement of the new cells
 # Each new cell starts at the mean of the cells it connects to: every cell of a new net, and only the driver of
-# an existing one, since those nets reach far. A few rounds let the cone settle between its ends.
+# an existing one, since those nets reach far. Scan, reset and scan-enable pins don't count. A few rounds let
+# the cone settle between its ends, and then every cell is held within 40 um of the ready registers.
+set ready_boxes [lmap inst [$block getInsts] {
+  set name [$inst getName]
+  expr {[dict exists $before $name] && ([string match u_snap_in.u_ready.* $name] || [string match *ready\$_DFF* $name])
+        ? [$inst getBBox] : [continue]}
+}]
+set window_margin [expr {40 * [$block getDbUnitsPerMicron]}]
+set window_x0 [expr {[tcl::mathfunc::min {*}[lmap box $ready_boxes { $box xMin }]] - $window_margin}]
+set window_y0 [expr {[tcl::mathfunc::min {*}[lmap box $ready_boxes { $box yMin }]] - $window_margin}]
+set window_x1 [expr {[tcl::mathfunc::max {*}[lmap box $ready_boxes { $box xMax }]] + $window_margin}]
+set window_y1 [expr {[tcl::mathfunc::max {*}[lmap box $ready_boxes { $box yMax }]] + $window_margin}]
 set location [dict create]
 dict for {name inst} $new_insts {
   dict set location $name [list $anchor_x $anchor_y]
@@ -313,7 +324,7 @@ for {set round 0} {$round < 40} {incr round} {
     set points {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getName] in {SCD SCE RESET_B}} continue
       if {[dict exists $new_nets [$net getName]]} {
         set others [lmap other [$net getITerms] { expr {[$other getInst] ne $inst ? [$other getInst] : [continue]} }]
       } else {
@@ -335,9 +346,12 @@ for {set round 0} {$round < 40} {incr round} {
   }
 }
 dict for {name inst} $new_insts {
-  $inst setLocation {*}[dict get $location $name]
+  lassign [dict get $location $name] x y
+  $inst setLocation [expr {min(max($x, $window_x0), $window_x1)}] [expr {min(max($y, $window_y0), $window_y1)}]
   $inst setPlacementStatus PLACED
 }
+puts "ECO: new cells placed within [format %.1f [expr {($window_x1 - $window_x0) / 1000.0}]] x\
+  [format %.1f [expr {($window_y1 - $window_y0) / 1000.0}]] um round the ready registers"
 
 report_ready "Rev B netlist on the base placement, before repair"
 
