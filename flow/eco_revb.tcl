@@ -515,5 +515,4 @@ puts "ECO: [dict get $counts added] cells added, [dict get $counts removed] remo
   fill [dict get $counts fill_added] added or changed, [dict get $counts fill_removed] removed"
 
 report_design_area
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
+write_db $build_dir/eco.odb

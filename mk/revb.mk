@@ -80,15 +80,23 @@ revb-diff-bad: $(call revb_base,synth.v) $(REVB)/synth.v scripts/revb_netlist_di
 
 # ECO on the routed base
 # The changed registers' cones come from the rev B netlist, and the ECO copies them into the base's final
-# database. Extraction and timing in both modes follow, and the GDS is streamed only once timing is met.
+# database. A second round resizes any driver that the ECO's extraction shows over a limit, as the base's
+# second ECO round does. Extraction and timing in both modes follow, and the GDS is streamed only once timing
+# is met.
 revb-eco: $(REVB)/final.gds
 
 $(REVB)/cones.tcl: $(REVB)/synth.v $(REVB)/netlist_diff.txt $(call revb_sources,scripts/revb_cones.py)
 	python3 scripts/revb_cones.py $(REVB)/synth.v $(REVB)/netlist_diff.txt $@ 2>&1 | tee $(REVB_LOGS)/cones.log
 
-$(REVB)/final.odb: $(REVB)/cones.tcl $(call revb_base,final.odb eco2.spef scan_chains.txt) \
+$(REVB)/eco.odb: $(REVB)/cones.tcl $(call revb_base,final.odb eco2.spef scan_chains.txt) \
     $(call revb_sources,flow/eco_revb.tcl $(SETTINGS) $(SDC))
 	BUILD_DIR=$(REVB) $(OPENROAD) flow/eco_revb.tcl 2>&1 | tee $(REVB_LOGS)/eco.log
+
+$(REVB)/eco.spef: $(REVB)/eco.odb $(call revb_sources,flow/extract.tcl $(SETTINGS) $(SDC))
+	BUILD_DIR=$(REVB) EXTRACT_DB=$(REVB)/eco.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(REVB_LOGS)/extract_eco.log
+
+$(REVB)/final.odb: $(REVB)/eco.odb $(REVB)/eco.spef $(call revb_sources,flow/eco_revb_repair.tcl $(SETTINGS) $(SDC))
+	BUILD_DIR=$(REVB) $(OPENROAD) flow/eco_revb_repair.tcl 2>&1 | tee $(REVB_LOGS)/eco_repair.log
 
 $(REVB)/final.spef: $(REVB)/final.odb $(call revb_sources,flow/extract.tcl $(SETTINGS) $(SDC))
 	BUILD_DIR=$(REVB) EXTRACT_DB=$(REVB)/final.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(REVB_LOGS)/extract.log
