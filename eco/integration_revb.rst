@@ -60,4 +60,4 @@ Rev B adds eight registers, ``u_snap_in.u_ready.slot_free[0]`` to ``[7]``, one r
      - 74 flops
      - 74 flops
 
-At the snapshot pins only the paths into the ready flops change. On our extraction of each layout at the slow corner, the path from ``snap_valid`` into the ready flops has +0.385 ns in the base and +0.792 ns in rev B, and the path from ``snap_sos`` has +0.448 ns and +0.437 ns. ``snap_ready`` comes from the same pin flop in both.
+At the snapshot pins only the paths into the ready flops change. At sign-off the worst of them, at the slow corner, has +0.365 ns in the base, from ``snap_valid``, and +0.562 ns in rev B, from ``snap_sos``. ``snap_ready`` comes from the same pin flop in both.

@@ -1,7 +1,7 @@
 Run 18: rev B by ECO on the routed base
 =======================================
 
-Run 18 makes rev B from run 17's final database. The RTL is the frozen RTL (51afde2) with ``eco/revb.patch``, which touches only the ready decision: one release flag per beat slot, ``u_snap_in.u_ready.slot_free[b]``, is set a cycle ahead from the lane's row count and column, and the allow flags pick the flag of the expected beat and of the beat after it. The two ready flops keep their shared next value, so ``snap_valid`` and ``snap_sos`` still meet only the final choice. ``make revb-eco`` ran the whole ECO in 14 minutes on 4 threads.
+Run 18 makes rev B from run 17's final database. The RTL is the frozen RTL (51afde2) with ``eco/revb.patch``, which touches only the ready decision. One release flag per beat slot, ``u_snap_in.u_ready.slot_free[b]``, is set a cycle ahead from the lane's row count and column, and the allow flags take the flag of the expected beat and of the beat after it. The two ready flops keep their shared next value, so ``snap_valid`` and ``snap_sos`` still meet only the final choice. ``make revb-eco`` took 15 minutes on 4 threads from the cones to the GDS, and synthesis with the netlist proof about 3 more.
 
 The bench with ``+rev=b`` passes all 12 runs on the patched RTL, and sign-off's bench group passes on the rev B design file (16 of 16 items). On the base RTL the same runs fail in 11 of 12, the first at 1,236.661 ns with ``snap_ready expected 1 seen 0``. The ring run has no snapshot traffic and passes on both.
 
@@ -30,16 +30,22 @@ ECO
    ECO: revb_scan_enable_branch from scan_en_tree_0_327_net, like gain32401
    ECO: 8 registers join chain 7 after u_snap_in.u_ready.rows_issued\[4\]$_DFF_PN0_, before shared_product\[218\]$_DFF_P_
    ECO: 112 cells from the rev B cones, 7 cells swept
-   ECO: 112 new or resized cells, 620 fill cells taken out around them, within 461.6 x 172.1 um
+   ECO: new cells placed within 162.1 x 95.1 um round the ready registers
+   ECO: 112 new or resized cells, 390 fill cells taken out around them, within 189.8 x 66.9 um
    ECO: 147 nets to route again
-   ECO: 112 cells added, 7 removed, 0 resized, 0 moved; fill 91 added or changed, 152 removed
+   ECO: 112 cells added, 7 removed, 0 resized, 0 moved; fill 70 added or changed, 171 removed
+   ECO repair: place17751 sg13g2_buf_1 to sg13g2_buf_4
 
-The electrical, setup and hold repairs were limited to the new cells and the nets they touch, and found nothing to do. Legalization moved only new cells (largest displacement 39.5 um). Detailed routing ended with no violation and no antenna violation. Sign-off's frozen check counts 112 cells added, 7 removed, none resized or moved and 183 nets rerouted, against the goals of 150 added and 400 moved.
+The electrical, setup and hold repairs were limited to the new cells and the nets they touch, and found nothing to do on estimates. Legalization moved only new cells, by 48.9 um at most. Both rounds routed with no violation and no antenna violation.
+
+The first attempt placed each new cell at the mean of its connections alone. The flags then followed their scan and reset nets up to 250 um east, and fill came out of 462 x 172 um. The new cells are now held within 40 um of the ready registers. The router then moved a neighbouring net, from ``place17751`` (``sg13g2_buf_1``) to ``u_bank_s0_b0.b_rd_en``, and sign-off read it at 302.6 fF against 300 fF. A second round now resizes each driver that the ECO's extraction shows over a limit, as the base's second round does, and ``place17751`` took ``sg13g2_buf_4`` in place.
+
+Sign-off's frozen check counts 112 cells added, 7 removed, 1 resized, none moved and 193 nets rerouted, against the goals of 150 added and 400 moved.
 
 Timing
 ------
 
-Figures at the slow corner for setup and at the fast corner for hold. "Ours" is ``flow/timing_revb.tcl`` on our extraction, and sign-off is ``signoff run --only logic,timing``.
+Setup is at the slow corner and hold at the fast corner. "Ours" is ``flow/timing_revb.tcl`` on our extraction, and sign-off is ``signoff run --only logic,timing``.
 
 .. list-table::
    :header-rows: 1
@@ -49,16 +55,16 @@ Figures at the slow corner for setup and at the fast corner for hold. "Ours" is 
      - rev B (run 18)
    * - ``snap_valid`` to the ready flops, ours
      - +0.385 ns
-     - +0.792 ns
+     - +0.941 ns
    * - ``snap_sos`` to the ready flops, ours
      - +0.448 ns
-     - +0.437 ns
+     - +0.581 ns
    * - worst path into the ready flops, sign-off
      - +0.365 ns from ``snap_valid``
-     - +0.418 ns from ``snap_sos``
+     - +0.562 ns from ``snap_sos``
    * - release flags, sign-off
      - n/a
-     - setup +4.058 ns, hold +0.185 ns
+     - setup +4.474 ns, hold +0.192 ns
    * - block, sign-off, both modes
      - setup +0.012 ns, hold +0.035 ns
      - setup +0.012 ns, hold +0.035 ns
