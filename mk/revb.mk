@@ -44,7 +44,7 @@ $(REVB)/rtl/patched: $(call revb_sources,eco/revb.patch $(RTL_FILES))
 	touch $@
 
 # Bench with +rev=b on the patched RTL, and on the base RTL, which must fail it
-revb-bench: $(REVB)/rtl/patched scripts/revb_bench.sh
+revb-bench: $(REVB)/rtl/patched scripts/revb_bench.sh | $(REVB_LOGS)
 	bash scripts/revb_bench.sh $(REVB)/rtl signoff/ebtrack_revb.toml $(REVB)/bench 2>&1 | tee $(REVB_LOGS)/bench.log
 
 revb-bench-base: scripts/revb_bench.sh | $(REVB_LOGS)
