@@ -118,9 +118,9 @@ $(REVB)/final.gds: $(REVB)/final.odb $(REVB)/timing.txt $(call revb_sources,flow
 
 # Sign-off of rev B
 # The project's own checks run on the rev B layout, then the sign-off command. Every check runs, and any failure
-# fails the target. The reset simulation reads its RTL from design.json, so rev B's runs on its netlist.
-.PHONY: revb-check-scan revb-check-xstate revb-check-insertion revb-check-tm2
-REVB_OWN_CHECKS := revb-check-scan revb-check-xstate revb-check-insertion revb-check-tm2
+# fails the target. The reset simulation runs on the patched RTL and on the rev B netlist.
+.PHONY: revb-check-scan revb-check-xstate revb-check-xstate-rtl revb-check-insertion revb-check-tm2
+REVB_OWN_CHECKS := revb-check-scan revb-check-xstate revb-check-xstate-rtl revb-check-insertion revb-check-tm2
 
 revb-check-scan: $(REVB)/final.odb scripts/scan_flush.py scripts/scan_flush_tb.sv | $(REVB_LOGS)
 	python3 scripts/scan_flush.py $(REVB)/final.odb $(REVB)/scan_chains.txt --work $(REVB)/scan_flush \
@@ -129,6 +129,10 @@ revb-check-scan: $(REVB)/final.odb scripts/scan_flush.py scripts/scan_flush_tb.s
 revb-check-xstate: $(REVB)/synth.v tb/ebtrack_xcheck_tb.sv scripts/reset_xcheck.sh | $(REVB_LOGS)
 	NETLIST=$(REVB)/synth.v XCHECK_BUILD=$(abspath $(REVB))/xcheck bash scripts/reset_xcheck.sh gate \
 	  2>&1 | tee $(REVB_LOGS)/check_xstate_gate.log
+
+revb-check-xstate-rtl: $(REVB)/rtl/patched tb/ebtrack_xcheck_tb.sv scripts/reset_xcheck.sh | $(REVB_LOGS)
+	DESIGN_JSON=$(REVB_DESIGN) XCHECK_BUILD=$(abspath $(REVB))/xcheck bash scripts/reset_xcheck.sh rtl \
+	  2>&1 | tee $(REVB_LOGS)/check_xstate_rtl.log
 
 revb-check-insertion: $(REVB)/final.spef scripts/check_insertion.tcl | $(REVB_LOGS)
 	CHECK_DB=$(REVB)/final.odb CHECK_SPEF=$(REVB)/final.spef $(OPENROAD) scripts/check_insertion.tcl \
@@ -140,5 +144,5 @@ revb-check-tm2: $(REVB)/final.gds scripts/check_tm2.py | $(REVB_LOGS)
 signoff-revb: $(REVB)/final.gds
 	@status=0; \
 	$(MAKE) -k revb-bench revb-bench-base revb-diff revb-diff-bad $(REVB_OWN_CHECKS) || status=1; \
-	signoff run signoff/ebtrack_revb.toml --out build/signoff/ebtrack_revb -j 8 2>&1 | tee $(REVB_LOGS)/signoff.log || status=1; \
+	signoff run signoff/ebtrack_revb.toml --out build/signoff/ebtrack_revb -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(REVB_LOGS)/signoff.log || status=1; \
 	exit $$status

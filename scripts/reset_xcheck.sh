@@ -19,7 +19,8 @@ kit="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref"
 netlist="${NETLIST:-build/ebtrack/synth.v}"
 
 mkdir -p "$build"
-read -r -a rtl_files <<< "$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')"
+design_json="${DESIGN_JSON:-design.json}"
+read -r -a rtl_files <<< "$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design_json")"
 
 # Design sources
 case "$mode" in

@@ -1,7 +1,7 @@
-Run 18: rev B by ECO on the routed base
+Run 21: rev B by ECO on the routed base
 =======================================
 
-Run 18 makes rev B from run 17's final database. The RTL is the frozen RTL (51afde2) with ``eco/revb.patch``, which touches only the ready decision. One release flag per beat slot, ``u_snap_in.u_ready.slot_free[b]``, is set a cycle ahead from the lane's row count and column, and the allow flags take the flag of the expected beat and of the beat after it. The two ready flops keep their shared next value, so ``snap_valid`` and ``snap_sos`` still meet only the final choice. ``make revb-eco`` took 15 minutes on 4 threads from the cones to the GDS, and synthesis with the netlist proof about 3 more.
+Run 21 makes rev B from run 17's final database. The RTL is the frozen RTL (51afde2) with ``eco/revb.patch``, which touches only the ready decision. One release flag per beat slot, ``u_snap_in.u_ready.slot_free[b]``, is set a cycle ahead from the lane's row count and column, and the allow flags take the flag of the expected beat and of the beat after it. The two ready flops keep their shared next value, so ``snap_valid`` and ``snap_sos`` still meet only the final choice. ``make revb-eco`` took 15 minutes on 4 threads from the cones to the GDS, and synthesis with the netlist proof about 3 more.
 
 The bench with ``+rev=b`` passes all 12 runs on the patched RTL, and sign-off's bench group passes on the rev B design file (16 of 16 items). On the base RTL the same runs fail in 11 of 12, the first at 1,236.661 ns with ``snap_ready expected 1 seen 0``. The ring run has no snapshot traffic and passes on both.
 
@@ -52,7 +52,7 @@ Setup is at the slow corner and hold at the fast corner. "Ours" is ``flow/timing
 
    * - path
      - base (run 17)
-     - rev B (run 18)
+     - rev B (run 21)
    * - ``snap_valid`` to the ready flops, ours
      - +0.385 ns
      - +0.941 ns
