@@ -366,6 +366,13 @@ dict for {name inst} $new_insts {
     if {$net eq "NULL" || [$net isSpecial]} continue
     set driver [$net getFirstOutput]
     if {$driver ne "NULL" && ![[$driver getInst] isBlock]} { dict set touchable [[$driver getInst] getName] 1 }
+    # Loads of the new cells may take a hold buffer in front of them, as the flop after the flags in the
+    # scan chain did on run 20's database (RSZ-3009 while it was held).
+    if {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {![[[$load getInst] getMaster] isBlock]} { dict set touchable [[$load getInst] getName] 1 }
+      }
+    }
   }
 }
 set touchable_nets [dict create]
