@@ -16,7 +16,7 @@ The plan was checked against the requirements before design work, working only f
      - With the carry-forward read of a block's first snapshot on port B of the frozen set, a rev B snapshot that starts two cycles after the last issue reads the same banks in the cycles in which the lane's last four writes land there. The macro has no conflict handling, so R(31,31) or a carried entry is lost, while the base passes.
      - serious
      - Port A belongs to the lane's reads, the carry-forward included. Port B belongs to the lane's writes while a set accumulates and to the product engine's reads while it is frozen, and the sweep starts 8 cycles after the swap, once the writes have landed.
-     - bench run ``swap`` (swap at every offset from 1 to 8 cycles, each offset checked), with the SRAM model's port checks on every bank in every run, including one write or read a cycle on port B, and the port B assertion in ``ebt_sram_2p``. The same runs take ``+rev=b`` and check rev B's ready rule; they pass on a stand-in made from the model, and the rev B RTL runs come with the rev B configuration
+     - bench run ``swap`` (swap at every offset from 1 to 8 cycles, each offset checked), with the SRAM model's port checks on every bank in every run, including one write or read a cycle on port B, and the port B assertion in ``ebt_sram_2p``. The same runs take ``+rev=b`` and check rev B's ready rule; they pass on a stand-in made from the model, and on the rev B RTL and netlists in run 20's sign-off of the rev B configuration (bench and gate-level runs)
    * - DR2
      - With every element at -512-512j, x_i x_j* is 2^19 against a 16-bit entry, and at k = 4 any element above about 45 LSB saturates every entry.
      - serious
@@ -36,12 +36,12 @@ The plan was checked against the requirements before design work, working only f
      - One ready flop cannot drive the pin alone and also feed the handshake and its own next value.
      - minor
      - Two ready flops share one next value. The pin copy drives only the output buffer.
-     - placed timing of ``snap_ready`` in run 5 (+1.415 ns), and the full sign-off of run 17, where the ``snap_ready`` output budget passed with +1.832 ns and the ready decision from ``snap_valid`` with +0.366 ns. The rev B equivalence run comes with the rev B configuration
+     - placed timing of ``snap_ready`` in run 5 (+1.415 ns), and the full sign-off of run 17, where the ``snap_ready`` output budget passed with +1.832 ns and the ready decision from ``snap_valid`` with +0.366 ns. In run 20 both revisions' sign-off passed the port budgets, the ready decision from ``snap_valid`` reads +0.266 ns in the base and +0.302 ns in rev B on our extraction, and rev B's equivalence with its RTL, which covers both ready flops, passed
    * - DR6
      - At realistic slews the SRAM input hold at the slow corner is 0.88 to 1.07 ns on DIN and 0.72 to 1.00 ns on ADDR, so a launch flop is 0.35 ns short even with an early SRAM clock.
      - minor
      - The budget gives 0.7 to 1.07 ns, and delay cells are planned on every used SRAM input at both corners.
-     - hold at every corner in both modes in the full sign-off of run 17, worst +0.035 ns. The SRAM branch is clocked 0.5 ns early, and the hold repair adds the delay cells
+     - hold at every corner in both modes in the sign-off of run 20, worst +0.034 ns (run 17, +0.035 ns). The SRAM branch is clocked 0.5 ns early, and the hold repair adds the delay cells
    * - DR7
      - Bank transport from the outer corner of a north or south bank to mid-spine is about 1.55 mm, not 1 mm.
      - minor
@@ -51,7 +51,7 @@ The plan was checked against the requirements before design work, working only f
      - With the ready flop clocked at 2.0 ns and the budget counted from an ideal edge, ready arrives 0.31 ns late.
      - rejected
      - Port budgets count from the mean clock arrival at the registers, so the flop keeps its 2.39 ns while it lies within 300 ps of that mean.
-     - sign-off port budget and port register skew checks in mode ``func`` of run 17, which passed
+     - sign-off port budget and port register skew checks in mode ``func`` of runs 17 and 20, which passed
    * - DR9
      - With R - (R >>> k), negative entries gain 1 per snapshot and positive ones keep their remainder, so uncorrelated noise builds a positive bias on every off-diagonal entry. At k = 8 and 128 rms the bias outweighs a satellite 10 dB below the noise, and a bit-exact model repeats the bias.
      - serious

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-This page tells the chip team what the tracker expects from its surroundings: the outline, the supply, the clocks, the resets and the test controls, and what the hand-off views contain. Ports and their timing at the pins are in :doc:`interface`, and the floorplan and clocking behind them in :doc:`plan`. Figures are those of the base's run 17 unless a row names another run.
+This page tells the chip team what the tracker expects from its surroundings: the outline, the supply, the clocks, the resets and the test controls, and what the hand-off views contain. Ports and their timing at the pins are in :doc:`interface`, and the floorplan and clocking behind them in :doc:`plan`. Each table and figure names the run it comes from. Run 20 is the release run of both revisions.
 
 Outline and pins
 ----------------
@@ -22,7 +22,7 @@ We assume that the chip's TopMetal2 straps run east to west over the block, one 
 Clocks
 ------
 
-``clk`` (7.518 ns) enters at the south end of the spine, and ``ring_clk`` (40 ns) has a small tree of its own beside it. The port budgets in :doc:`interface` count from the mean clock arrival at the block's registers, so the chip's clock to the channelizer and the weight memory should be balanced to the ``clk`` pin plus that mean insertion delay. The SRAMs are clocked about 0.8 ns ahead of the registers, so that their inputs meet hold.
+``clk`` (7.518 ns) enters at the south end of the spine, and ``ring_clk`` (40 ns) has a small tree of its own beside it. The port budgets in :doc:`interface` count from the mean clock arrival at the block's registers, so the chip's clock to the channelizer and the weight memory should be balanced to the ``clk`` pin plus that mean insertion delay. The SRAMs are clocked about 0.7 ns ahead of the registers at the slow corner, so that their inputs meet hold.
 
 The figures below come from ``make views``, with each corner in a session of its own and the SDC's drivers at the clock pins, as sign-off measures them. The mean arrival is the mean over the registers of the midpoint between early and late arrival, which is what the SDC's port budgets use. Insertion is the late arrival of the rising edge at each register, derates included.
 
@@ -30,30 +30,30 @@ The figures below come from ``make views``, with each corner in a session of its
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - figure, run 17
+   * - figure, run 20
      - slow
      - typ
      - fast
    * - ``clk`` mean arrival
-     - 2.370 ns
-     - 1.520 ns
-     - 1.034 ns
+     - 2.299 ns
+     - 1.468 ns
+     - 0.996 ns
    * - ``clk`` insertion, 6,276 registers
-     - 2.224 to 2.816 ns
-     - 1.412 to 1.894 ns
-     - 0.963 to 1.354 ns
+     - 2.134 to 2.627 ns
+     - 1.362 to 1.699 ns
+     - 0.922 to 1.171 ns
    * - ``clk`` at the 17 SRAM clock pins
-     - 1.504 to 1.657 ns
-     - 0.961 to 1.080 ns
-     - 0.658 to 0.754 ns
+     - 1.563 to 1.689 ns
+     - 0.999 to 1.097 ns
+     - 0.687 to 0.768 ns
    * - ``ring_clk`` mean arrival
-     - 0.431 ns
-     - 0.276 ns
-     - 0.185 ns
+     - 0.413 ns
+     - 0.264 ns
+     - 0.178 ns
    * - ``ring_clk`` insertion, 74 registers
-     - 0.441 to 0.462 ns
-     - 0.278 to 0.301 ns
-     - 0.182 to 0.207 ns
+     - 0.418 to 0.452 ns
+     - 0.263 to 0.295 ns
+     - 0.172 to 0.204 ns
 
 Resets and test controls
 ------------------------
@@ -131,32 +131,32 @@ From the run 17 models, at an output load of 1 fF and with the worst of rise and
 Accumulator loop
 ~~~~~~~~~~~~~~~~
 
-The accumulator loop (the registered one-hot select, the AND-OR read, the 24-bit add, the saturation and the write-back into ``u_acc.entry_value``) holds the worst setup path of the block. ``make loop-report`` reports it from a final database with one corner a session, and ``LOOP_BUILD=build/revb`` points it at rev B. In run 17 the worst setup path runs from ``add_select[30]`` into ``u_acc.entry_value[807]`` with +0.012 ns at the slow corner, the path from an entry round the loop back into the entries has +0.426 ns, and the worst hold path into the entries has +0.414 ns at the fast corner.
+The accumulator loop (the registered one-hot select, the AND-OR read, the 24-bit add, the saturation and the write-back into ``u_acc.entry_value``) holds the worst setup path of the block. ``make loop-report`` reports it from a final database with one corner a session, and ``LOOP_BUILD=build/revb`` points it at rev B. In run 20 the worst setup path into the entries runs from ``add_select[20]`` into ``u_acc.entry_value[1530]`` with +0.342 ns at the slow corner, the path from an entry round the loop back into the entries has +0.686 ns, and the worst hold path into the entries has +0.431 ns at the fast corner. The block's worst setup path is now elsewhere (+0.139 ns).
 
 Revisions
 ---------
 
-Two revisions ship, the base and rev B, which is made by an ECO on the routed base. Both keep the cell name ``ebtrack``, so a chip reads the views of one of them only. ``ID`` reads 0xEB01 in the base. The rev B section gives that revision's own facts, and its figures go into the right-hand column below once its database has been through ``make views-revb`` and ``make loop-report LOOP_BUILD=build/revb``.
+Two revisions ship, the base and rev B, which is made by an ECO on the routed base. Both keep the cell name ``ebtrack``, so a chip reads the views of one of them only. ``ID`` reads 0xEB01 in both revisions. The rev B section gives that revision's own facts. The figures below are from run 20.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - figure
-     - base, run 17
+   * - figure, run 20
+     - base
      - rev B
    * - ``clk`` mean arrival, slow
-     - 2.370 ns
-     - not measured yet
+     - 2.299 ns
+     - REVB_MEAN
    * - ``clk`` insertion, slow
-     - 2.224 to 2.816 ns
-     - not measured yet
-   * - loop setup slack, slow
-     - +0.012 ns
-     - not measured yet
-   * - loop hold slack, fast
-     - +0.414 ns
-     - not measured yet
+     - 2.134 to 2.627 ns
+     - REVB_INS
+   * - loop setup slack into the entries, slow
+     - +0.342 ns
+     - REVB_LOOP_SETUP
+   * - loop hold slack into the entries, fast
+     - +0.431 ns
+     - REVB_LOOP_HOLD
    * - slot b of the next snapshot may be written from lane entry
      - 527 for every slot
      - 121, 227, 317, 391, 449, 491, 517, 527 (the *Ready* table in :doc:`interface`)

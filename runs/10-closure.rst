@@ -25,7 +25,7 @@ Some of the longest had also been given a buffer by the electrical repair, which
 Nets across an SRAM row
 -----------------------
 
-Over an SRAM only Metal5 is free for signals, and it runs along the row. A net whose driver and load lie on opposite sides of a row, with a vertical run at either end's x blocked by the row, goes round the row's end. Run 17's two slew misses were such nets: ``_154090_`` (``sg13g2_o21ai_1``) at (1532, 607) drove ``_154092_/B1`` at (1509, 985) across the east centre row, round its inner end at x = 1351 um. Placement and the repairs see the straight distance, and the kit has ``o21ai`` in one size only, so nothing buffered it. On run 17's final database 451 signal nets crossed a row this way, and 125 of them were driven by something other than a buffer or inverter of strength 4 or more (58 ``sg13g2_buf_1``, 47 registers, 8 ``sg13g2_o21ai_1`` and others).
+Over an SRAM only Metal5 is free for signals, and it runs along the row. A net whose driver and load lie on opposite sides of a row, so that a vertical run at the driver's x and one at the load's x would both cross an SRAM, goes round the row's end. Run 17's two slew misses were such nets: ``_154090_`` (``sg13g2_o21ai_1``) at (1532, 607) drove ``_154092_/B1`` at (1509, 985) across the east centre row, round its inner end at x = 1351 um. Placement and the repairs see the straight distance, and the kit has ``o21ai`` in one size only, so nothing buffered it. On run 17's final database 262 signal nets crossed a row this way, and 68 of them were driven by something other than a buffer or inverter of strength 4 or more.
 
 ``buffer_row_crossings`` (``flow/checks.tcl``) gives every such load a buffer of strength 8 at the driver, and grows a weak buffer or inverter that drives one. It runs after the first electrical repair, and again after each setup repair that may unbuffer (detailed placement and the ECO). The final database reports how many remain.
 
@@ -119,3 +119,68 @@ We tried the ECO changes on a copy of run 19's first ECO round (a second round r
      - -0.009, 1 endpoint (``u_product.factor_col[0][14]``)
 
 The last endpoint's repair read +0.055 ns on its estimates and -0.009 ns extracted. The ECO now repairs to a margin of 0.15 ns and treats slow stages on every path within it. This was not tried before run 20.
+
+Run 20: the release run
+-----------------------
+
+Run 20 is ``make signoff`` on a fresh clone with an empty ``build/``, which built the base to GDS and views at b21b8bf. The checkout was then brought to ae554e2 for the rev B ECO, the own checks and the sign-off runs; that commit changes no input of the base's stages, and the flow reran none of them. Its synthesized netlist is again byte for byte run 17's. Sign-off ran twice on each revision, once with ``--record`` (every group but the decks), which wrote ``runs/signoff.csv``, and once with ``--release``, since the command takes the two in separate runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 17
+     - run 19
+     - run 20
+   * - setup at global route, before and after its repair (ns)
+     - -2.069, -0.165
+     - -0.734, -0.068
+     - -0.925, -0.113
+   * - ECO rounds: slow stages, drivers over limits, crossing buffers, cells added
+     - n/a
+     - n/a
+     - 8, 5, 2, 59; then 1, 0, 0, 8
+   * - setup after the ECO rounds, own extraction (ns)
+     - n/a
+     - n/a
+     - +0.113, then +0.139
+   * - setup at sign-off, func, slow corner (ns)
+     - +0.012
+     - -0.056
+     - +0.139 (``u_product.factor_col[0][14]``)
+   * - hold at sign-off, fast corner (ns)
+     - +0.035
+     - +0.035
+     - +0.034
+   * - worst slew at sign-off, slow corner, both modes
+     - 3.399 ns against 2.507 (``_154092_/B1``), 4 pins over
+     - 2.556 ns, 2 pins over
+     - none over; worst ratio 0.472 ns against 0.595 (an SRAM ``B_REN``)
+   * - worst slew at typical and fast, both modes
+     - 0.270 and 0.171 ns, none over
+     - n/a
+     - 0.285 and 0.187 ns, none over
+   * - worst read-data pin capacitance at slow, typical and fast (fF, limit 64)
+     - 74.1, 67.6, 61.1 (``u_bank_s1_b3`` ``A_DOUT[5]``)
+     - none over
+     - 11.9, 11.1, 10.3 (``u_bank_s0_b3`` ``A_DOUT[24]``)
+   * - worst SRAM read path, slow corner (ns)
+     - +1.065
+     - +1.682
+     - +1.654 (``lane_rd_data[14]``)
+   * - insertion, own check on the final extraction (ns)
+     - 2.224 to 2.816, mean 2.488, 90 over
+     - n/a
+     - 2.134 to 2.627, mean 2.414, none over
+   * - port registers around the mean (ns)
+     - -0.248 to +0.159
+     - n/a
+     - -0.208 to +0.099
+   * - signal nets across a row, and those without a strong driver, final database
+     - 262 and 68
+     - n/a and 0
+     - 361 and 0
+
+The read-data pin capacitance at every corner and the SRAM read path slack are from OpenSTA on each final database with its last extraction and sign-off's capacitance factors (run 17's readings equal sign-off's 74.07 and 67.55 fF, and run 20's fast reading its 10.28 fF). The slew figures are sign-off's. Sign-off's worst capacitance item at slow and typical in run 20 is ``lane_rd_data[38]`` driving 287.9 fF against 300 fF: the capture registers now carry the long wire from the pins to the lane, and the repairs sized their outputs to it.
+
+RELEASE_RESULT_PARAGRAPH

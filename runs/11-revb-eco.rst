@@ -77,3 +77,43 @@ Own checks
 The scan shift passes on all nine chains of the rev B database, with chain 7 at 789 flops. The four-state reset simulation passes on the rev B netlist, since its RTL mode reads only the base's design file. TopMetal2 is clean. The insertion check fails as on the base, with 90 registers over 2.7 ns and the worst at 2.816 ns, on leaves that the ECO does not touch.
 
 Not run yet: the full sign-off with DRC, LVS, antennas, grid, IR drop, power, gate-level runs, coverage and mutants, and the record rows for rev B.
+
+Run 20: the ECO on the release database
+---------------------------------------
+
+Run 20 runs the same ECO on its own base database. The first attempt stopped in hold repair:
+
+.. code-block:: none
+
+   [INFO RSZ-0046] Found 1 endpoints with hold violations.
+   [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+   [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'u_snap_in.u_ready.slot_free\[7\]$_DFF_PN0_/Q'.
+
+The hold miss was the scan path from the last new flag into ``shared_product[218]``, the flop that follows the flags in chain 7. The ECO marks every cell outside the change as do-not-touch during its repairs, and that flop's input could not take the buffer. The loads of the new cells may now be repaired too, and the rerun inserted one hold buffer there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 21 (on run 17)
+     - run 20
+   * - cells added, removed, resized, moved (sign-off's frozen check)
+     - 112, 7, 1, 0
+     - 113, 7, 0, 0
+   * - nets rerouted
+     - 193
+     - 176
+   * - ready decision from ``snap_valid``, own extraction, base and rev B (ns)
+     - +0.385, +0.941
+     - +0.266, +0.302
+   * - ready decision from ``snap_sos``, own extraction, base and rev B (ns)
+     - +0.448, +0.581
+     - +0.320, +0.679
+   * - block setup and hold at sign-off (ns)
+     - +0.012, +0.035
+     - +0.139, +0.034
+   * - electrical at sign-off
+     - the base's misses
+     - none over
+
+REVB_RELEASE_PARAGRAPH

@@ -207,3 +207,23 @@ Each row is one run of the flow on the full design at 7.518 ns. Slack is setup a
      - 0
      - 1,121,306 (cells)
      - :doc:`10-closure`
+   * - 20
+     - 51afde2, b21b8bf (base), ae554e2 (rev B ECO and sign-off); the release run
+     - GDS, views and full sign-off of both revisions
+     - +0.139 (sign-off)
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 1,122,990 (cells); rev B 1,124,269
+     - :doc:`10-closure`, :doc:`11-revb-eco`
+   * - 21
+     - rev B patch on run 17's database, 21d995b
+     - rev B ECO, sign-off without the decks
+     - +0.012 (sign-off)
+     - 0
+     - +0.035
+     - 0
+     - n/a
+     - n/a
+     - :doc:`11-revb-eco`
