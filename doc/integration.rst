@@ -147,16 +147,16 @@ Two revisions ship, the base and rev B, which is made by an ECO on the routed ba
      - rev B
    * - ``clk`` mean arrival, slow
      - 2.299 ns
-     - REVB_MEAN
+     - 2.299 ns
    * - ``clk`` insertion, slow
      - 2.134 to 2.627 ns
-     - REVB_INS
+     - 2.134 to 2.627 ns (6,284 registers)
    * - loop setup slack into the entries, slow
      - +0.342 ns
-     - REVB_LOOP_SETUP
+     - +0.342 ns
    * - loop hold slack into the entries, fast
      - +0.431 ns
-     - REVB_LOOP_HOLD
+     - +0.431 ns
    * - slot b of the next snapshot may be written from lane entry
      - 527 for every slot
      - 121, 227, 317, 391, 449, 491, 517, 527 (the *Ready* table in :doc:`interface`)

@@ -241,7 +241,7 @@ Scatter accumulate
 
 The conjugate term of entry (i, j) lands on y_j, chosen by the column index. At the end of a short row the same accumulator comes back in the next cycle: row 30 ends with the conjugate term into y_31, and row 31's sum is merged into y_31 straight after. So the read select, the 24-bit add, the saturation and the write-back form a loop of exactly one cycle, with the operand and a one-hot select registered in front of it. A row's sum is merged into y_i in the cycle that row i+1's diagonal entry would otherwise use, because a diagonal entry has no conjugate term.
 
-The loop's timing report is written for each revision from its final database, setup at the slow corner and hold at the fast corner, and kept with the runs as the accumulator loop excerpt. In run 20 the worst setup path into the entries comes from the select register ``add_select[20]`` with +0.342 ns, the path round the loop from an entry back into the entries has +0.686 ns, and the worst hold path into the entries has +0.431 ns at the fast corner.
+The loop's timing report is written for each revision from its final database, setup at the slow corner and hold at the fast corner, and kept with the runs as the accumulator loop excerpt. In run 20 the worst setup path into the entries comes from the select register ``add_select[20]`` with +0.342 ns, the path round the loop from an entry back into the entries has +0.686 ns, and the worst hold path into the entries has +0.431 ns at the fast corner. Rev B's ECO does not touch the loop, and its report gives the same figures.
 
 Clocks, resets and test mode
 ----------------------------
