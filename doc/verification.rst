@@ -127,7 +127,7 @@ The ones that matter most there are these:
 
 On the base RTL all twelve runs pass without ``+rev=b``. With ``+rev=b``, eleven fail on ``snap_ready`` at lane entry 121 of their first snapshot, where rev B lets beat 0 of the next snapshot in. ``ring`` sends no snapshots and passes either way.
 
-The rev B RTL is not in this repository yet, so we also ran the bench on ``tests/cases/ebtrack_model_dut.sv``, an ``ebtrack`` made from the model that follows ``+rev=b`` as well. This tests only the bench's own rules against the model, and no RTL. All twelve runs pass on it with and without ``+rev=b``, ``workload`` prints 8,448, and the rev B runs other than ``ring`` take between 153 (``realign``) and 1,323 (``deadband``) beats ahead of entry 527. It builds and runs with
+Before the rev B RTL was written, we also ran the bench on ``tests/cases/ebtrack_model_dut.sv``, an ``ebtrack`` made from the model that follows ``+rev=b`` as well. This tests only the bench's own rules against the model, and no RTL. All twelve runs pass on it with and without ``+rev=b``, ``workload`` prints 8,448, and the rev B runs other than ``ring`` take between 153 (``realign``) and 1,323 (``deadband``) beats ahead of entry 527. It builds and runs with
 
 .. code-block:: none
 
@@ -168,6 +168,8 @@ From ``signoff run --only`` with the groups named below, on the bench of commit 
    * - gate-level runs on run 17's synthesized and final netlists (``gatesim``)
      - 24 of 24, each from three random starts and from all ones
      - all pass
+
+Run 20's sign-off gave the same on the base and on rev B, whose configuration runs the twelve runs with ``+rev=b`` on the patched RTL: 12 of 12 runs, 100% of lines, 97.5% of branches in the base and 97.6% in rev B, 29 of 30 and 20 of 20 mutants caught, and 24 of 24 gate-level runs on each revision's synthesized and final netlists.
 
 Surviving mutants
 -----------------
