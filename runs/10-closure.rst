@@ -183,4 +183,11 @@ Run 20 is ``make signoff`` on a fresh clone with an empty ``build/``, which buil
 
 The read-data pin capacitance at every corner and the SRAM read path slack are from OpenSTA on each final database with its last extraction and sign-off's capacitance factors (run 17's readings equal sign-off's 74.07 and 67.55 fF, and run 20's fast reading its 10.28 fF). The slew figures are sign-off's. Sign-off's worst capacitance item at slow and typical in run 20 is ``lane_rd_data[38]`` driving 287.9 fF against 300 fF: the capture registers now carry the long wire from the pins to the lane, and the repairs sized their outputs to it.
 
-RELEASE_RESULT_PARAGRAPH
+The release runs then ended:
+
+.. code-block:: none
+
+   SIGNOFF PASS ebtrack: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ebtrack_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+Every own check passed on both revisions: floorplan and chains, insertion (2.134 to 2.627 ns in both), port register spread, TopMetal2, the scan shift through all nine chains, the four-state reset simulation on RTL and netlist, the views' arc check and the pin tables, each with its bad case refused. The verdict lines and the own checks are in the run 20 excerpts. The ECO's 0.15 ns margin and the slow-stage step, which were not tried before run 20, closed setup in its first round.

@@ -116,4 +116,4 @@ The hold miss was the scan path from the last new flag into ``shared_product[218
      - the base's misses
      - none over
 
-REVB_RELEASE_PARAGRAPH
+Rev B's release run ended ``SIGNOFF PASS ebtrack_revb: 31 passed``, with DRC, LVS, antennas, IR drop (0.071%), the frozen check, equivalence against the rev B netlist and RTL, and the goals of 150 cells added and 400 moved. The own checks passed: the scan shift through all nine chains with chain 7 at 789 flops, the four-state reset simulation on the patched RTL and on the rev B netlist, insertion delay (2.134 to 2.627 ns), TopMetal2, and the netlist proof that the change stays in the ready logic.

@@ -8,7 +8,7 @@ The picture is the base's final database of run 20, the release run: set 0 banks
 
 ## Targets and results
 
-VERDICT_PARAGRAPH
+Both revisions are **signed off**. Run 20, the release run, ended `SIGNOFF PASS ebtrack` (30 checks passed) and `SIGNOFF PASS ebtrack_revb` (31 passed, the frozen check included), each with `--release`, in modes `func` and `shift` at the slow, typical and fast corners, and every one of the project's own checks passed on both. `signoff/pending` is empty. `runs/20-excerpts.txt` holds the verdict lines and the own checks as printed.
 
 Every figure below is from run 20 unless the row says otherwise. Run 20 is `make signoff` on a fresh clone with an empty `build/`: the base was built to GDS and views at b21b8bf, and the checkout was then brought to ae554e2, which changes no input of the base's stages (the flow reran none of them), for the rev B ECO, the own checks and the sign-off runs. The sign-off figures come from its `--record` runs, which `runs/signoff.csv` holds, and the verdicts from its `--release` runs. The records are `runs/10-closure.rst` (base) and `runs/11-revb-eco.rst` (rev B).
 
@@ -22,16 +22,16 @@ Every figure below is from run 20 unless the row says otherwise. Run 20 is `make
 | bench, coverage, mutants | all runs pass, 90% lines and branches, 26/30 and 14/20 | 12 of 12 runs, 100% lines, 97.5% branches, 29/30 and 20/20 | 12 of 12 runs with `+rev=b`, 100% lines, 97.6% branches, 29/30 and 20/20 | met |
 | gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 | 24 of 24 | met |
 | equivalence | final netlist equal to the synthesized one, RTL equal | passed | passed against the rev B RTL and netlist | met |
-| core insertion delay (own check, extracted) | 2.7 ns | 2.134 to 2.627 ns, mean 2.414 ns | INSERTION_REVB | met |
+| core insertion delay (own check, extracted) | 2.7 ns | 2.134 to 2.627 ns, mean 2.414 ns | 2.134 to 2.627 ns, mean 2.414 ns | met |
 | port registers near the mean arrival | 300 ps | -0.208 to +0.099 ns (own check); sign-off port skew passed | sign-off port skew passed | met |
 | clock pin slew at typical | 150 ps | 86.8 ps worst | 86.8 ps | met |
-| slew, capacitance and fanout | Liberty and SDC limits | none over at any corner or mode; SRAM read-data pins at most 11.9 fF at slow against 64 fF | none over | met |
+| slew, capacitance and fanout | Liberty and SDC limits | none over at any corner or mode; SRAM read-data pins at most 11.9 fF at slow against 64 fF (our reading) | none over | met |
 | planned size | 46,077 logic cells (the plan's corrected size), ceiling 66,000 | 46,072 logic cells, 93,499 with ABC buffers | 44,364 logic cells | met |
 | outline, frozen | die area 3,289,900 to 3,296,500 um2 | die 2,064.48 x 1,595.16 um (3,293,176 um2), core 2,044.32 x 1,572.48 um | the same (frozen) | met |
 | scan | 8 core chains of at most 800 flops, 1 ring chain | 7 of 785, one of 781, ring chain of 74, all shifted through | chain 7 at 789 flops, all shifted through | met |
 | routing | no violation, signals on Metal1 to Metal5 | 0 router violations, no signal above Metal5 | the same | met |
 | TopMetal2 | no shape, TM2.bR | no shape (own check on the GDS) | no shape | met |
-| antennas, DRC and LVS | clean, no waiver | DRC_BASE | DRC_REVB | DECKS_STATE |
+| antennas, DRC and LVS | clean, no waiver | no antenna violation, DRC and LVS passed with the kit's decks | the same | met |
 | static IR drop | 3% per rail | 0.076% (0.91 mV) | 0.071% (0.86 mV) | met |
 | power on the workload | reported | 44.9 mW at typical, 12.9 mW of it in the clock | 45.0 mW | reported |
 
@@ -51,11 +51,19 @@ The ECO's own figures, from sign-off's frozen check on rev B against the base's 
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst` with the ring register map), the integration notes with both revisions and the generated pin tables (`doc/integration.rst`), the design review table (`doc/design_review.rst`), the reference model, the RTL with all nine SRAMs, frozen at 51afde2, and the top-level testbench with its SRAM port model, coverage and mutants in CI. The flow runs from synthesis to GDS and the hand-off views for both revisions, with scan stitched by placement, a clock trunk up the spine, a power grid fed from TopMetal1, SRAM read capture registers placed at their pins, a buffer on every net that an SRAM row separates from its driver, repair at global route, two ECO rounds on extracted parasitics, and the rev B ECO on the routed base.
 
-OPEN_LIST
+Open, and known weaknesses:
+
+- The `ebt_normalize` read-enable mutant survives sign-off's mutant run (29 of 30 caught), since no port or SRAM pin shows its extra reads. An RTL assertion catches it in the bench (`doc/verification.rst`).
+- The set select `acc_set` still reaches every bank port and the product read mux in one cycle. It meets timing, and a registered copy at each bank would give it margin.
+- Run 14's 0.8 ns loss inside the global-route stage, between its repair and its last report, was never explained.
+- The pin timing tables of the integration notes are still from run 17's models; the clock, loop and revision figures there are from run 20.
+- `ID` reads 0xEB01 in both revisions, so software cannot tell them apart over the ring.
+- Rev B awaits the channelizer owner's approval of the overlapped handshake, so both revisions ship.
+- Run 20 built the base at b21b8bf and then ran the rev B ECO, the own checks and sign-off at ae554e2, which changes no input of the base's stages. Sign-off takes `--record` and `--release` in separate runs, so each revision had a record run without the DRC and LVS decks and then a full release run.
 
 ## Release 1.0
 
-RELEASE_PARAGRAPH
+Release 1.0 is commit ae554e2, the checkout of run 20, and both revisions are signed off there. The base's stages ran at b21b8bf, whose base inputs ae554e2 leaves unchanged. The commits after ae554e2 add only run 20's records, recorded figures, layout picture and documents. A chip takes the base's views from `build/ebtrack/views` and rev B's from `build/revb/views`, as `doc/integration.rst` describes.
 
 ## Building and testing
 
