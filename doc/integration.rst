@@ -226,4 +226,4 @@ Rev B adds eight registers, ``u_snap_in.u_ready.slot_free[0]`` to ``[7]``, one r
      - 74 flops
      - 74 flops
 
-At the snapshot pins only the paths into the ready flops change. At sign-off the worst of them, at the slow corner, has +0.365 ns in the base, from ``snap_valid``, and +0.562 ns in rev B, from ``snap_sos``. ``snap_ready`` comes from the same pin flop in both.
+At the snapshot pins only the paths into the ready flops change. At sign-off of runs 17 and 21 the worst of them, at the slow corner, had +0.365 ns in the base, from ``snap_valid``, and +0.562 ns in rev B, from ``snap_sos``. On our extraction of run 20 the ready decision has +0.266 ns from ``snap_valid`` in the base and +0.302 ns in rev B. ``snap_ready`` comes from the same pin flop in both.

@@ -123,7 +123,7 @@ The last endpoint's repair read +0.055 ns on its estimates and -0.009 ns extract
 Run 20: the release run
 -----------------------
 
-Run 20 is ``make signoff`` on a fresh clone with an empty ``build/``, which built the base to GDS and views at b21b8bf. The checkout was then brought to ae554e2 for the rev B ECO, the own checks and the sign-off runs; that commit changes no input of the base's stages, and the flow reran none of them. Its synthesized netlist is again byte for byte run 17's. Sign-off ran twice on each revision, once with ``--record`` (every group but the decks), which wrote ``runs/signoff.csv``, and once with ``--release``, since the command takes the two in separate runs.
+Run 20 is ``make signoff`` on a fresh clone with an empty ``build/``, which built the base to GDS and views at b21b8bf. The checkout was then brought to ae554e2 for the rev B ECO, the own checks and the sign-off runs; that commit changes no input of the base's stages, and the flow reran none of them. Its synthesized netlist is again byte for byte run 17's. A first ``make signoff`` with both flags stopped at once (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``), and its rev B ECO stopped in hold repair (see the rev B record). Sign-off then ran twice on each revision, once with ``--record`` (every group but the decks), which wrote ``runs/signoff.csv``, and once with ``--release`` through ``make signoff SIGNOFF_FLAGS=--release``.
 
 .. list-table::
    :header-rows: 1
