@@ -70,3 +70,14 @@
      end
    end
  
+--- a/rtl/ebt_regs.sv
++++ b/rtl/ebt_regs.sv
+@@ -155,7 +155,7 @@
+   logic [15:0] read_value;
+ 
+   assign status = {4'd0, snap_count, 2'd0, sweep_busy, acc_set, basis_valid};
+-  assign read_value = ({16{select_id}} & 16'hEB01)
++  assign read_value = ({16{select_id}} & 16'hEB02)
+                     | ({16{select_ctrl}} & {10'd0, beams_minus_one, 1'b0, forget_shift})
+                     | ({16{select_status}} & status)
+                     | ({16{select_blocks}} & blocks)
