@@ -1,5 +1,6 @@
 # Hand-off views, loop timing and pin tables
 .PHONY: views views-revb views-check-bad loop-report pin-tables pin-tables-bad
+.PHONY: views-sta views-sta-revb views-sta-bad
 
 REVB_BUILD := build/revb
 VIEW_CORNERS := slow typ fast
@@ -93,3 +94,47 @@ pin-tables-bad: $(BUILD)/final.odb scripts/pin_table.tcl
 	  echo "pin_table passed a swapped port list"; exit 1; \
 	fi
 	@grep "^FAIL" $(LOGS)/pin_tables_bad.log
+
+# Hand-off views in OpenSTA alone
+# Worst setup at slow in mode func and worst hold at fast in both modes, each in a session of its own with the
+# kit's Liberty. The sessions always run, since the views' own rules would rebuild the database behind them.
+STA := sta -no_init -threads 4 -exit
+STA_SESSIONS := slow:func fast:func fast:shift
+
+define view_sta_rules
+$(2): scripts/views_sta.tcl flow/settings.tcl
+	@mkdir -p $(1)/handoff $(1)/logs
+	@status=0; \
+	for session in $$(STA_SESSIONS); do \
+	  corner=$$$${session%:*}; mode=$$$${session#*:}; \
+	  STA_VIEWS=$(1)/views STA_CORNER=$$$$corner STA_MODE=$$$$mode STA_RESULT=$(1)/handoff/sta_$$$${corner}_$$$$mode.txt \
+	    $$(STA) scripts/views_sta.tcl 2>&1 | tee $(1)/logs/views_sta_$$$${corner}_$$$$mode.log || status=1; \
+	done; \
+	exit $$$$status
+endef
+
+$(eval $(call view_sta_rules,$(BUILD),views-sta))
+$(eval $(call view_sta_rules,$(REVB_BUILD),views-sta-revb))
+
+# The session must refuse an SDC view that names a port the netlist lacks, and a SPEF without one net.
+STA_BAD := $(BUILD)/handoff/sta_bad
+
+views-sta-bad: scripts/views_sta.tcl | $(LOGS)
+	@rm -rf $(STA_BAD)
+	@mkdir -p $(STA_BAD)/sdc $(STA_BAD)/spef
+	ln -s $(abspath $(BUILD)/views/ebtrack.v) $(abspath $(BUILD)/views/ebtrack_slow.spef) $(STA_BAD)/sdc/
+	sed '0,/get_ports {snap_valid}/s//get_ports {snap_vaild}/' $(BUILD)/views/ebtrack_func.sdc > $(STA_BAD)/sdc/ebtrack_func.sdc
+	! cmp -s $(BUILD)/views/ebtrack_func.sdc $(STA_BAD)/sdc/ebtrack_func.sdc
+	ln -s $(abspath $(BUILD)/views/ebtrack.v) $(abspath $(BUILD)/views/ebtrack_func.sdc) $(STA_BAD)/spef/
+	awk '!done && /^\*D_NET/ { skip = 1 } skip { done = 1; if (/^\*END/) skip = 0; next } { print }' \
+	  $(BUILD)/views/ebtrack_slow.spef > $(STA_BAD)/spef/ebtrack_slow.spef
+	! cmp -s $(BUILD)/views/ebtrack_slow.spef $(STA_BAD)/spef/ebtrack_slow.spef
+	@for fault in sdc spef; do \
+	  if STA_VIEWS=$(STA_BAD)/$$fault STA_CORNER=slow STA_MODE=func STA_RESULT=$(STA_BAD)/$$fault/result.txt \
+	      $(STA) scripts/views_sta.tcl > $(LOGS)/views_sta_bad_$$fault.log 2>&1; then \
+	    echo "views_sta passed the $$fault case"; exit 1; \
+	  fi; \
+	done
+	@grep "^FAIL views_sta  constraints" $(LOGS)/views_sta_bad_sdc.log
+	@grep "^FAIL views_sta .* connected drivers unannotated" $(LOGS)/views_sta_bad_spef.log
+	@rm -f $(STA_BAD)/spef/ebtrack_slow.spef
