@@ -1,6 +1,6 @@
 # Hand-off views, loop timing and pin tables
 .PHONY: views views-revb views-check-bad loop-report pin-tables pin-tables-bad
-.PHONY: views-sta views-sta-revb views-sta-bad
+.PHONY: views-sta views-sta-revb views-sta-bad pin-timing pin-timing-bad
 
 REVB_BUILD := build/revb
 VIEW_CORNERS := slow typ fast
@@ -138,3 +138,31 @@ views-sta-bad: scripts/views_sta.tcl | $(LOGS)
 	@grep "^FAIL views_sta  constraints" $(LOGS)/views_sta_bad_sdc.log
 	@grep "^FAIL views_sta .* connected drivers unannotated" $(LOGS)/views_sta_bad_spef.log
 	@rm -f $(STA_BAD)/spef/ebtrack_slow.spef
+
+# Pin timing of both revisions for the integration notes
+# RUN_LABEL names the run in the generated file, by default the commit of the checkout.
+RUN_LABEL ?= $(if $(CHECKOUT),checkout $(CHECKOUT))
+CHECKOUT = $(shell git describe --always --dirty 2>/dev/null)
+PIN_TIMING_BUILDS := base $(BUILD) revb $(REVB_BUILD)
+
+pin-timing: views-sta views-sta-revb scripts/pin_timing.tcl flow/pins.tcl | $(LOGS)
+	PIN_TIMING_BUILDS="$(PIN_TIMING_BUILDS)" RUN_LABEL="$(RUN_LABEL)" $(STA) scripts/pin_timing.tcl 2>&1 \
+	  | tee $(LOGS)/pin_timing.log
+
+# The pin timing must refuse a typical view with the arcs of snap_data[37] taken out.
+TIMING_BAD := $(BUILD)/handoff/pin_timing_bad
+
+pin-timing-bad: views-sta scripts/pin_timing.tcl tests/cases/strip_port_arcs.tcl | $(LOGS)
+	@rm -rf $(TIMING_BAD)
+	@mkdir -p $(TIMING_BAD)/views $(TIMING_BAD)/handoff
+	ln -s $(abspath $(BUILD))/views/* $(TIMING_BAD)/views/
+	ln -s $(abspath $(BUILD))/handoff/arcs.txt $(abspath $(BUILD))/handoff/sta_*.txt $(TIMING_BAD)/handoff/
+	rm $(TIMING_BAD)/views/ebtrack_typ.lib
+	tclsh tests/cases/strip_port_arcs.tcl $(BUILD)/views/ebtrack_typ.lib $(TIMING_BAD)/views/ebtrack_typ.lib 'snap_data[37]'
+	@if PIN_TIMING_BUILDS="base $(TIMING_BAD)" RUN_LABEL="the bad case" PIN_TIMING_RST=$(TIMING_BAD)/pin_timing.rst \
+	    $(STA) scripts/pin_timing.tcl > $(LOGS)/pin_timing_bad.log 2>&1; then \
+	  echo "pin_timing passed a view without the arcs of snap_data[37]"; exit 1; \
+	fi
+	@grep "^FAIL.*snap_data\[37\]" $(LOGS)/pin_timing_bad.log
+
+HANDOFF_CHECKS := pin-timing pin-timing-bad views-sta-bad
