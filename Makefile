@@ -183,12 +183,16 @@ OWN_CHECKS := check-floorplan check-bad-case check-insertion-final check-inserti
   check-scan check-scan-bad check-xstate check-xstate-gate check-xstate-bad views-check-bad pin-tables-bad
 
 # SIGNOFF_FLAGS passes --release and --record to both configurations. The base's checks and the rev B ECO
-# with its checks run side by side, since rev B needs only the base's final database.
+# with its checks run side by side, since rev B needs only the base's final database. The pin timing of the
+# notes reads both revisions' views, so it and its bad cases run once both sides are done.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 6
 
 signoff:
-	$(MAKE) -k -j 2 signoff-base signoff-revb-all
+	@status=0; \
+	$(MAKE) -k -j 2 signoff-base signoff-revb-all || status=1; \
+	$(MAKE) -k $(HANDOFF_CHECKS) || status=1; \
+	exit $$status
 
 .PHONY: signoff-base signoff-revb-all
 signoff-base: $(BUILD)/final.odb $(BUILD)/final.gds views
