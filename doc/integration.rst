@@ -84,49 +84,18 @@ Hand-off views
    * - ``ebtrack_func.sdc``, ``ebtrack_shift.sdc``
      - the constraints of both modes, written on the layout
 
-Each model is written in an OpenROAD session that loads only its own corner. With two corners loaded, the fast model of run 17 came out with the slow corner's clock-to-output (3.464 ns for 1.428 ns on ``wgt_data[0]``), which would hide hold misses at the chip level. The views script therefore checks that every clock-to-output value falls from slow to typ to fast by at least 10%, and it stops otherwise. On run 17 each corner's values were 0.60 to 0.69 of the next slower corner's.
+Each model is written in an OpenROAD session that loads only its own corner. With two corners loaded, the fast model of run 17 came out with the slow corner's clock-to-output (3.464 ns for 1.428 ns on ``wgt_data[0]``), which would hide hold misses at the chip level. The views script therefore checks that every clock-to-output value falls from slow to typ to fast by at least 10%, and it stops otherwise. The check's figures for both revisions are in the generated tables under *Timing at the pins*.
 
 The models are written without the SDC's driving cells, so every arc starts from an ideal edge at the block's pins, and the chip's own drivers add to them. They keep the SDC's 5% early and late derates, so a chip flow that derates the block's arcs again counts them twice.
 
-The committed SDC sources sign-off's clock arrival procedures, which pick a reference register near the mean clock arrival. The SDC views are that SDC as read on the layout at all three corners and written out again, so they name the reference register and read without those procedures. Read into OpenSTA alone with the kit's Liberty, the views reproduce run 17's sign-off without a warning: the netlist, the slow SPEF and the functional SDC give its worst setup path, +0.012 ns into ``u_acc.entry_value[807]``, and the fast SPEF with either mode's SDC its worst hold, +0.035 ns.
+The committed SDC sources sign-off's clock arrival procedures, which pick a reference register near the mean clock arrival. The SDC views are that SDC as read on the layout at all three corners and written out again, so they name the reference register and read without those procedures. ``make pin-timing`` reads each revision's views into OpenSTA alone with the kit's Liberty, one corner and mode a session: the netlist with the slow SPEF and the functional SDC for the worst setup path, and with the fast SPEF and each mode's SDC for the worst hold path. A session stops on any warning while reading and on any driver with a net that the SPEF leaves unannotated. Its worst slacks are in the generated tables under *Timing at the pins*. In run 20 they equal sign-off's recorded setup and hold slack for both revisions.
 
 Timing at the pins
 ~~~~~~~~~~~~~~~~~~
 
-From the run 17 models, at an output load of 1 fF and with the worst of rise and fall. Times count from the clock's edge at the block's pin, so they include the clock tree inside the block. A negative setup time lets data arrive after that edge.
+``make pin-timing`` writes the tables below from both revisions' Liberty views, together with the views' arc check and the OpenSTA figures, and ``make signoff`` runs it once both revisions' views are built. It stops on a missing view, a port without its arc and a table it cannot read, so the tables cannot drift from the views whose digests they list.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - figure, run 17
-     - slow
-     - typ
-     - fast
-   * - ``snap_*`` setup to ``clk``, worst
-     - -0.620 ns
-     - -0.424 ns
-     - -0.328 ns
-   * - ``snap_*`` hold after ``clk``, worst
-     - 1.531 ns
-     - 0.977 ns
-     - 0.683 ns
-   * - ``snap_ready`` clock to output
-     - 2.797 ns
-     - 1.759 ns
-     - 1.186 ns
-   * - ``wgt_*`` clock to output
-     - 3.102 to 4.372 ns
-     - 1.951 to 2.675 ns
-     - 1.312 to 1.724 ns
-   * - ``ring_in_*`` setup to ``ring_clk``, worst
-     - 0.482 ns
-     - 0.267 ns
-     - 0.159 ns
-   * - ``ring_out_*`` clock to output
-     - 0.781 to 0.932 ns
-     - 0.500 to 0.588 ns
-     - 0.339 to 0.398 ns
+.. include:: pin_timing_generated.rst
 
 Accumulator loop
 ~~~~~~~~~~~~~~~~
