@@ -105,7 +105,7 @@ The accumulator loop (the registered one-hot select, the AND-OR read, the 24-bit
 Revisions
 ---------
 
-Two revisions ship, the base and rev B, which is made by an ECO on the routed base. Both keep the cell name ``ebtrack``, so a chip reads the views of one of them only. ``ID`` reads 0xEB01 in both revisions. The rev B section gives that revision's own facts. The figures below are from run 20.
+Two revisions ship, the base and rev B, which is made by an ECO on the routed base. Both keep the cell name ``ebtrack``, so a chip reads the views of one of them only. ``ID`` reads 0xEB01 in the base and 0xEB02 in rev B, and software reads ``ID`` over the ring to tell which revision a chip carries. Rev B's run 20 database was built before that change to its patch and still reads 0xEB01, so the next build of rev B is the first to read 0xEB02. The rev B section gives that revision's own facts. The figures below are from run 20.
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +174,7 @@ With ``snap_valid`` held high, the beats of snapshot L+1 are taken in these cycl
 
 In both revisions the lane issues entry 0 of L+1 in the cycle after entry 527 of L, so a snapshot still takes 528 cycles and a block of 16 snapshots 8,448 cycles. Rev B does not raise the throughput. It changes when the channelizer may hand a beat over. In the base, ``snap_ready`` stays low from beat 7 of a snapshot until the lane reaches entry 527, and the channelizer must hold the whole next snapshot until then. In rev B it rises for each beat as soon as that beat's slot is let go, 406 cycles earlier for beat 0, so the channelizer can pass most of a snapshot on as its corner turn produces it. A channelizer that offers beat b of L+1 before slot b is let go sees ``snap_ready`` low and keeps the beat, as in the base.
 
-Rev B awaits the channelizer owner's approval of this overlapped handshake, so both revisions are built and signed off, and a chip takes one of them. They have the same cell name, ports, pin shapes and order, outline and clock tree, since sign-off's frozen check holds rev B to the base's database in each of these. The chip's floorplan, supply, pin connections and clock balancing are therefore the same for both, and a chip selects rev B by taking its GDS (``build/revb/final.gds``), netlist and timing views (``make views-revb``) in place of the base's. ``ID`` reads 0xEB01 in both revisions, so software cannot tell them apart over the ring.
+Rev B awaits the channelizer owner's approval of this overlapped handshake, so both revisions are built and signed off, and a chip takes one of them. They have the same cell name, ports, pin shapes and order, outline and clock tree, since sign-off's frozen check holds rev B to the base's database in each of these. The chip's floorplan, supply, pin connections and clock balancing are therefore the same for both, and a chip selects rev B by taking its GDS (``build/revb/final.gds``), netlist and timing views (``make views-revb``) in place of the base's. Over the ring, software tells them apart by ``ID`` alone.
 
 Rev B adds eight registers, ``u_snap_in.u_ready.slot_free[0]`` to ``[7]``, one release flag per beat slot. They are clocked from the two ready leaves of the base's tree and follow ``u_snap_in.u_ready.rows_issued[4]`` in scan chain 7, so a test program for rev B must use its own chain lengths:
 
