@@ -56,8 +56,7 @@ Open, and known weaknesses:
 - The `ebt_normalize` read-enable mutant survives sign-off's mutant run (29 of 30 caught), since no port or SRAM pin shows its extra reads. An RTL assertion catches it in the bench (`doc/verification.rst`).
 - The set select `acc_set` still reaches every bank port and the product read mux in one cycle. It meets timing, and a registered copy at each bank would give it margin.
 - Run 14's 0.8 ns loss inside the global-route stage, between its repair and its last report, was never explained.
-- The pin timing tables of the integration notes are still from run 17's models; the clock, loop and revision figures there are from run 20.
-- `ID` reads 0xEB01 in both revisions, so software cannot tell them apart over the ring.
+- The rev B patch now sets `ID` to 0xEB02, so software can tell the revisions apart over the ring, but run 20's rev B database was built before that change and reads 0xEB01.
 - Rev B awaits the channelizer owner's approval of the overlapped handshake, so both revisions ship.
 - Run 20 built the base at b21b8bf and then ran the rev B ECO, the own checks and sign-off at ae554e2, which changes no input of the base's stages. Sign-off takes `--record` and `--release` in separate runs, so each revision had a record run without the DRC and LVS decks and then a full release run.
 
@@ -69,8 +68,8 @@ Release 1.0 is commit ae554e2, the checkout of run 20, and both revisions are si
 
 The test command is `bash .ci/run`. It checks that the tools are installed, runs `signoff run signoff/ebtrack.toml --only lock,design,bench,coverage,mutants`, applies the rev B patch and runs the rev B bench (`make revb-rtl`, then `signoff run signoff/ebtrack_revb.toml --only lock,design,bench`), the flow through global placement and chain stitching with its own checks (`make ci-flow`), `signoff run --early` on the placed database (`make early`), shows that the floorplan check refuses a bad floorplan (`make check-bad-case`), and runs the four-state reset simulation and its bad case (`make check-xstate check-xstate-bad`).
 
-The flow is one Tcl script per stage under `flow/`, each saving a database in `build/ebtrack/`: `make synth floorplan scan pdn place stitch repair dpl`, then `make cts grt route eco final gds` (`eco` runs two rounds), and `make views` for the hand-off views (GDS, abstract LEF, netlist, a Liberty model and a SPEF for the slow, typical and fast corners, and the SDC of both modes). A stage reruns when the content of one of its sources changes. Rev B is `make revb-eco`: the patch in `eco/` is applied to a copy of the RTL in `build/revb/`, synthesized, and copied into the base's final database by `flow/eco_revb.tcl`; `make views-revb` gives its views. `make loop-report` writes the accumulator loop's timing report (`LOOP_BUILD=build/revb` for rev B), and `make pin-tables` the pin tables of the integration notes.
+The flow is one Tcl script per stage under `flow/`, each saving a database in `build/ebtrack/`: `make synth floorplan scan pdn place stitch repair dpl`, then `make cts grt route eco final gds` (`eco` runs two rounds), and `make views` for the hand-off views (GDS, abstract LEF, netlist, a Liberty model and a SPEF for the slow, typical and fast corners, and the SDC of both modes). A stage reruns when the content of one of its sources changes. Rev B is `make revb-eco`: the patch in `eco/` is applied to a copy of the RTL in `build/revb/`, synthesized, and copied into the base's final database by `flow/eco_revb.tcl`; `make views-revb` gives its views. `make loop-report` writes the accumulator loop's timing report (`LOOP_BUILD=build/revb` for rev B), `make pin-tables` the pin tables of the integration notes, and `make pin-timing` their pin timing, arc check and OpenSTA tables from both revisions' views (`RUN_LABEL` names the run in the file).
 
-`make signoff` builds both revisions to GDS and their views, runs the project's own checks on both (utilization and floorplan, insertion delay, TopMetal2, scan shift through every chain, four-state reset simulation, the views' arc check and the pin tables, each with its bad case, and for rev B the netlist proof that the change stays in the ready logic), and then `signoff run` on `signoff/ebtrack.toml` and `signoff/ebtrack_revb.toml`. `SIGNOFF_FLAGS` passes `--record` or `--release` to both; the sign-off command takes them in separate runs. The SDC sets no slew limit on clock paths, so there is no own clock-slew script. `make image` redraws the layout picture. Constraints by mode are in `constraints/`, the sign-off configurations in `signoff/`, and the runs in `runs/`.
+`make signoff` builds both revisions to GDS and their views, runs the project's own checks on both (utilization and floorplan, insertion delay, TopMetal2, scan shift through every chain, four-state reset simulation, the views' arc check and the pin tables, each with its bad case, and for rev B the netlist proof that the change stays in the ready logic), and then `signoff run` on `signoff/ebtrack.toml` and `signoff/ebtrack_revb.toml`. Once both sides are done, it writes the pin timing of both revisions' views into the integration notes and runs its two bad cases. `SIGNOFF_FLAGS` passes `--record` or `--release` to both; the sign-off command takes them in separate runs. The SDC sets no slew limit on clock paths, so there is no own clock-slew script. `make image` redraws the layout picture. Constraints by mode are in `constraints/`, the sign-off configurations in `signoff/`, and the runs in `runs/`.
 
-Tools the project needs: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog, Python 3 with the `klayout` module, GNU make, GNU patch, and the IHP SG13G2 kit with its OpenROAD platform (`$PDK_ROOT`, `$FLOW_HOME`).
+Tools the project needs: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, OpenSTA (`sta`) and `tclsh`, Verilator 5, Icarus Verilog, Python 3 with the `klayout` module, GNU make, GNU patch, and the IHP SG13G2 kit with its OpenROAD platform (`$PDK_ROOT`, `$FLOW_HOME`).
