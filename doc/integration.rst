@@ -84,49 +84,18 @@ Hand-off views
    * - ``ebtrack_func.sdc``, ``ebtrack_shift.sdc``
      - the constraints of both modes, written on the layout
 
-Each model is written in an OpenROAD session that loads only its own corner. With two corners loaded, the fast model of run 17 came out with the slow corner's clock-to-output (3.464 ns for 1.428 ns on ``wgt_data[0]``), which would hide hold misses at the chip level. The views script therefore checks that every clock-to-output value falls from slow to typ to fast by at least 10%, and it stops otherwise. On run 17 each corner's values were 0.60 to 0.69 of the next slower corner's.
+Each model is written in an OpenROAD session that loads only its own corner. With two corners loaded, the fast model of run 17 came out with the slow corner's clock-to-output (3.464 ns for 1.428 ns on ``wgt_data[0]``), which would hide hold misses at the chip level. The views script therefore checks that every clock-to-output value falls from slow to typ to fast by at least 10%, and it stops otherwise. The check's figures for both revisions are in the generated tables under *Timing at the pins*.
 
 The models are written without the SDC's driving cells, so every arc starts from an ideal edge at the block's pins, and the chip's own drivers add to them. They keep the SDC's 5% early and late derates, so a chip flow that derates the block's arcs again counts them twice.
 
-The committed SDC sources sign-off's clock arrival procedures, which pick a reference register near the mean clock arrival. The SDC views are that SDC as read on the layout at all three corners and written out again, so they name the reference register and read without those procedures. Read into OpenSTA alone with the kit's Liberty, the views reproduce run 17's sign-off without a warning: the netlist, the slow SPEF and the functional SDC give its worst setup path, +0.012 ns into ``u_acc.entry_value[807]``, and the fast SPEF with either mode's SDC its worst hold, +0.035 ns.
+The committed SDC sources sign-off's clock arrival procedures, which pick a reference register near the mean clock arrival. The SDC views are that SDC as read on the layout at all three corners and written out again, so they name the reference register and read without those procedures. ``make pin-timing`` reads each revision's views into OpenSTA alone with the kit's Liberty, one corner and mode a session: the netlist with the slow SPEF and the functional SDC for the worst setup path, and with the fast SPEF and each mode's SDC for the worst hold path. A session stops on any warning while reading and on any driver with a net that the SPEF leaves unannotated. Its worst slacks are in the generated tables under *Timing at the pins*. In run 20 they equal sign-off's recorded setup and hold slack for both revisions.
 
 Timing at the pins
 ~~~~~~~~~~~~~~~~~~
 
-From the run 17 models, at an output load of 1 fF and with the worst of rise and fall. Times count from the clock's edge at the block's pin, so they include the clock tree inside the block. A negative setup time lets data arrive after that edge.
+``make pin-timing`` writes the tables below from both revisions' Liberty views, together with the views' arc check and the OpenSTA figures, and ``make signoff`` runs it once both revisions' views are built. It stops on a missing view, a port without its arc and a table it cannot read, so the tables cannot drift from the views whose digests they list.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - figure, run 17
-     - slow
-     - typ
-     - fast
-   * - ``snap_*`` setup to ``clk``, worst
-     - -0.620 ns
-     - -0.424 ns
-     - -0.328 ns
-   * - ``snap_*`` hold after ``clk``, worst
-     - 1.531 ns
-     - 0.977 ns
-     - 0.683 ns
-   * - ``snap_ready`` clock to output
-     - 2.797 ns
-     - 1.759 ns
-     - 1.186 ns
-   * - ``wgt_*`` clock to output
-     - 3.102 to 4.372 ns
-     - 1.951 to 2.675 ns
-     - 1.312 to 1.724 ns
-   * - ``ring_in_*`` setup to ``ring_clk``, worst
-     - 0.482 ns
-     - 0.267 ns
-     - 0.159 ns
-   * - ``ring_out_*`` clock to output
-     - 0.781 to 0.932 ns
-     - 0.500 to 0.588 ns
-     - 0.339 to 0.398 ns
+.. include:: pin_timing_generated.rst
 
 Accumulator loop
 ~~~~~~~~~~~~~~~~
@@ -136,7 +105,7 @@ The accumulator loop (the registered one-hot select, the AND-OR read, the 24-bit
 Revisions
 ---------
 
-Two revisions ship, the base and rev B, which is made by an ECO on the routed base. Both keep the cell name ``ebtrack``, so a chip reads the views of one of them only. ``ID`` reads 0xEB01 in both revisions. The rev B section gives that revision's own facts. The figures below are from run 20.
+Two revisions ship, the base and rev B, which is made by an ECO on the routed base. Both keep the cell name ``ebtrack``, so a chip reads the views of one of them only. ``ID`` reads 0xEB01 in the base and 0xEB02 in rev B, and software reads ``ID`` over the ring to tell which revision a chip carries. Rev B's run 20 database was built before that change to its patch and still reads 0xEB01, so the next build of rev B is the first to read 0xEB02. The rev B section gives that revision's own facts. The figures below are from run 20.
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +174,7 @@ With ``snap_valid`` held high, the beats of snapshot L+1 are taken in these cycl
 
 In both revisions the lane issues entry 0 of L+1 in the cycle after entry 527 of L, so a snapshot still takes 528 cycles and a block of 16 snapshots 8,448 cycles. Rev B does not raise the throughput. It changes when the channelizer may hand a beat over. In the base, ``snap_ready`` stays low from beat 7 of a snapshot until the lane reaches entry 527, and the channelizer must hold the whole next snapshot until then. In rev B it rises for each beat as soon as that beat's slot is let go, 406 cycles earlier for beat 0, so the channelizer can pass most of a snapshot on as its corner turn produces it. A channelizer that offers beat b of L+1 before slot b is let go sees ``snap_ready`` low and keeps the beat, as in the base.
 
-Rev B awaits the channelizer owner's approval of this overlapped handshake, so both revisions are built and signed off, and a chip takes one of them. They have the same cell name, ports, pin shapes and order, outline and clock tree, since sign-off's frozen check holds rev B to the base's database in each of these. The chip's floorplan, supply, pin connections and clock balancing are therefore the same for both, and a chip selects rev B by taking its GDS (``build/revb/final.gds``), netlist and timing views (``make views-revb``) in place of the base's. ``ID`` reads 0xEB01 in both revisions, so software cannot tell them apart over the ring.
+Rev B awaits the channelizer owner's approval of this overlapped handshake, so both revisions are built and signed off, and a chip takes one of them. They have the same cell name, ports, pin shapes and order, outline and clock tree, since sign-off's frozen check holds rev B to the base's database in each of these. The chip's floorplan, supply, pin connections and clock balancing are therefore the same for both, and a chip selects rev B by taking its GDS (``build/revb/final.gds``), netlist and timing views (``make views-revb``) in place of the base's. Over the ring, software tells them apart by ``ID`` alone.
 
 Rev B adds eight registers, ``u_snap_in.u_ready.slot_free[0]`` to ``[7]``, one release flag per beat slot. They are clocked from the two ready leaves of the base's tree and follow ``u_snap_in.u_ready.rows_issued[4]`` in scan chain 7, so a test program for rev B must use its own chain lengths:
 
