@@ -127,10 +127,46 @@ foreach entry $revb_gates {
     }
   }
 }
+# A reused gate of the base that already drives the kit's fanout limit of 8 gets a copy for the new loads,
+# since the electrical repair cannot buffer a net whose other loads it may not touch.
+proc load_count {net} {
+  return [llength [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
+  }]]
+}
+set copies [dict create]
+proc copy_output {inst pin} {
+  set name [$inst getName]
+  if {![dict exists $::copies $name]} {
+    set index [dict size $::copies]
+    set copy [new_inst [[$inst getMaster] getName] revb_copy_$index]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$iterm isOutputSignal]} continue
+      # An input taken from a full net moves up its buffer tree to the first net with a free load.
+      while {[load_count $net] >= 8 && [set driver [$net getFirstOutput]] ne "NULL" && [is_buffer [$driver getInst]]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+      if {[load_count $net] >= 8} { error "ECO: no free load for the copy of $name at [$net getName]" }
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+      dict set ::cut_nets [$net getName] $net
+    }
+    set net [new_net revb_copy_${index}_net]
+    [$copy findITerm $pin] connect $net
+    dict set ::copies $name $net
+    puts "ECO: revb_copy_$index copies $name, whose output has its 8 loads"
+  }
+  return [dict get $::copies $name]
+}
 proc resolve {data} {
-  lassign $data kind name
+  lassign $data kind name pin
   switch $kind {
     net { return [dict get $::cone_nets $name] }
+    gate {
+      set net [[[find_inst $name] findITerm $pin] getNet]
+      if {$net eq "NULL"} { error "ECO: $name/$pin of the base drives no net" }
+      if {[load_count $net] >= 8} { return [copy_output [find_inst $name] $pin] }
+    }
     port { set net [port_net $name] }
     q { set net [[[find_inst $name] findITerm Q] getNet] }
     d { set net [source_net [[[find_inst $name] findITerm D] getNet]] }
@@ -304,21 +340,60 @@ puts "ECO: [dict size $new_insts] cells from the rev B cones, $removed cells swe
 # Placement of the new cells
 # Each new cell starts at the mean of the cells it connects to: every cell of a new net, and only the driver of
 # an existing one, since those nets reach far. Scan, reset and scan-enable pins don't count. A few rounds let
-# the cone settle between its ends, and then every cell is held within 40 um of the ready registers.
-set ready_boxes [lmap inst [$block getInsts] {
-  set name [$inst getName]
-  expr {[dict exists $before $name] && ([string match u_snap_in.u_ready.* $name] || [string match *ready\$_DFF* $name])
-        ? [$inst getBBox] : [continue]}
-}]
-set window_margin [expr {40 * [$block getDbUnitsPerMicron]}]
-set window_x0 [expr {[tcl::mathfunc::min {*}[lmap box $ready_boxes { $box xMin }]] - $window_margin}]
-set window_y0 [expr {[tcl::mathfunc::min {*}[lmap box $ready_boxes { $box yMin }]] - $window_margin}]
-set window_x1 [expr {[tcl::mathfunc::max {*}[lmap box $ready_boxes { $box xMax }]] + $window_margin}]
-set window_y1 [expr {[tcl::mathfunc::max {*}[lmap box $ready_boxes { $box yMax }]] + $window_margin}]
+# the cone settle between its ends. Every cell is then held within 40 um of the registers that it feeds: the
+# ready registers for the ready cone, and the read data register for the ID change.
+proc reached_registers {inst} {
+  set seen [dict create [$inst getName] 1]
+  set front [list $inst]
+  set reached {}
+  while {[llength $front] > 0} {
+    set current [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach iterm [$current getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial]} continue
+      foreach load [$net getITerms] {
+        set other [$load getInst]
+        if {![$load isInputSignal] || [dict exists $seen [$other getName]]} continue
+        dict set seen [$other getName] 1
+        if {[dict exists $::new_insts [$other getName]]} {
+          lappend front $other
+        } elseif {![string match sg13g2_antenna* [[$other getMaster] getName]]} {
+          lappend reached $other
+        }
+      }
+    }
+  }
+  return $reached
+}
+proc window_around {boxes} {
+  set margin [expr {40 * [$::block getDbUnitsPerMicron]}]
+  return [list [expr {[tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] - $margin}] \
+               [expr {[tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] - $margin}] \
+               [expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]] + $margin}] \
+               [expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]] + $margin}]]
+}
+proc is_ready_register {name} {
+  return [expr {[string match u_snap_in.u_ready.* $name] || [string match *ready\$_DFF* $name]}]
+}
+set ready_window [window_around [lmap inst [$block getInsts] {
+  expr {[dict exists $before [$inst getName]] && [is_ready_register [$inst getName]] ? [$inst getBBox] : [continue]}
+}]]
+set window [dict create]
 set location [dict create]
 dict for {name inst} $new_insts {
-  dict set location $name [list $anchor_x $anchor_y]
+  set reached [reached_registers $inst]
+  if {[llength $reached] == 0} { error "ECO: $name feeds no existing cell" }
+  if {[llength [lmap other $reached { expr {[is_ready_register [$other getName]] ? 1 : [continue]} }]] > 0} {
+    dict set window $name $ready_window
+    dict set location $name [list $anchor_x $anchor_y]
+  } else {
+    lassign [window_around [lmap other $reached { $other getBBox }]] x0 y0 x1 y1
+    dict set window $name [list $x0 $y0 $x1 $y1]
+    dict set location $name [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  }
 }
+set windows [lsort -unique [dict values $window]]
 for {set round 0} {$round < 40} {incr round} {
   dict for {name inst} $new_insts {
     set points {}
@@ -347,11 +422,16 @@ for {set round 0} {$round < 40} {incr round} {
 }
 dict for {name inst} $new_insts {
   lassign [dict get $location $name] x y
-  $inst setLocation [expr {min(max($x, $window_x0), $window_x1)}] [expr {min(max($y, $window_y0), $window_y1)}]
+  lassign [dict get $window $name] x0 y0 x1 y1
+  $inst setLocation [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]
   $inst setPlacementStatus PLACED
 }
-puts "ECO: new cells placed within [format %.1f [expr {($window_x1 - $window_x0) / 1000.0}]] x\
-  [format %.1f [expr {($window_y1 - $window_y0) / 1000.0}]] um round the ready registers"
+foreach box $windows {
+  lassign $box x0 y0 x1 y1
+  set count [llength [lmap name [dict keys $window] { expr {[dict get $window $name] eq $box ? 1 : [continue]} }]]
+  puts "ECO: $count new cells placed within [format %.1f [expr {($x1 - $x0) / 1000.0}]] x\
+    [format %.1f [expr {($y1 - $y0) / 1000.0}]] um at ([format %.1f [expr {$x0 / 1000.0}]], [format %.1f [expr {$y0 / 1000.0}]])"
+}
 
 report_ready "Rev B netlist on the base placement, before repair"
 
@@ -401,30 +481,50 @@ foreach inst [$block getInsts] {
     lappend changed_insts $inst
   }
 }
-set margin_x [expr {10 * [$block getDbUnitsPerMicron]}]
-set margin_y [expr {6 * [$block getDbUnitsPerMicron]}]
-set boxes [lmap inst $changed_insts {
-  lassign [centre $inst] x y
-  list [expr {$x - $margin_x}] [expr {$y - $margin_y}] [expr {$x + $margin_x}] [expr {$y + $margin_y}]
-}]
-set region_x0 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]]
-set region_y0 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]]
-set region_x1 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]]
-set region_y1 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]
-set fill_removed 0
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_fill* [[$inst getMaster] getName]]} continue
-  set box [$inst getBBox]
-  if {[$box xMax] <= $region_x0 || [$box xMin] >= $region_x1 || [$box yMax] <= $region_y0 || [$box yMin] >= $region_y1} continue
-  foreach area $boxes {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      odb::dbInst_destroy $inst
-      incr fill_removed
-      break
+# Fill within 10 um across and 6 um up or down of each cell's centre is taken out. Boxes are sorted into
+# 50 um buckets, since the block holds some hundred thousand fill cells.
+proc remove_fill_around {insts} {
+  set units [$::block getDbUnitsPerMicron]
+  set margin_x [expr {10 * $units}]
+  set margin_y [expr {6 * $units}]
+  set bucket [expr {50 * $units}]
+  set buckets [dict create]
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    set box [list [expr {$x - $margin_x}] [expr {$y - $margin_y}] [expr {$x + $margin_x}] [expr {$y + $margin_y}]]
+    lassign $box x0 y0 x1 y1
+    for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+      for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+        dict lappend buckets "$bx $by" $box
+      }
     }
   }
+  set removed 0
+  foreach inst [$::block getInsts] {
+    if {![string match sg13g2_fill* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set areas {}
+    foreach bx [lsort -unique [list [expr {[$box xMin] / $bucket}] [expr {[$box xMax] / $bucket}]]] {
+      foreach by [lsort -unique [list [expr {[$box yMin] / $bucket}] [expr {[$box yMax] / $bucket}]]] {
+        if {[dict exists $buckets "$bx $by"]} { lappend areas {*}[dict get $buckets "$bx $by"] }
+      }
+    }
+    foreach area $areas {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        odb::dbInst_destroy $inst
+        incr removed
+        break
+      }
+    }
+  }
+  return $removed
 }
+set fill_removed [remove_fill_around $changed_insts]
+set region_x0 [tcl::mathfunc::min {*}[lmap inst $changed_insts { [$inst getBBox] xMin }]]
+set region_y0 [tcl::mathfunc::min {*}[lmap inst $changed_insts { [$inst getBBox] yMin }]]
+set region_x1 [tcl::mathfunc::max {*}[lmap inst $changed_insts { [$inst getBBox] xMax }]]
+set region_y1 [tcl::mathfunc::max {*}[lmap inst $changed_insts { [$inst getBBox] yMax }]]
 puts "ECO: [llength $changed_insts] new or resized cells, $fill_removed fill cells taken out around them, within\
   [format %.1f [expr {($region_x1 - $region_x0) / 1000.0}]] x [format %.1f [expr {($region_y1 - $region_y0) / 1000.0}]] um"
 set locked {}
@@ -481,7 +581,13 @@ proc route {} {
 route
 
 # Antennas on the rerouted nets
+# A diode needs a free site beside its pin, so fill first gives way round every cell of the rerouted nets.
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+  set net_insts [dict create]
+  foreach net [dict values $changed] {
+    foreach iterm [$net getITerms] { dict set net_insts [[$iterm getInst] getName] [$iterm getInst] }
+  }
+  puts "ECO: [remove_fill_around [dict values $net_insts]] fill cells taken out for diodes"
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only
   route
 }

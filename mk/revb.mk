@@ -60,8 +60,9 @@ $(REVB)/synth.v: $(REVB)/rtl/patched $(call revb_sources,flow/synth.tcl flow/set
 	BUILD_DIR=$(REVB) RTL_FILES="$(REVB_RTL_FILES)" yosys -c flow/synth.tcl 2>&1 | tee $(REVB_LOGS)/synth.log
 	@cat $(REVB)/synth_cells.txt
 
-# The rev B netlist must equal the base's everywhere but at the ready flops' inputs and the new release flags.
-REVB_CHANGED := u_snap_in.ready$$_DFF_PN0_ snap_ready$$_DFF_PN0_
+# The rev B netlist must equal the base's everywhere but at the inputs of the ready flops and of the two read
+# data bits that ID changes, and at the new release flags.
+REVB_CHANGED := u_snap_in.ready$$_DFF_PN0_ snap_ready$$_DFF_PN0_ ack_data[0]$$_DFFE_PP_ ack_data[1]$$_DFFE_PP_
 
 revb-diff: $(REVB)/netlist_diff.txt
 
@@ -70,23 +71,31 @@ $(REVB)/netlist_diff.txt: $(call revb_base,synth.v) $(REVB)/synth.v $(call revb_
 	  --work $(REVB)/netlist_diff --report $@.tmp 2>&1 | tee $(REVB_LOGS)/netlist_diff.log
 	mv $@.tmp $@
 
-# The proof must refuse the same netlists with no register allowed to differ.
+# The proof must refuse the same netlists with no register allowed to differ, and with an unchanged read data
+# bit allowed as well.
 revb-diff-bad: $(call revb_base,synth.v) $(REVB)/synth.v scripts/revb_netlist_diff.py | $(REVB_LOGS)
 	@if python3 scripts/revb_netlist_diff.py $(BUILD)/synth.v $(REVB)/synth.v --work $(REVB)/netlist_diff_bad \
 	    --report $(REVB)/netlist_diff_bad.txt > $(REVB_LOGS)/netlist_diff_bad.log 2>&1; then \
 	  echo "revb_netlist_diff passed with no register allowed to differ"; exit 1; \
 	fi
 	@grep "^FAIL" $(REVB_LOGS)/netlist_diff_bad.log
+	@if python3 scripts/revb_netlist_diff.py $(BUILD)/synth.v $(REVB)/synth.v \
+	    --allow $(foreach name,$(REVB_CHANGED) ack_data[2]$$_DFFE_PP_,'$(name)') --work $(REVB)/netlist_diff_extra \
+	    --report $(REVB)/netlist_diff_extra.txt > $(REVB_LOGS)/netlist_diff_extra.log 2>&1; then \
+	  echo "revb_netlist_diff passed with an unchanged register allowed"; exit 1; \
+	fi
+	@grep "^FAIL reaches" $(REVB_LOGS)/netlist_diff_extra.log
 
 # ECO on the routed base
-# The changed registers' cones come from the rev B netlist, and the ECO copies them into the base's final
+# The changed registers' cones come from the rev B netlist. A gate whose function the base netlist already
+# computes from the same inputs is taken from the base, and the ECO copies the rest into the base's final
 # database. A second round resizes any driver that the ECO's extraction shows over a limit, as the base's
 # second ECO round does. Extraction and timing in both modes follow, and the GDS is streamed only once timing
 # is met.
 revb-eco: $(REVB)/final.gds
 
-$(REVB)/cones.tcl: $(REVB)/synth.v $(REVB)/netlist_diff.txt $(call revb_sources,scripts/revb_cones.py)
-	python3 scripts/revb_cones.py $(REVB)/synth.v $(REVB)/netlist_diff.txt $@ 2>&1 | tee $(REVB_LOGS)/cones.log
+$(REVB)/cones.tcl: $(REVB)/synth.v $(REVB)/netlist_diff.txt $(call revb_base,synth.v) $(call revb_sources,scripts/revb_cones.py)
+	python3 scripts/revb_cones.py $(REVB)/synth.v $(REVB)/netlist_diff.txt $@ --base $(BUILD)/synth.v 2>&1 | tee $(REVB_LOGS)/cones.log
 
 $(REVB)/eco.odb: $(REVB)/cones.tcl $(call revb_base,final.odb eco2.spef scan_chains.txt) \
     $(call revb_sources,flow/eco_revb.tcl $(SETTINGS) $(SDC))

@@ -1,6 +1,5 @@
 # Proof that two synthesized netlists differ only at the inputs of the listed registers
 import argparse
-import fnmatch
 import os
 import re
 import subprocess
@@ -24,6 +23,11 @@ def fail(message):
     sys.exit(f"FAIL netlist_diff: {message}")
 
 
+def matches(name, pattern):
+    # Only * is a wildcard, since register names carry brackets.
+    return re.fullmatch(".*".join(re.escape(part) for part in pattern.split("*")), name) is not None
+
+
 def registers(path):
     return {name.lstrip("\\").strip(): master for master, name in FLOPS.findall(path.read_text())}
 
@@ -44,8 +48,8 @@ revised = registers(arguments.revised)
 added = sorted(set(revised) - set(base))
 removed = sorted(set(base) - set(revised))
 allowed = sorted(name for name in set(base) & set(revised)
-                 if any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.allow))
-unmatched = [pattern for pattern in arguments.allow if not any(fnmatch.fnmatchcase(name, pattern) for name in base)]
+                 if any(matches(name, pattern) for pattern in arguments.allow))
+unmatched = [pattern for pattern in arguments.allow if not any(matches(name, pattern) for name in base)]
 if unmatched:
     fail(f"no register of {arguments.base} matches {' '.join(unmatched)}")
 
@@ -91,8 +95,16 @@ script += edits
 for name in allowed:
     script += [f"delete -port base/w:{quoted(name)}.D", f"delete -port revised/w:{quoted(name)}.D"]
 script += write_miter("outside")
+
+# One miter for each allowed register, with only its input compared, shows that the change reaches it.
+for index, name in enumerate(allowed):
+    script += edits
+    for other in allowed:
+        if other != name:
+            script += [f"delete -port base/w:{quoted(other)}.D", f"delete -port revised/w:{quoted(other)}.D"]
+    script += write_miter(f"reaches{index}")
 (work / "miters.ys").write_text("\n".join(script) + "\n")
-for miter in ("changed", "outside"):
+for miter in ["changed", "outside"] + [f"reaches{index}" for index in range(len(allowed))]:
     (work / f"{miter}.aig").unlink(missing_ok=True)
 result = subprocess.run(["yosys", "-q", "-l", str(work / "miters.log"), str(work / "miters.ys")],
                         stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
@@ -127,9 +139,13 @@ verdicts = [
      f"({stats.group(3)} AND nodes in the miter)"),
     ("PASS" if changed == "different" else "FAIL",
      f"change: with the allowed registers' inputs compared too, the netlists are {changed}")]
+for index, name in enumerate(allowed):
+    reaches, _ = check(f"reaches{index}")
+    verdicts.append(("PASS" if reaches == "different" else "FAIL",
+                     f"reaches {name}: its input is {reaches} in the two netlists"))
 lines += [f"{verdict} {text}" for verdict, text in verdicts]
 arguments.report.write_text("\n".join(lines) + "\n")
 print("\n".join(lines))
 if any(verdict == "FAIL" for verdict, _ in verdicts):
-    fail("the netlists differ outside the allowed registers, or not at all")
+    fail("the netlists differ outside the allowed registers, or an allowed register is unchanged")
 print("netlist_diff: passed")
