@@ -207,7 +207,7 @@ module ebtrack_model (
 
   function automatic logic [15:0] register_value(input logic [7:0] address);
     case (address)
-      8'h00: return 16'hEB01;
+      8'h00: return rev_b ? 16'hEB02 : 16'hEB01;
       8'h01: return {10'd0, beams_minus_one, 1'b0, forget_shift};
       8'h02: return {4'd0, block_snapshots, 2'd0, sweep_running, accumulating, basis_stored};
       8'h03: return blocks;

@@ -188,6 +188,10 @@ module ebtrack_tb;
     return 527;
   endfunction
 
+  function automatic logic [15:0] id_value();
+    return rev_b ? 16'heb02 : 16'heb01;
+  endfunction
+
   function automatic int weight_offset(input int beam);
     int offsets [4] = '{1388, 2972, 4716, 6620};
     return offsets[beam];
@@ -655,7 +659,7 @@ module ebtrack_tb;
     status[4] = acc_set;
     status[5] = sweep_running(cycle);
     status[11:8] = 4'(snaps_in_block);
-    pred_value[0][cycle % PRED_DEPTH] = 16'heb01;
+    pred_value[0][cycle % PRED_DEPTH] = id_value();
     pred_known[0][cycle % PRED_DEPTH] = shadow_ok;
     pred_value[1][cycle % PRED_DEPTH] = ctrl_reg;
     pred_known[1][cycle % PRED_DEPTH] = shadow_ok && ctrl_known;
@@ -1594,7 +1598,7 @@ module ebtrack_tb;
     initial_reset();
 
     // reset values
-    expect_read(8'h00, 16'heb01, "ID");
+    expect_read(8'h00, id_value(), "ID");
     expect_read(8'h01, 16'h0034, "CTRL reset value");
     expect_read(8'h02, 16'h0000, "STATUS reset value");
     expect_read(8'h03, 16'h0000, "BLOCKS reset value");
@@ -1622,7 +1626,7 @@ module ebtrack_tb;
       ring_write(read_only[i], 16'hffff);
       ring_write(read_only[i], 16'h0000);
     end
-    expect_read(8'h00, 16'heb01, "ID after writes");
+    expect_read(8'h00, id_value(), "ID after writes");
     expect_read(8'h02, 16'h0000, "STATUS after writes");
     expect_read(8'h03, 16'h0000, "BLOCKS after writes");
     for (int k = 0; k < 4; k++)
@@ -1704,7 +1708,7 @@ module ebtrack_tb;
       @(negedge ring_clk);
       ring_in_data = 16'h0;
       ring_wait_packet(r + 1, r + 16, found, packet);
-      if (!found || packet.header !== {1'b0, 2'b10, 3'd0, 2'b00, 8'h00} || packet.data !== 16'heb01)
+      if (!found || packet.header !== {1'b0, 2'b10, 3'd0, 2'b00, 8'h00} || packet.data !== id_value())
         report($sformatf("read while a second packet arrived at +%0d: found %0b %0h %0h", gap, found, packet.header, packet.data));
       // the cycle after the data word leaves, the slice takes packets again
       answer = packet.cycle + 1;
@@ -2361,6 +2365,9 @@ module ebtrack_tb;
       "deadband":  test_deadband();
       default:     report($sformatf("unknown test %s", test_name));
     endcase
+
+    // ID of the revision, read last so that the tests above keep their timing
+    expect_read(8'h00, id_value(), "ID at the end of the run");
 
     // Each run with snapshot traffic keeps the source ahead of the lane somewhere, which is
     // where the revisions differ.
