@@ -255,8 +255,8 @@ The registers sit in the core domain and are reached over the ring, one access a
    * - 0x00
      - ``ID``
      - read
-     - 0xEB01
-     - block identifier
+     - 0xEB01 (base), 0xEB02 (rev B)
+     - block identifier and revision
    * - 0x01
      - ``CTRL``
      - read, write
@@ -305,8 +305,8 @@ Bits that the table does not list read 0 and ignore writes. For ``CTRL`` that is
    * - ``ID``
      - 15..0
      -
-     - 0xEB01
-     - constant
+     - 0xEB01 (base), 0xEB02 (rev B)
+     - constant of the revision, so software can tell the base from rev B over the ring
    * - ``CTRL``
      - 2..0
      - ``forget_shift``
