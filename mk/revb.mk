@@ -48,10 +48,17 @@ revb-bench: $(REVB)/rtl/patched scripts/revb_bench.sh | $(REVB_LOGS)
 	bash scripts/revb_bench.sh $(REVB)/rtl signoff/ebtrack_revb.toml $(REVB)/bench 2>&1 | tee $(REVB_LOGS)/bench.log
 
 revb-bench-base: scripts/revb_bench.sh | $(REVB_LOGS)
+	@rm -f $(REVB)/bench_base/run.*.log
 	@if bash scripts/revb_bench.sh rtl signoff/ebtrack_revb.toml $(REVB)/bench_base > $(REVB_LOGS)/bench_base.log 2>&1; then \
 	  cat $(REVB_LOGS)/bench_base.log; echo "revb-bench-base: the base RTL passed the rev B bench"; exit 1; \
 	fi
 	@cat $(REVB_LOGS)/bench_base.log
+	@id_runs=$$(grep -l "ns: ID.*data eb01, expected eb02" $(REVB)/bench_base/run.*.log | wc -l || true); \
+	ready_runs=$$(grep -l "ns: snap_ready against the interface rules .*expected 1 seen 0" $(REVB)/bench_base/run.*.log | wc -l || true); \
+	echo "revb-bench-base: runs failing on ID 0xEB01 against 0xEB02 $$id_runs, on the rev B ready rule $$ready_runs"; \
+	if [ "$$id_runs" -eq 0 ] || [ "$$ready_runs" -eq 0 ]; then \
+	  echo "revb-bench-base: the base RTL must fail on both ID and the ready rule"; exit 1; \
+	fi
 
 # Synthesis of the patched RTL, with the base's script and settings
 revb-synth: $(REVB)/synth.v
