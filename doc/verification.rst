@@ -125,7 +125,9 @@ The ones that matter most there are these:
 - ``resets`` takes the first beat after each core reset in core cycle 1,
 - ``swap`` starts blocks 1 to 8 cycles after the last entry, with the SRAM model checking DR1's rule on every bank.
 
-On the base RTL all twelve runs pass without ``+rev=b``. With ``+rev=b``, eleven fail on ``snap_ready`` at lane entry 121 of their first snapshot, where rev B lets beat 0 of the next snapshot in. ``ring`` sends no snapshots and passes either way.
+``ID`` also tells the revisions apart, reading 0xEB01 in the base and 0xEB02 in rev B. The model returns the value of the revision that ``+rev=b`` selects, and the bench's shadow predicts the same value for every read of address 0x00, so each ID read is checked against both. ``ring`` reads ID after reset, after writes to the read-only registers and while a second packet arrives. Every run also reads ID once its test is done, so each of the twelve rev B runs checks 0xEB02 at least once. That read comes last to leave the timing of the tests unchanged.
+
+On the base RTL all twelve runs pass without ``+rev=b``, and all twelve fail with it. ``ring`` sends no snapshots and fails on ID, which reads 0xEB01 where 0xEB02 is expected. The other eleven fail on ``snap_ready`` at lane entry 121 of their first snapshot, where rev B lets beat 0 of the next snapshot in. A run ends 2 us after its first error, so these eleven never reach their ID read. ``make revb-bench-base`` runs this case and fails unless the run logs show both mismatches, the ID read (``ID ... data eb01, expected eb02``) and the ready rule (``snap_ready against the interface rules ... expected 1 seen 0``).
 
 Before the rev B RTL was written, we also ran the bench on ``tests/cases/ebtrack_model_dut.sv``, an ``ebtrack`` made from the model that follows ``+rev=b`` as well. This tests only the bench's own rules against the model, and no RTL. All twelve runs pass on it with and without ``+rev=b``, ``workload`` prints 8,448, and the rev B runs other than ``ring`` take between 153 (``realign``) and 1,323 (``deadband``) beats ahead of entry 527. It builds and runs with
 
@@ -170,6 +172,38 @@ From ``signoff run --only`` with the groups named below, on the bench of commit 
      - all pass
 
 Run 20's sign-off gave the same on the base and on rev B, whose configuration runs the twelve runs with ``+rev=b`` on the patched RTL: 12 of 12 runs, 100% of lines, 97.5% of branches in the base and 97.6% in rev B, 29 of 30 and 20 of 20 mutants caught, and 24 of 24 gate-level runs on each revision's synthesized and final netlists.
+
+ID in both revisions
+~~~~~~~~~~~~~~~~~~~~
+
+With the ID checks in the model and the bench (commit d0bcbe3) and the revised ``revb-bench-base``, both revisions gave the following. Sign-off ran with ``--only`` and the groups named, and rev B on the patched RTL from ``make revb-rtl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - check
+     - base
+     - rev B
+   * - ``signoff run --only lock,design,bench``
+     - 12 of 12 runs, ``bench_block_cycles`` 8,448, 5.8 s of simulation
+     - 12 of 12 runs with ``+rev=b``, 8,448, 6.8 s
+   * - ``signoff run --only mutants``
+     - 29 of 30, and 20 of 20 in control logic with 2 set aside
+     - 29 of 30, and 20 of 20 with 2 set aside
+   * - ``make revb-bench``
+     -
+     - 12 of 12 runs pass
+   * - ``make revb-bench-base``
+     - 0 of 12 runs pass, ``ring`` on ID and the other eleven on the ready rule, so the target passes
+     -
+   * - four-state reset simulation of the RTL (``make check-xstate``, ``make revb-check-xstate-rtl``)
+     - XCHECK PASS
+     - XCHECK PASS
+
+The survivor is the ``ebt_normalize`` read enable in both revisions (see below). We also gave the checks two bad inputs in scratch copies. With the rev B RTL but ID left at 0xEB01, all twelve rev B runs fail on ID, eleven of them at the read after their test and ``ring`` at its first read, and ``revb-bench-base`` refuses that RTL as the base because no run fails on the ready rule. With the model and bench of commit 6d2af33, which expect 0xEB01 in both revisions, ``ring`` passes on the base RTL and ``revb-bench-base`` refuses the result because no run fails on ID.
+
+The four-state reset simulation sends an ID read only as ring traffic and checks no data word, so it expects no ID value and needs no revision.
 
 Surviving mutants
 -----------------
