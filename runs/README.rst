@@ -227,3 +227,13 @@ Each row is one run of the flow on the full design at 7.518 ns. Slack is setup a
      - n/a
      - n/a
      - :doc:`11-revb-eco`
+   * - 22
+     - rev B patch with ``ID`` on run 20's database, f40efc1
+     - rev B ECO, sign-off without the decks, bench, coverage, mutants and record
+     - +0.138 (sign-off)
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 1,124,173 (cells)
+     - :doc:`12-revb-id`
