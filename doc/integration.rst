@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-This page tells the chip team what the tracker expects from its surroundings: the outline, the supply, the clocks, the resets and the test controls, and what the hand-off views contain. Ports and their timing at the pins are in :doc:`interface`, and the floorplan and clocking behind them in :doc:`plan`. Each table and figure names the run it comes from. Run 20 is the release run of both revisions.
+This page tells the chip team what the tracker expects from its surroundings: the outline, the supply, the clocks, the resets and the test controls, and what the hand-off views contain. Ports and their timing at the pins are in :doc:`interface`, and the floorplan and clocking behind them in :doc:`plan`. Each table and figure names the run it comes from. Run 23 is the release run of both revisions (release 1.1).
 
 Outline and pins
 ----------------
@@ -30,7 +30,7 @@ The figures below come from ``make views``, with each corner in a session of its
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - figure, run 20
+   * - figure, run 23
      - slow
      - typ
      - fast
@@ -88,7 +88,7 @@ Each model is written in an OpenROAD session that loads only its own corner. Wit
 
 The models are written without the SDC's driving cells, so every arc starts from an ideal edge at the block's pins, and the chip's own drivers add to them. They keep the SDC's 5% early and late derates, so a chip flow that derates the block's arcs again counts them twice.
 
-The committed SDC sources sign-off's clock arrival procedures, which pick a reference register near the mean clock arrival. The SDC views are that SDC as read on the layout at all three corners and written out again, so they name the reference register and read without those procedures. ``make pin-timing`` reads each revision's views into OpenSTA alone with the kit's Liberty, one corner and mode a session: the netlist with the slow SPEF and the functional SDC for the worst setup path, and with the fast SPEF and each mode's SDC for the worst hold path. A session stops on any warning while reading and on any driver with a net that the SPEF leaves unannotated. Its worst slacks are in the generated tables under *Timing at the pins*. In run 20 they equal sign-off's recorded setup and hold slack for both revisions.
+The committed SDC sources sign-off's clock arrival procedures, which pick a reference register near the mean clock arrival. The SDC views are that SDC as read on the layout at all three corners and written out again, so they name the reference register and read without those procedures. ``make pin-timing`` reads each revision's views into OpenSTA alone with the kit's Liberty, one corner and mode a session: the netlist with the slow SPEF and the functional SDC for the worst setup path, and with the fast SPEF and each mode's SDC for the worst hold path. A session stops on any warning while reading and on any driver with a net that the SPEF leaves unannotated. Its worst slacks are in the generated tables under *Timing at the pins*. In run 23 they equal sign-off's recorded setup and hold slack of both revisions to the picosecond.
 
 Timing at the pins
 ~~~~~~~~~~~~~~~~~~
@@ -100,18 +100,18 @@ Timing at the pins
 Accumulator loop
 ~~~~~~~~~~~~~~~~
 
-The accumulator loop (the registered one-hot select, the AND-OR read, the 24-bit add, the saturation and the write-back into ``u_acc.entry_value``) holds the worst setup path of the block. ``make loop-report`` reports it from a final database with one corner a session, and ``LOOP_BUILD=build/revb`` points it at rev B. In run 20 the worst setup path into the entries runs from ``add_select[20]`` into ``u_acc.entry_value[1530]`` with +0.342 ns at the slow corner, the path from an entry round the loop back into the entries has +0.686 ns, and the worst hold path into the entries has +0.431 ns at the fast corner. The block's worst setup path is now elsewhere (+0.139 ns).
+The accumulator loop (the registered one-hot select, the AND-OR read, the 24-bit add, the saturation and the write-back into ``u_acc.entry_value``) holds the worst setup path of the block. ``make loop-report`` reports it from a final database with one corner a session, and ``LOOP_BUILD=build/revb`` points it at rev B. In run 23, for both revisions, the worst setup path into the entries runs from ``add_select[20]`` into ``u_acc.entry_value[1530]`` with +0.342 ns at the slow corner, the path from an entry round the loop back into the entries has +0.686 ns, and the worst hold path into the entries has +0.431 ns at the fast corner. The block's worst setup path is now elsewhere (+0.139 ns).
 
 Revisions
 ---------
 
-Two revisions ship, the base and rev B, which is made by an ECO on the routed base. Both keep the cell name ``ebtrack``, so a chip reads the views of one of them only. ``ID`` reads 0xEB01 in the base and 0xEB02 in rev B, and software reads ``ID`` over the ring to tell which revision a chip carries. Rev B's run 20 database was built before that change to its patch and still reads 0xEB01, so the next build of rev B is the first to read 0xEB02. The rev B section gives that revision's own facts. The figures below are from run 20.
+Two revisions ship, the base and rev B, which is made by an ECO on the routed base. Both keep the cell name ``ebtrack``, so a chip reads the views of one of them only. ``ID`` reads 0xEB01 in the base and 0xEB02 in rev B, and software reads ``ID`` over the ring to tell which revision a chip carries. The rev B section gives that revision's own facts. The figures below are from run 23.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - figure, run 20
+   * - figure, run 23
      - base
      - rev B
    * - ``clk`` mean arrival, slow
@@ -119,7 +119,7 @@ Two revisions ship, the base and rev B, which is made by an ECO on the routed ba
      - 2.299 ns
    * - ``clk`` insertion, slow
      - 2.134 to 2.627 ns
-     - 2.134 to 2.627 ns (6,284 registers)
+     - 2.135 to 2.627 ns (6,284 registers)
    * - loop setup slack into the entries, slow
      - +0.342 ns
      - +0.342 ns
@@ -195,4 +195,4 @@ Rev B adds eight registers, ``u_snap_in.u_ready.slot_free[0]`` to ``[7]``, one r
      - 74 flops
      - 74 flops
 
-At the snapshot pins only the paths into the ready flops change. At sign-off of runs 17 and 21 the worst of them, at the slow corner, had +0.365 ns in the base, from ``snap_valid``, and +0.562 ns in rev B, from ``snap_sos``. On our extraction of run 20 the ready decision has +0.266 ns from ``snap_valid`` in the base and +0.302 ns in rev B. ``snap_ready`` comes from the same pin flop in both.
+At the snapshot pins only the paths into the ready flops change. At sign-off of runs 17 and 21 the worst of them, at the slow corner, had +0.365 ns in the base, from ``snap_valid``, and +0.562 ns in rev B, from ``snap_sos``. On our extraction of run 23 the ready decision has +0.266 ns from ``snap_valid`` in the base and +0.866 ns in rev B, and +0.320 ns and +0.715 ns from ``snap_sos``. ``snap_ready`` comes from the same pin flop in both.

@@ -92,3 +92,12 @@ Sign-off on run 22, all groups but the decks, bench, coverage, mutants and recor
      - 0.071%, 45.0 mW
 
 The shift setup fell to +3.812 ns on the path from ``req_address[7]`` to ``ack_data[15]``, because ``_152578_``, an address decode that the ID cone reuses, now drives 3 loads where it drove 1 and takes 0.378 ns. The worst setup in ``func`` (+0.138 ns) is the base's path into ``u_product.factor_col[0][14]``.
+
+Run 23: release 1.1
+-------------------
+
+Run 23 is ``make signoff`` on a fresh clone of f40efc1 with an empty ``build/``, once with ``SIGNOFF_FLAGS=--record`` and then with ``SIGNOFF_FLAGS=--release``. The base's flow took 59 minutes at 4 threads, and the record pass 2 hours 16 minutes in all. The base's final database came out byte for byte equal to run 20's, and rev B's to run 22's, so every rev B figure above holds for run 23 too. The record pass ended ``SIGNOFF PASS ebtrack: 29 passed`` and ``SIGNOFF PASS ebtrack_revb: 30 passed``, with every own check passing, and wrote ``runs/signoff.csv`` and ``doc/pin_timing_generated.rst``.
+
+Against release 1.0, the recorded figures of the base differ only in power, 44.915 mW against 44.881 mW. The workload run of the bench now reads ``ID`` after its test, and sign-off's activity run counted 26,922 core cycles where it counted 26,874. Rev B's differ in power (45.015 against 44.981 mW), setup (+0.138393 against +0.138623 ns), cell area (1,124,173 against 1,124,269 um2) and synthesized cells (91,407 against 90,143).
+
+The release pass took 29 minutes and ended ``SIGNOFF PASS ebtrack: 30 passed`` and ``SIGNOFF PASS ebtrack_revb: 31 passed``, the frozen check and the record check included, and ``make signoff`` exited 0 with every own check and bad case behaving as the README says. ``runs/23-excerpts.txt`` holds the verdicts and the own checks as printed. On the base RTL the rev B bench still shows the ID mismatch only in its ``ring`` run, since the other eleven stop at their first ready error before their final ID read.

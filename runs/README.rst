@@ -237,3 +237,13 @@ Each row is one run of the flow on the full design at 7.518 ns. Slack is setup a
      - 0
      - 1,124,173 (cells)
      - :doc:`12-revb-id`
+   * - 23
+     - f40efc1; the release 1.1 run
+     - GDS, views and full sign-off of both revisions, ``--record`` then ``--release``
+     - +0.139 (sign-off); rev B +0.138
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 1,122,990 (cells); rev B 1,124,173
+     - :doc:`12-revb-id`
