@@ -77,3 +77,8 @@ max = 8448
 figure = "die_area_um2"
 min = 3289900
 max = 3296500
+
+# Power on the sustained workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 40.0
