@@ -250,6 +250,13 @@ Clocks, resets and test mode
 
 Clock gates (``sg13g2_slgcp_1`` behind ``ebt_clock_gate``) sit on the snapshot buffer (one per beat slot), the accumulator file, the vector registers, the bank port registers, and each unit's pipeline where it is idle for long. The flops at the ``snap_*`` pins are not gated.
 
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the south end of the spine. A trunk of four ``sg13g2_buf_16`` stages climbs the spine, with a node at each band row and one at mid-height, and each band row node sends a branch west and east along its band, with a ``buf_16`` repeater in every segment of up to 400 um. Each trunk or branch buffer is a tap for the sinks nearest to it, with one ``sg13g2_buf_8`` tap buffer for its free registers and one for its clock gates. Below each tap and each clock gate the tree builder makes a local tree whose leaves hold at most eight sinks within 100 um, since the kit's Liberty limits fanout to 8 on clock nets too. The taps and gates are then padded with delay cells until the mean arrival of each group of registers is within 0.1 ns of the latest tap's (at most 2.50 ns), so that no register passes 2.7 ns at the slow corner. The SRAM clock pins hang on a separate branch that is padded to lead the mean register arrival by about 0.5 ns, and ``ring_clk`` has a small tree of its own.
+
+Each stage of the local trees is sized to its load. A leaf starts from ``sg13g2_buf_2`` and a stage above the leaves from ``buf_8``, and a stage steps up one size at a time while the slew at any pin it drives exceeds 0.20 ns at the slow corner. A stage driven by a clock gate stops at ``buf_8``, because the gate has a single drive strength and a larger load would delay its registers. The two ready leaves keep room for the registers that rev B adds, so each is at least a ``buf_4``. The slew limit on clock pins is 150 ps at the typical corner. With 0.20 ns at slow the estimate at the tree stage is at most 0.129 ns at typical, and run 23's routed tree read 13% under its estimate. The tree builder's own choice was ``buf_16`` for nearly every stage, which met slew with a wide margin and took a fifth of the workload power.
+
 Scan is full, with eight core chains of at most 800 flops and one ring chain, each within one clock domain and stitched by placement. The chains are inserted in the flow, and the scan ports are declared in the RTL with ``scan_out`` tied low until then. The flow drives each ``scan_out`` through an AND with ``scan_mode``, so the port stays low in functional mode.
 
 The ring crossing
@@ -298,6 +305,42 @@ Figures are at the slow corner (1.08 V, 125 C) with 5% OCV and 225 ps of setup u
      - pipeline registers inside each complex multiplier
 
 Port budgets count from the mean clock arrival at the registers, so the insertion delay does not shorten them as long as the port registers lie within 300 ps of that mean.
+
+Power
+-----
+
+Power is limited to 40 mW on the sustained workload at the typical corner (1.20 V, 25 C), in each revision. The workload is the testbench run that offers snapshots back to back and sweeps four beams per block. The covariance lane runs every cycle, the product engine half of the cycles (eight products of 528 cycles in a block of 8,448), and the normalize unit and weight output in short bursts. The accumulator file has a gate for each entry and an entry is written about once in 30 cycles of a product, so its registers see a clock edge in about 1% of the cycles. Over all registers, 20% of the clock pins toggle in a cycle.
+
+A leaf of eight registers switches about 50 fF, or 9.6 uW at 133 MHz and 1.2 V while its gate is open (C V^2 f), and its buffer's internal energy comes on top. A ``buf_16`` leaf draws about three times the internal power of a ``buf_2``, and the upper stages of a tree switch at the rate of their busiest leaf. So the budget comes from the measured figures rather than from a count of leaves. The table gives the estimate at the tree stage with the workload's activity, and the growth from there to sign-off that run 23 showed (routing and the later repairs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - class
+     - budget
+     - basis
+   * - clock network
+     - 7.5 mW
+     - about 1,500 tree stages sized to their load, 130 clock gates, the trunk and the balance pads
+   * - registers
+     - 11.7 mW
+     - 6,350 flops, mostly the internal energy of their clock and data pins
+   * - logic and buffers
+     - 15.1 mW
+     - the arithmetic, the read muxes and the buffers of the long bank nets, after power recovery
+   * - SRAMs
+     - 2.1 mW
+     - at most three bank accesses and one basis access a cycle, by the Liberty view of each macro
+   * - growth to sign-off
+     - 2.2 mW
+     - extraction after routing, and the repairs at global route and in the ECO rounds
+   * - margin
+     - 1.4 mW
+     -
+   * - total
+     - 40.0 mW
+     -
 
 Floorplan
 ---------

@@ -266,6 +266,62 @@ clock_tree_synthesis \
   -obstruction_aware \
   -apply_ndr none
 
+# Stage sizes
+# The builder gives every stage of the local trees a buf_16, which in run 23 took 9.8 mW of the 44.9 mW
+# workload power while most of them drive one leaf of eight registers. Each leaf starts from buf_2 and each
+# stage above the leaves from buf_8, and grows a size at a time until the slow-corner slew at every pin that
+# it drives is within the target. With every stage free to start at buf_2, the gated trees of band N came
+# 0.23 ns later and their latest register reached 2.875 ns. Dummy loads (no output) keep their size.
+set stage_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set stage_slew 0.20
+set stages {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set leaf 1
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} { set leaf 0 }
+  }
+  lappend stages $inst
+  $inst swapMaster [master [lindex $stage_sizes [expr {$leaf ? 0 : 2}]]]
+}
+
+# A clock gate has one drive strength, and a buf_16 on its output slowed the gate by 0.1 ns, so that the
+# snapshot slot registers behind it came latest of all at 2.746 ns. A stage that a gate drives stops at buf_8.
+proc largest_stage {inst} {
+  set driver [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match sg13g2_slgcp* [[[$driver getInst] getMaster] getName]]} {
+    return 2
+  }
+  return [expr {[llength $::stage_sizes] - 1}]
+}
+set_propagated_clock [all_clocks]
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set grown 0
+  foreach inst $stages {
+    set worst 0.0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    set size [lsearch -exact $stage_sizes [[$inst getMaster] getName]]
+    if {$worst > $stage_slew && $size < [largest_stage $inst]} {
+      $inst swapMaster [master [lindex $stage_sizes [expr {$size + 1}]]]
+      incr grown
+    }
+  }
+  puts "Clock: stage sizing round $round grew $grown of [llength $stages] stages"
+  if {$grown == 0} break
+}
+set counts [dict create]
+foreach inst $stages {
+  dict incr counts [[$inst getMaster] getName]
+}
+puts "Clock: stage sizes $counts"
+
 # Leaf buffers drive register clock pins only.
 proc leaf_buffers {} {
   set leaves {}
@@ -415,7 +471,10 @@ while {[llength $remaining] > 0} {
   }
   set model [lindex [lsort -integer -index 0 $ranked] 0 1]
   set parent [[$model findITerm A] getNet]
-  set leaf [add_buffer clock_ready_leaf_$group_index [[$model getMaster] getName] [um $x] [um $y] $parent]
+  # Rev B adds up to five registers to each ready leaf, with the tree frozen, so a ready leaf is at least a buf_4.
+  set cell [[$model getMaster] getName]
+  if {[lsearch -exact $stage_sizes $cell] < 1} { set cell [lindex $stage_sizes 1] }
+  set leaf [add_buffer clock_ready_leaf_$group_index $cell [um $x] [um $y] $parent]
   foreach inst $group {
     [$inst findITerm CLK] connect [output_net $leaf]
   }

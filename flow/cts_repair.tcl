@@ -76,6 +76,17 @@ if {[llength $strings] > 0} {
   repair_timing -setup -sequence "sizeup,swap,buffer" -max_passes 10000
   puts "Repair: [llength [rebuffer_strings 4]] rebuffer cells in strings of four or more after the second repair"
 }
+
+# Power recovery
+# Repair buffers from placement are mostly buf_8 (5,800 of them took 8.3 mW of run 23's workload power).
+# Cells on paths with 0.3 ns of setup slack or more step down, buf_2 included, since slack rather than a
+# blanket rule then keeps the long detoured nets strong. At the tree stage of run 23 this took the
+# workload estimate from 42.71 to 41.85 mW with no change in setup or hold slack.
+unset_dont_use [get_lib_cells */sg13g2_buf_2]
+repair_timing -recover_power 100 -setup_margin 0.3
+set_dont_use [get_lib_cells */sg13g2_buf_2]
+report_worst_slack -max -digits 3
+
 repair_hold -hold_margin 0.05 -max_buffer_percent 20
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -165,4 +165,16 @@ pin-timing-bad: views-sta scripts/pin_timing.tcl tests/cases/strip_port_arcs.tcl
 	fi
 	@grep "^FAIL.*snap_data\[37\]" $(LOGS)/pin_timing_bad.log
 
-HANDOFF_CHECKS := pin-timing pin-timing-bad views-sta-bad
+# Workload power by unit and by class, from each revision's sign-off power report and activity
+.PHONY: power-breakdown
+power-breakdown: scripts/power_breakdown.py | $(LOGS)
+	@mkdir -p $(BUILD)/handoff $(REVB_BUILD)/handoff
+	python3 scripts/power_breakdown.py --netlist $(BUILD)/views/ebtrack.v \
+	  --power build/signoff/ebtrack/power/instances.tsv --activity build/signoff/ebtrack/activity/activity.tcl \
+	  --label "base, $(RUN_LABEL)" > $(BUILD)/handoff/power_breakdown.txt
+	python3 scripts/power_breakdown.py --netlist $(REVB_BUILD)/views/ebtrack.v \
+	  --power build/signoff/ebtrack_revb/power/instances.tsv --activity build/signoff/ebtrack_revb/activity/activity.tcl \
+	  --label "rev B, $(RUN_LABEL)" > $(REVB_BUILD)/handoff/power_breakdown.txt
+	@cat $(BUILD)/handoff/power_breakdown.txt $(REVB_BUILD)/handoff/power_breakdown.txt
+
+HANDOFF_CHECKS := pin-timing pin-timing-bad views-sta-bad power-breakdown

@@ -1,0 +1,101 @@
+Runs 24 and 25: workload power under 40 mW
+==========================================
+
+The specification now limits power on the workload to 40 mW at the typical corner in each revision. Release 1.1 (run 23) measured 44.9 mW in the base and 45.0 mW in rev B. The testbench, the reference model and the workload are unchanged, so every saving has to come from the design.
+
+Breakdown of run 23
+-------------------
+
+``scripts/power_breakdown.py`` reads sign-off's ``power/instances.tsv`` and ``activity/activity.tcl`` together with the final netlist. It walks the clock network from ``clk`` and ``ring_clk`` through buffers, delay cells and gates, and sorts the clock cells by level from their names (trunk, branches, taps, SRAM branch, balance pads) or by what they drive (a leaf drives register clock pins only, a dummy load has no output). Each register is charged to its unit by name. Each logic cell is charged to the unit of the nearest register or SRAM that it feeds. Gating efficiency is the mean over a unit's registers of the clock pin's toggle rate over ``clk``'s. ``make power-breakdown`` writes the same tables for both revisions after sign-off.
+
+.. code-block:: none
+
+   Workload power breakdown run 23 base
+
+   class                          mW   share
+   repair buffers             10.885   24.2%
+   gated registers             9.977   22.2%
+   datapath and control        6.884   15.3%
+   clock: local trees          5.728   12.8%
+   clock: leaves               4.350    9.7%
+   SRAM macros                 2.095    4.7%
+   free registers              1.992    4.4%
+   clock: balance pads         0.897    2.0%
+   clock: branches             0.437    1.0%
+   clock gates                 0.407    0.9%
+   clock: SRAM branch          0.385    0.9%
+   clock: trunk                0.256    0.6%
+   clock: taps                 0.243    0.5%
+   hold and delay cells        0.185    0.4%
+   clock: dummy loads          0.102    0.2%
+   clock: ring tree            0.092    0.2%
+   total                      44.915
+
+   unit                   mW  regs mW logic mW  flops  gated clock on
+   clock              12.898    0.000   12.898      0      0
+   top                10.371    3.144    7.227   1159   1027    32.4%
+   u_cov               7.070    2.581    4.489    332    327    99.8%
+   u_product           2.883    1.152    1.731    346    346    37.1%
+   u_norm              2.706    1.150    1.557   1650   1650     5.7%
+   u_acc               2.349    1.512    0.837   1536   1536     1.3%
+   u_bank_s0_b1        1.248    0.164    0.771     53     48    24.4%
+   u_bank_s0_b0        1.010    0.166    0.530     53     48    24.4%
+   u_regs              0.618    0.617    0.000    116      0   100.0%
+   u_snap_in           0.552    0.518    0.034    749    648    13.6%
+   all registers                                 6350   5918    20.0%
+
+Rev B differs by 0.1 mW, spread over the same classes. The bank ports of set 1, the basis RAM and the small units are left out above (each under 0.6 mW).
+
+Two classes stand out. The local trees and leaves below the taps take 10.1 mW, although only 20% of the register clock pins toggle in a cycle. Nearly every stage that the tree builder made is a ``sg13g2_buf_16`` (1,376 of them behind gates and 147 free ones), and most drive one leaf of up to eight registers, about 50 fF. The buffers that the repairs put on the data nets take another 10.9 mW. Of those, 5,823 are ``buf_8`` from placement and the electrical repair, because strength 1 and 2 are kept out of repair, and they take 8.3 mW. Clock gating itself works: the accumulator file and the vector registers see a clock edge in 1.3% and 5.7% of the cycles. The free registers of ``u_regs`` (116 flops, 0.6 mW) hold their values nearly all the time, but gating them would save about 0.5 mW only.
+
+Planned fixes and their expected savings
+----------------------------------------
+
+Both fixes were judged at the tree stage, on the tree stage's placement parasitics with run 23's workload activity on every pin that kept its name (``scripts/power_estimate.tcl``, 98.8% of the pins). On the same database that script gives 42.71 mW for run 23, 2.2 mW under run 23's sign-off figure, since routing and the later repairs add wire and buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - fix
+     - estimate at the tree stage
+     - expected at sign-off
+   * - run 23 as built
+     - 42.71 mW
+     - 44.9 mW (measured)
+   * - each local tree stage sized to its load (leaves from ``buf_2``, upper stages from ``buf_8``, 0.20 ns slew at slow)
+     - 37.36 mW (-5.35)
+     - about 39.6 mW
+   * - power recovery after the tree's setup repair (``repair_timing -recover_power``, ``buf_2`` allowed, 0.3 ns setup margin), alone on run 23's tree
+     - 41.85 mW (-0.86)
+     -
+   * - both, with the stage behind a gate held at ``buf_8`` or smaller
+     - 36.42 mW (-6.29)
+     - about 38.6 mW
+
+Attempts at the tree stage
+--------------------------
+
+The first sizing let every stage start from ``buf_2``. The estimate fell by 5.8 mW, but the gated trees of band N came out 0.23 ns later, and the latest register reached 2.875 ns at the slow corner against 2.647 ns in run 23:
+
+.. code-block:: none
+
+   Clock: stage sizes sg13g2_buf_2 918 sg13g2_buf_4 413 sg13g2_buf_8 136 sg13g2_buf_16 20
+   Clock: tap clock_branch_n_west_2_gates, 864 registers, 2.362 to 2.898 ns, mean 2.791
+
+With the upper stages starting from ``buf_8`` the latest register was still at 2.746 ns, and a tighter slew target (0.15 ns) left it there. The path showed why. The latest registers are the snapshot slot's, and the stage behind the slot's gate had grown to ``buf_16`` for its eight children, so the gate, which has one drive strength, took 0.355 ns with a 0.275 ns slew into two ``buf_16`` inputs:
+
+.. code-block:: none
+
+        2    0.042    0.275    0.355    9.518 ^ u_snap_in.g_slot[6].u_gate.u_cell/GCLK (sg13g2_slgcp_1)
+        8    0.153    0.086    0.216    9.734 ^ clkbuf_0_u_snap_in.g_slot[6].slot_clk/X (sg13g2_buf_16)
+        6    0.064    0.122    0.264    9.998 ^ clkbuf_4_0__f_u_snap_in.g_slot[6].slot_clk/X (sg13g2_buf_4)
+
+A stage that a gate drives now stops at ``buf_8``. The latest register came to 2.667 ns at the tree stage, and the pads fell from 164 to 110:
+
+.. code-block:: none
+
+   Clock: stage sizes sg13g2_buf_8 522 sg13g2_buf_2 647 sg13g2_buf_4 314 sg13g2_buf_16 4
+   Clock: tap clock_branch_n_west_2_gates, 864 registers, 2.267 to 2.690 ns, mean 2.549
+
+The power recovery resized 2,200 cells and left the setup slack at the tree stage where it was (-0.083 ns on placement parasitics, against -0.005 ns in run 23 before the global route repair).
