@@ -328,7 +328,7 @@ A leaf of eight registers switches about 50 fF, or 9.6 uW at 133 MHz and 1.2 V w
      - 6,350 flops, mostly the internal energy of their clock and data pins
    * - logic and buffers
      - 15.1 mW
-     - the arithmetic, the read muxes and the buffers of the long bank nets, after power recovery
+     - the arithmetic, the read muxes and the buffers of the long bank nets, with the data buffers that have slack stepped down to ``buf_4``
    * - SRAMs
      - 2.1 mW
      - at most three bank accesses and one basis access a cycle, by the Liberty view of each macro

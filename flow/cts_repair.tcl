@@ -76,18 +76,26 @@ if {[llength $strings] > 0} {
   repair_timing -setup -sequence "sizeup,swap,buffer" -max_passes 10000
   puts "Repair: [llength [rebuffer_strings 4]] rebuffer cells in strings of four or more after the second repair"
 }
+repair_hold -hold_margin 0.05 -max_buffer_percent 20
 
 # Power recovery
-# Repair buffers from placement are mostly buf_8 (5,800 of them took 8.3 mW of run 23's workload power).
-# Cells on paths with 0.3 ns of setup slack or more step down, buf_2 included, since slack rather than a
-# blanket rule then keeps the long detoured nets strong. At the tree stage of run 23 this took the
-# workload estimate from 42.71 to 41.85 mW with no change in setup or hold slack.
-unset_dont_use [get_lib_cells */sg13g2_buf_2]
-repair_timing -recover_power 100 -setup_margin 0.3
-set_dont_use [get_lib_cells */sg13g2_buf_2]
-report_worst_slack -max -digits 3
+# The repairs leave about 5,800 sg13g2_buf_8 on the data nets, which took 8.3 mW of run 23's workload power.
+# Each one whose worst setup slack at the slow corner is 1.0 ns or more here steps down to sg13g2_buf_4.
+# Global routes read about 0.6 ns worse than these placement estimates, and the repair at global route takes
+# back any that a path then needs. The tool's own power recovery (repair_timing -recover_power, 0.3 ns of
+# margin) cost 0.36 ns of setup slack at global route in run 24, and swapping buffers at global route left the
+# repair there with inconsistent parasitics (EST-0104).
+set stepped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} continue
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL" || [$output getSigType] eq "CLOCK" || [llength [$output getBTerms]] > 0} continue
+  if {[get_property [get_pins [$inst getName]/X] slack_max] < 1.0} continue
+  replace_cell [get_cells [$inst getName]] sg13g2_buf_4
+  incr stepped
+}
+puts "Repair: $stepped data buffers step down from buf_8 to buf_4"
 
-repair_hold -hold_margin 0.05 -max_buffer_percent 20
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0

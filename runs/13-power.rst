@@ -98,4 +98,42 @@ A stage that a gate drives now stops at ``buf_8``. The latest register came to 2
    Clock: stage sizes sg13g2_buf_8 522 sg13g2_buf_2 647 sg13g2_buf_4 314 sg13g2_buf_16 4
    Clock: tap clock_branch_n_west_2_gates, 864 registers, 2.267 to 2.690 ns, mean 2.549
 
-The power recovery resized 2,200 cells and left the setup slack at the tree stage where it was (-0.083 ns on placement parasitics, against -0.005 ns in run 23 before the global route repair).
+The power recovery resized 2,200 cells and left the worst setup slack at the tree stage where it was (-0.083 ns on placement parasitics), but the total went from -0.076 to -2.819 ns.
+
+Power recovery at global route
+------------------------------
+
+Run 24 took both fixes to routing. At global route its setup repair ended at -0.572 ns (total -5.472 ns), against -0.113 ns in run 23. The same tree without the power recovery ended that repair at -0.210 ns, so most of the loss came from the recovery. On placement parasitics it had stepped down cells with 0.3 ns to spare, and global routes read about 0.6 ns worse. Run 24 was stopped in detailed routing. Moved to the end of the global route repair with the same margin, ``repair_timing -recover_power`` took the worst slack from -0.210 to -0.639 ns, so it was dropped.
+
+The flow now steps down only the ``buf_8`` data buffers to ``buf_4``, and only those with a worst setup slack of 1.0 ns or more at the end of the tree stage's repair, on placement parasitics. ``buf_2`` stays out, as before, and the repair at global route takes back any buffer that a path then needs. The step-down was first tried at global route (0.5 ns of slack), where it took the worst slack before repair from -1.351 to -1.083 ns, since a smaller buffer also loads its driver less. But the repair that followed stopped with ``EST-0104`` (inconsistent parasitics state), whether the cells were swapped in the database or replaced through the timer, with or without an incremental global route in between.
+
+At the tree stage the step-down took 5,155 buffers, and the estimate fell to 35.86 mW, 6.85 mW under run 23's 42.71 mW on the same script. At global route the worst slack before repair was -0.894 ns (run 23 -0.925 ns), and after the repair -0.175 ns with a total of -2.261 ns (run 23 -0.113 and -0.663 ns). The worst path runs from ``u_product.factor_row[0][2]``, clocked at 2.561 ns with a 0.193 ns slew on a small leaf, into ``shared_product[156]``, clocked at 2.257 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - tree and repairs
+     - estimate at the tree stage
+     - setup at global route, before repair
+     - after repair
+   * - run 23
+     - 42.71 mW
+     - -0.925 ns
+     - -0.113 ns
+   * - stages sized, no recovery
+     - 37.3 mW
+     - -1.351 ns
+     - -0.210 ns
+   * - stages sized, ``-recover_power`` at the tree stage (run 24)
+     - 36.42 mW
+     - -1.345 ns
+     - -0.572 ns
+   * - stages sized, ``-recover_power`` at global route
+     - 37.3 mW
+     - -1.351 ns
+     - -0.639 ns after the recovery
+   * - stages sized, ``buf_8`` data buffers with 1.0 ns of slack stepped down at the tree stage (run 25)
+     - 35.86 mW
+     - -0.894 ns
+     - -0.175 ns
