@@ -71,37 +71,37 @@ The plan was checked against the requirements before design work, working only f
      - The local tree stages are sized to 0.20 ns of slew at the slow corner, so a clock pin between 0.15 and 0.20 ns at slow passes the rule, and the figure at the typical corner rests on a ratio that the plan did not derive.
      - rejected
      - The clock pin slew limit is sign-off's, 150 ps at the typical corner, and the SDC sets no clock-path limit of its own. The tree stage's estimate at typical is at most 0.129 ns (42 of 6,367 pins over 0.12 ns), and run 23's routed tree read 13% under its own estimate (86.8 ps against 99.4 ps). Sizing to 0.13 ns at slow would give back much of the saving.
-     - sign-off's ``clocks`` check (``clock_slew_ps``) in both revisions of the release run
+     - sign-off's ``clocks`` check in both revisions of run 25, which passed with 144.0 ps at typical
    * - DR13
      - A clock gate has one drive strength, and the stages behind it may grow to ``buf_8`` or larger, with no rule on the slew at the gate's output. In the first sizing attempt a ``buf_16`` behind a snapshot slot gate slowed the gate's output to 0.275 ns at slow.
      - serious
      - A stage that a gate drives stops at ``buf_8``. The worst gate output slew at the tree stage is then 0.102 ns at typical. The pad cells drive a single pin each.
-     - the Liberty slew check at every corner and sign-off's clock pin slew check in the release run
+     - sign-off's ``electrical`` check (Liberty slew at every corner and mode) and ``clocks`` check in both revisions of run 25, which passed
    * - DR14
      - Padding the group means to at most 2.50 ns does not bound the latest register, and with the late derate a register 80 ps above a 2.50 ns mean reaches 2.709 ns.
      - rejected
      - The limit is checked at every register, not by group. ``scripts/check_insertion.tcl`` reads the late arrival of the rising edge at every register clock pin at the slow corner, derates included, and fails above 2.7 ns. The first sizing attempt reached 2.875 ns at the tree stage and was not taken.
-     - ``make check-insertion-final`` on both revisions' final layouts in the release run
+     - ``make check-insertion-final`` on both revisions' final layouts in run 25: 2.138 to 2.634 ns, none over 2.7 ns
    * - DR15
      - Rev B adds registers to clock leaves with the tree frozen. A leaf with eight sinks would go to nine, and a leaf sized at the slew edge would go over with more pins.
      - serious
      - The ready registers get two leaves of their own with four and three sinks, and each ready leaf is now at least a ``buf_4``. The ECO takes the nearest ready leaf with a free sink and stops if both are full.
-     - rev B sign-off's fanout, slew and ``frozen`` checks in the release run
+     - rev B sign-off's ``electrical``, ``clocks`` and ``frozen`` checks in run 25, which passed with 112 cells added and none moved
    * - DR16
      - The groups are aligned at the slow corner only, and delay cells and buffers scale differently to the fast corner, which could add skew beyond the 50 ps hold uncertainty.
      - rejected
      - The balance pads and the alignment at slow are unchanged from release 1.1, which met hold at fast in both modes, and the hold repair runs at both corners after the tree.
-     - sign-off hold at the fast corner in both modes and both revisions of the release run
+     - sign-off hold at the fast corner in both modes and both revisions of run 25, worst +0.017 ns (shift mode)
    * - DR17
      - A port register 300 ps from the mean arrival takes 300 ps from a 2.39 ns snapshot budget.
      - rejected
      - As in DR8, the port budgets count from the mean arrival and the port registers must lie within 300 ps of it, which sign-off checks.
-     - sign-off port budget and port register skew checks in mode ``func`` of the release run
+     - sign-off port budget and port register skew checks in mode ``func`` of run 25, which passed, and the own check's -0.248 to +0.062 ns around the mean
    * - DR18
      - The plan gave 14 uW for a leaf of 50 fF, where C V^2 f is 9.6 uW, and the clock budget was not derived.
      - minor
      - The figure is corrected, and the budget now comes from the tree stage's estimate with the workload's activity.
-     - the sign-off power of both revisions in the release run, with the clock network figure
+     - the sign-off power of run 25, 7.7 mW in the clock network of each revision
    * - DR19
      - The plan gave the product engine about 60% of the cycles, where eight products of 528 cycles are 50% of a block.
      - minor
@@ -110,10 +110,10 @@ The plan was checked against the requirements before design work, working only f
    * - DR20
      - With run 23's measured logic power and the 2.2 mW it grew after the tree stage, the budget came to 42.1 mW.
      - minor
-     - The budget now uses the estimate after stage sizing and power recovery, plus the growth, for 38.6 mW and 1.4 mW of margin.
-     - the sign-off power of both revisions in the release run
+     - The budget now uses the tree stage's estimate after stage sizing and the step-down of data buffers, plus the growth, with 1.4 mW of margin.
+     - the sign-off power of run 25, 37.9 mW in the base and 38.0 mW in rev B
    * - DR21
      - The accumulator file's registers see a clock edge rarely only if it has a gate for each entry.
      - minor
      - The plan now says that it has one gate for each entry. Run 23's breakdown shows a clock edge in 1.3% of the cycles.
-     - ``make power-breakdown`` after the release run
+     - ``make power-breakdown`` in run 25, where the accumulator file's registers see a clock edge in 1.3% of the cycles

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-This page tells the chip team what the tracker expects from its surroundings: the outline, the supply, the clocks, the resets and the test controls, and what the hand-off views contain. Ports and their timing at the pins are in :doc:`interface`, and the floorplan and clocking behind them in :doc:`plan`. Each table and figure names the run it comes from. Run 23 is the release run of both revisions (release 1.1).
+This page tells the chip team what the tracker expects from its surroundings: the outline, the supply, the clocks, the resets and the test controls, and what the hand-off views contain. Ports and their timing at the pins are in :doc:`interface`, and the floorplan and clocking behind them in :doc:`plan`. Each table and figure names the run it comes from. Run 25 is the release run of both revisions (release 1.2).
 
 Outline and pins
 ----------------
@@ -19,10 +19,12 @@ The block's supply pins are its vertical TopMetal1 stripes, 6 um wide, 27 for VD
 
 We assume that the chip's TopMetal2 straps run east to west over the block, one VDD and one VSS strap in every 150 um, with the first VDD strap 37.5 um and the first VSS strap 112.5 um above the die's lower edge. The static drop is measured with the block fed only where those straps cross a TopMetal1 stripe of the same net, which gives 297 points on VDD and 270 on VSS. ``scripts/power_sources.tcl`` writes them for sign-off. A coarser chip grid raises the drop inside the block, whose limit is 3% of the supply on each rail.
 
+On the sustained workload at the typical corner (1.20 V, 25 C) the block draws 37.9 mW in the base and 38.0 mW in rev B (run 25), against the specification's 40 mW. The clock network takes 7.7 mW of it, the registers 11.9 mW, the logic and its buffers 16.3 mW and the SRAMs 2.1 mW. At that power the static drop is 0.053% (0.64 mV) on each rail. The workload is the testbench's run that offers snapshots back to back and sweeps four beams a block, and its activity comes from a simulation without cell delays, so glitch power is not counted. ``make power-breakdown`` splits each revision's figure by class and by unit.
+
 Clocks
 ------
 
-``clk`` (7.518 ns) enters at the south end of the spine, and ``ring_clk`` (40 ns) has a small tree of its own beside it. The port budgets in :doc:`interface` count from the mean clock arrival at the block's registers, so the chip's clock to the channelizer and the weight memory should be balanced to the ``clk`` pin plus that mean insertion delay. The SRAMs are clocked about 0.7 ns ahead of the registers at the slow corner, so that their inputs meet hold.
+``clk`` (7.518 ns) enters at the south end of the spine, and ``ring_clk`` (40 ns) has a small tree of its own beside it. The port budgets in :doc:`interface` count from the mean clock arrival at the block's registers, so the chip's clock to the channelizer and the weight memory should be balanced to the ``clk`` pin plus that mean insertion delay. The SRAMs are clocked about 0.7 ns ahead of the registers at the slow corner, so that their inputs meet hold. Below the trunk and its taps, each stage of the local trees is sized to its load (:doc:`plan`, *Clock tree*), so the clock pins see up to 144 ps of slew at the typical corner, against sign-off's limit of 150 ps.
 
 The figures below come from ``make views``, with each corner in a session of its own and the SDC's drivers at the clock pins, as sign-off measures them. The mean arrival is the mean over the registers of the midpoint between early and late arrival, which is what the SDC's port budgets use. Insertion is the late arrival of the rising edge at each register, derates included.
 
@@ -30,30 +32,30 @@ The figures below come from ``make views``, with each corner in a session of its
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - figure, run 23
+   * - figure, run 25
      - slow
      - typ
      - fast
    * - ``clk`` mean arrival
-     - 2.299 ns
-     - 1.468 ns
-     - 0.996 ns
+     - 2.321 ns
+     - 1.457 ns
+     - 0.967 ns
    * - ``clk`` insertion, 6,276 registers
-     - 2.134 to 2.627 ns
-     - 1.362 to 1.699 ns
-     - 0.922 to 1.171 ns
+     - 2.138 to 2.634 ns
+     - 1.351 to 1.678 ns
+     - 0.908 to 1.179 ns
    * - ``clk`` at the 17 SRAM clock pins
-     - 1.563 to 1.689 ns
-     - 0.999 to 1.097 ns
-     - 0.687 to 0.768 ns
+     - 1.512 to 1.713 ns
+     - 0.963 to 1.121 ns
+     - 0.661 to 0.785 ns
    * - ``ring_clk`` mean arrival
-     - 0.413 ns
-     - 0.264 ns
-     - 0.178 ns
+     - 0.392 ns
+     - 0.242 ns
+     - 0.158 ns
    * - ``ring_clk`` insertion, 74 registers
-     - 0.418 to 0.452 ns
-     - 0.263 to 0.295 ns
-     - 0.172 to 0.204 ns
+     - 0.374 to 0.441 ns
+     - 0.230 to 0.271 ns
+     - 0.150 to 0.178 ns
 
 Resets and test controls
 ------------------------
@@ -88,7 +90,7 @@ Each model is written in an OpenROAD session that loads only its own corner. Wit
 
 The models are written without the SDC's driving cells, so every arc starts from an ideal edge at the block's pins, and the chip's own drivers add to them. They keep the SDC's 5% early and late derates, so a chip flow that derates the block's arcs again counts them twice.
 
-The committed SDC sources sign-off's clock arrival procedures, which pick a reference register near the mean clock arrival. The SDC views are that SDC as read on the layout at all three corners and written out again, so they name the reference register and read without those procedures. ``make pin-timing`` reads each revision's views into OpenSTA alone with the kit's Liberty, one corner and mode a session: the netlist with the slow SPEF and the functional SDC for the worst setup path, and with the fast SPEF and each mode's SDC for the worst hold path. A session stops on any warning while reading and on any driver with a net that the SPEF leaves unannotated. Its worst slacks are in the generated tables under *Timing at the pins*. In run 23 they equal sign-off's recorded setup and hold slack of both revisions to the picosecond.
+The committed SDC sources sign-off's clock arrival procedures, which pick a reference register near the mean clock arrival. The SDC views are that SDC as read on the layout at all three corners and written out again, so they name the reference register and read without those procedures. ``make pin-timing`` reads each revision's views into OpenSTA alone with the kit's Liberty, one corner and mode a session: the netlist with the slow SPEF and the functional SDC for the worst setup path, and with the fast SPEF and each mode's SDC for the worst hold path. A session stops on any warning while reading and on any driver with a net that the SPEF leaves unannotated. Its worst slacks are in the generated tables under *Timing at the pins*. In run 25 they equal sign-off's recorded setup slack and functional hold slack of both revisions to the picosecond. The hold slack in shift mode at the fast corner reads +0.018 ns in the base and +0.019 ns in rev B, against +0.017 ns at sign-off in both, so the views are up to 2 ps optimistic there.
 
 Timing at the pins
 ~~~~~~~~~~~~~~~~~~
@@ -100,32 +102,35 @@ Timing at the pins
 Accumulator loop
 ~~~~~~~~~~~~~~~~
 
-The accumulator loop (the registered one-hot select, the AND-OR read, the 24-bit add, the saturation and the write-back into ``u_acc.entry_value``) holds the worst setup path of the block. ``make loop-report`` reports it from a final database with one corner a session, and ``LOOP_BUILD=build/revb`` points it at rev B. In run 23, for both revisions, the worst setup path into the entries runs from ``add_select[20]`` into ``u_acc.entry_value[1530]`` with +0.342 ns at the slow corner, the path from an entry round the loop back into the entries has +0.686 ns, and the worst hold path into the entries has +0.431 ns at the fast corner. The block's worst setup path is now elsewhere (+0.139 ns).
+The accumulator loop (the registered one-hot select, the AND-OR read, the 24-bit add, the saturation and the write-back into ``u_acc.entry_value``) must close in one cycle with no added register. ``make loop-report`` reports it from a final database with one corner a session, and ``LOOP_BUILD=build/revb`` points it at rev B. In run 25, for both revisions, the worst setup path into the entries runs from ``add_select[25]`` into ``u_acc.entry_value[717]`` with +0.202 ns at the slow corner, the path from an entry round the loop back into the entries has +0.689 ns, and the worst hold path into the entries has +0.453 ns at the fast corner. The block's worst setup path is elsewhere (+0.070 ns, into ``shared_product``).
 
 Revisions
 ---------
 
-Two revisions ship, the base and rev B, which is made by an ECO on the routed base. Both keep the cell name ``ebtrack``, so a chip reads the views of one of them only. ``ID`` reads 0xEB01 in the base and 0xEB02 in rev B, and software reads ``ID`` over the ring to tell which revision a chip carries. The rev B section gives that revision's own facts. The figures below are from run 23.
+Two revisions ship, the base and rev B, which is made by an ECO on the routed base. Both keep the cell name ``ebtrack``, so a chip reads the views of one of them only. ``ID`` reads 0xEB01 in the base and 0xEB02 in rev B, and software reads ``ID`` over the ring to tell which revision a chip carries. The rev B section gives that revision's own facts. The figures below are from run 25.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - figure, run 23
+   * - figure, run 25
      - base
      - rev B
    * - ``clk`` mean arrival, slow
-     - 2.299 ns
-     - 2.299 ns
+     - 2.321 ns
+     - 2.321 ns
    * - ``clk`` insertion, slow
-     - 2.134 to 2.627 ns
-     - 2.135 to 2.627 ns (6,284 registers)
+     - 2.138 to 2.634 ns
+     - 2.138 to 2.634 ns (6,284 registers)
    * - loop setup slack into the entries, slow
-     - +0.342 ns
-     - +0.342 ns
+     - +0.202 ns
+     - +0.202 ns
    * - loop hold slack into the entries, fast
-     - +0.431 ns
-     - +0.431 ns
+     - +0.453 ns
+     - +0.453 ns
+   * - power on the workload, typical
+     - 37.9 mW
+     - 38.0 mW
    * - slot b of the next snapshot may be written from lane entry
      - 527 for every slot
      - 121, 227, 317, 391, 449, 491, 517, 527 (the *Ready* table in :doc:`interface`)
@@ -195,4 +200,4 @@ Rev B adds eight registers, ``u_snap_in.u_ready.slot_free[0]`` to ``[7]``, one r
      - 74 flops
      - 74 flops
 
-At the snapshot pins only the paths into the ready flops change. At sign-off of runs 17 and 21 the worst of them, at the slow corner, had +0.365 ns in the base, from ``snap_valid``, and +0.562 ns in rev B, from ``snap_sos``. On our extraction of run 23 the ready decision has +0.266 ns from ``snap_valid`` in the base and +0.866 ns in rev B, and +0.320 ns and +0.715 ns from ``snap_sos``. ``snap_ready`` comes from the same pin flop in both.
+At the snapshot pins only the paths into the ready flops change. At sign-off of runs 17 and 21 the worst of them, at the slow corner, had +0.365 ns in the base, from ``snap_valid``, and +0.562 ns in rev B, from ``snap_sos``. On our extraction of run 25 the ready decision has +0.382 ns from ``snap_valid`` in the base and +0.932 ns in rev B, and +0.444 ns and +0.741 ns from ``snap_sos``. ``snap_ready`` comes from the same pin flop in both.

@@ -241,7 +241,7 @@ Scatter accumulate
 
 The conjugate term of entry (i, j) lands on y_j, chosen by the column index. At the end of a short row the same accumulator comes back in the next cycle: row 30 ends with the conjugate term into y_31, and row 31's sum is merged into y_31 straight after. So the read select, the 24-bit add, the saturation and the write-back form a loop of exactly one cycle, with the operand and a one-hot select registered in front of it. A row's sum is merged into y_i in the cycle that row i+1's diagonal entry would otherwise use, because a diagonal entry has no conjugate term.
 
-The loop's timing report is written for each revision from its final database, setup at the slow corner and hold at the fast corner, and kept with the runs as the accumulator loop excerpt. In run 20 the worst setup path into the entries comes from the select register ``add_select[20]`` with +0.342 ns, the path round the loop from an entry back into the entries has +0.686 ns, and the worst hold path into the entries has +0.431 ns at the fast corner. Rev B's ECO does not touch the loop, and its report gives the same figures.
+The loop's timing report is written for each revision from its final database, setup at the slow corner and hold at the fast corner, and kept with the runs as the accumulator loop excerpt. In run 25 the worst setup path into the entries comes from the select register ``add_select[25]`` with +0.202 ns, the path round the loop from an entry back into the entries has +0.689 ns, and the worst hold path into the entries has +0.453 ns at the fast corner. Rev B's ECO does not touch the loop, and its report gives the same figures.
 
 Clocks, resets and test mode
 ----------------------------
@@ -341,6 +341,8 @@ A leaf of eight registers switches about 50 fF, or 9.6 uW at 133 MHz and 1.2 V w
    * - total
      - 40.0 mW
      -
+
+Run 25 measured 37.9 mW in the base and 38.0 mW in rev B at sign-off: 7.7 mW in the clock network, 11.9 mW in the registers, 16.3 mW in the logic and its buffers and 2.1 mW in the SRAMs. The tree stage's estimate had been 35.9 mW, so the growth to sign-off was 2.0 mW.
 
 Floorplan
 ---------

@@ -171,7 +171,7 @@ From ``signoff run --only`` with the groups named below, on the bench of commit 
      - 24 of 24, each from three random starts and from all ones
      - all pass
 
-Run 20's sign-off, and run 23's with the ID checks, gave the same on the base and on rev B, whose configuration runs the twelve runs with ``+rev=b`` on the patched RTL: 12 of 12 runs, 100% of lines, 97.5% of branches in the base and 97.6% in rev B, 29 of 30 and 20 of 20 mutants caught, and 24 of 24 gate-level runs on each revision's synthesized and final netlists.
+Run 20's sign-off, and runs 23 and 25 with the ID checks, gave the same on the base and on rev B, whose configuration runs the twelve runs with ``+rev=b`` on the patched RTL: 12 of 12 runs, 100% of lines, 97.5% of branches in the base and 97.6% in rev B, 29 of 30 and 20 of 20 mutants caught, and 24 of 24 gate-level runs on each revision's synthesized and final netlists.
 
 ID in both revisions
 ~~~~~~~~~~~~~~~~~~~~
@@ -203,7 +203,7 @@ With the ID checks in the model and the bench (commit d0bcbe3) and the revised `
 
 The survivor is the ``ebt_normalize`` read enable in both revisions (see below). We also gave the checks two bad inputs in scratch copies. With the rev B RTL but ID left at 0xEB01, all twelve rev B runs fail on ID, eleven of them at the read after their test and ``ring`` at its first read, and ``revb-bench-base`` refuses that RTL as the base because no run fails on the ready rule. With the model and bench of commit 6d2af33, which expect 0xEB01 in both revisions, ``ring`` passes on the base RTL and ``revb-bench-base`` refuses the result because no run fails on ID.
 
-In run 23, sign-off's gate-level group ran the twelve ``+rev=b`` runs, each of which reads ID as 0xEB02, on rev B's synthesized and final netlists (24 of 24), and ``make revb-bench-base`` again saw ``ring`` fail on ID and the other eleven on the ready rule.
+In runs 23 and 25, sign-off's gate-level group ran the twelve ``+rev=b`` runs, each of which reads ID as 0xEB02, on rev B's synthesized and final netlists (24 of 24), and ``make revb-bench-base`` again saw ``ring`` fail on ID and the other eleven on the ready rule.
 
 The four-state reset simulation sends an ID read only as ring traffic and checks no data word, so it expects no ID value and needs no revision.
 

@@ -137,3 +137,147 @@ At the tree stage the step-down took 5,155 buffers, and the estimate fell to 35.
      - 35.86 mW
      - -0.894 ns
      - -0.175 ns
+
+Result of run 25
+----------------
+
+Run 25 is the release 1.2 run (``make signoff`` on a fresh clone of 66e672c, ``--record`` then ``--release``). Sign-off measured 37.904 mW in the base and 37.991 mW in rev B, against 44.915 and 45.015 mW in run 23, so each revision is 2.1 mW under the 40 mW limit. The estimate at the tree stage (35.86 mW) was 2.0 mW under the sign-off figure, about the growth that run 23 showed (2.2 mW). By class and by unit, from ``make power-breakdown`` in both runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - class (mW)
+     - base, run 23
+     - base, run 25
+     - rev B, run 23
+     - rev B, run 25
+   * - clock, local trees
+     - 5.728
+     - 3.565
+     - 5.730
+     - 3.568
+   * - clock, leaves
+     - 4.350
+     - 1.658
+     - 4.361
+     - 1.669
+   * - clock, balance pads
+     - 0.897
+     - 0.649
+     - 0.897
+     - 0.649
+   * - clock, trunk, branches, taps, SRAM branch, ring tree and dummy loads
+     - 1.515
+     - 1.451
+     - 1.516
+     - 1.451
+   * - clock gates
+     - 0.407
+     - 0.371
+     - 0.407
+     - 0.371
+   * - gated registers
+     - 9.977
+     - 9.881
+     - 9.953
+     - 9.857
+   * - free registers
+     - 1.992
+     - 1.969
+     - 2.018
+     - 1.994
+   * - repair buffers
+     - 10.885
+     - 9.283
+     - 10.934
+     - 9.320
+   * - datapath and control
+     - 6.884
+     - 6.801
+     - 6.918
+     - 6.833
+   * - hold and delay cells
+     - 0.185
+     - 0.181
+     - 0.185
+     - 0.182
+   * - SRAM macros
+     - 2.095
+     - 2.095
+     - 2.096
+     - 2.096
+   * - total
+     - 44.915
+     - 37.904
+     - 45.015
+     - 37.991
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - unit (mW)
+     - base, run 23
+     - base, run 25
+     - rev B, run 23
+     - rev B, run 25
+   * - clock network
+     - 12.898
+     - 7.694
+     - 12.911
+     - 7.708
+   * - top-level pipeline registers and bank transport
+     - 10.371
+     - 9.778
+     - 10.378
+     - 9.784
+   * - ``u_cov``
+     - 7.070
+     - 6.513
+     - 7.132
+     - 6.564
+   * - ``u_product``
+     - 2.883
+     - 2.729
+     - 2.899
+     - 2.746
+   * - ``u_norm``
+     - 2.706
+     - 2.494
+     - 2.717
+     - 2.504
+   * - ``u_acc``
+     - 2.349
+     - 2.357
+     - 2.308
+     - 2.315
+   * - eight bank ports
+     - 4.839
+     - 4.571
+     - 4.840
+     - 4.573
+   * - ``u_regs``
+     - 0.618
+     - 0.610
+     - 0.611
+     - 0.604
+   * - ``u_snap_in``
+     - 0.552
+     - 0.542
+     - 0.591
+     - 0.580
+   * - ``u_basis``, ring, sequencer, resets and cells that feed no register
+     - 0.629
+     - 0.611
+     - 0.629
+     - 0.612
+
+The clock network gave 5.2 mW, most of it in the leaves, whose ``buf_16`` became ``buf_2`` or ``buf_4``, and the stepped-down data buffers gave 1.6 mW. The registers, the logic and the SRAMs are nearly unchanged, as they should be with the same RTL and workload. The gating efficiency is the same in both runs (20.0% of the register clock pins toggle in a cycle).
+
+The smaller leaves cost slew and some setup. The worst clock pin slew at the typical corner rose from 86.8 ps to 144.0 ps in the base, against sign-off's 150 ps, and the base's setup slack at the slow corner fell from +0.139 ns to +0.070 ns, with hold at +0.017 ns (shift mode, fast corner) against +0.034 ns. The insertion delay is 2.138 to 2.634 ns against 2.134 to 2.627 ns.
+
+What was not checked
+--------------------
+
+The estimates at the tree stage carry run 23's activity on every pin that kept its name, and the tool's propagated activity on the new tree and repair cells, so they judge changes relative to each other and not the sign-off figure. Sign-off's activity comes from a simulation without cell delays, so glitch power is not counted in any figure here. The breakdown sorts clock cells by their names and loads and charges each logic cell to the nearest register that it feeds, so a cell shared by two units is counted once, in the nearer one. Gating the free registers of ``u_regs`` and holding the datapath operands still while a unit is idle were not tried, since the two flow fixes met the limit with 2.0 mW to spare without an RTL change.

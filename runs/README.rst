@@ -247,3 +247,23 @@ Each row is one run of the flow on the full design at 7.518 ns. Slack is setup a
      - 0
      - 1,122,990 (cells); rev B 1,124,173
      - :doc:`12-revb-id`
+   * - 24
+     - 46271e9, local tree stages sized to their load and the tool's power recovery after the tree
+     - detailed routing, stopped
+     - -0.572 (global route, after repair)
+     - -5.472
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - :doc:`13-power`
+   * - 25
+     - 66e672c; the release 1.2 run, with data buffers stepped down at the tree stage in place of the tool's recovery
+     - GDS, views and full sign-off of both revisions, ``--record`` then ``--release``
+     - +0.070 (sign-off); rev B +0.070
+     - 0
+     - +0.017
+     - 0
+     - 0
+     - 1,032,109 (cells); rev B 1,033,243
+     - :doc:`13-power`
