@@ -110,7 +110,7 @@ The plan was checked against the requirements before design work, working only f
    * - DR20
      - With run 23's measured logic power and the 2.2 mW it grew after the tree stage, the budget came to 42.1 mW.
      - minor
-     - The budget now uses the tree stage's estimate after stage sizing and the step-down of data buffers, plus the growth, with 1.4 mW of margin.
+     - The budget now uses the tree stage's estimate after stage sizing and the step-down of data buffers, plus the growth, with 1.9 mW of margin.
      - the sign-off power of run 25, 37.9 mW in the base and 38.0 mW in rev B
    * - DR21
      - The accumulator file's registers see a clock edge rarely only if it has a gate for each entry.

@@ -311,7 +311,7 @@ Power
 
 Power is limited to 40 mW on the sustained workload at the typical corner (1.20 V, 25 C), in each revision. The workload is the testbench run that offers snapshots back to back and sweeps four beams per block. The covariance lane runs every cycle, the product engine half of the cycles (eight products of 528 cycles in a block of 8,448), and the normalize unit and weight output in short bursts. The accumulator file has a gate for each entry and an entry is written about once in 30 cycles of a product, so its registers see a clock edge in about 1% of the cycles. Over all registers, 20% of the clock pins toggle in a cycle.
 
-A leaf of eight registers switches about 50 fF, or 9.6 uW at 133 MHz and 1.2 V while its gate is open (C V^2 f), and its buffer's internal energy comes on top. A ``buf_16`` leaf draws about three times the internal power of a ``buf_2``, and the upper stages of a tree switch at the rate of their busiest leaf. So the budget comes from the measured figures rather than from a count of leaves. The table gives the estimate at the tree stage with the workload's activity, and the growth from there to sign-off that run 23 showed (routing and the later repairs).
+A leaf of eight registers switches about 50 fF, or 9.6 uW at 133 MHz and 1.2 V while its gate is open (C V^2 f), and its buffer's internal energy comes on top. The upper stages of a tree switch at the rate of their busiest leaf, and the buffers' internal energy depends on their size and slew, so the budget comes from the measured figures rather than from a count of leaves. In run 23 the local trees and leaves, nearly all ``buf_16``, took 10.1 mW of the workload power. The table gives the estimate at the tree stage with the workload's activity, and the growth from there to sign-off that run 23 showed (routing and the later repairs).
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +327,7 @@ A leaf of eight registers switches about 50 fF, or 9.6 uW at 133 MHz and 1.2 V w
      - 11.7 mW
      - 6,350 flops, mostly the internal energy of their clock and data pins
    * - logic and buffers
-     - 15.1 mW
+     - 14.5 mW
      - the arithmetic, the read muxes and the buffers of the long bank nets, with the data buffers that have slack stepped down to ``buf_4``
    * - SRAMs
      - 2.1 mW
@@ -336,7 +336,7 @@ A leaf of eight registers switches about 50 fF, or 9.6 uW at 133 MHz and 1.2 V w
      - 2.2 mW
      - extraction after routing, and the repairs at global route and in the ECO rounds
    * - margin
-     - 1.4 mW
+     - 1.9 mW
      -
    * - total
      - 40.0 mW

@@ -8,7 +8,7 @@ The picture is the base's final database of run 25: set 0 banks in the north row
 
 ## Targets and results
 
-Both revisions are **signed off** at release 1.2, with the workload power under the specification's 40 mW in each. Run 25, the release run, is `make signoff` on a fresh clone of 66e672c with an empty `build/`: first with `SIGNOFF_FLAGS=--record`, then with `SIGNOFF_FLAGS=--release`, with no change of checkout in between. The `--record` pass ended `SIGNOFF PASS ebtrack` (29 checks passed) and `SIGNOFF PASS ebtrack_revb` (30 passed, the frozen check included), and RELEASE_VERDICT. Every one of the project's own checks passed on both. `signoff/pending` is empty. `runs/25-excerpts.txt` holds the verdict lines and the own checks as printed, and `runs/signoff.csv` the figures of the `--record` pass.
+Both revisions are **signed off** at release 1.2, with the workload power under the specification's 40 mW in each. Run 25, the release run, is `make signoff` on a fresh clone of 66e672c with an empty `build/`: first with `SIGNOFF_FLAGS=--record`, then with `SIGNOFF_FLAGS=--release`, with no change of checkout in between. The `--release` pass ended `SIGNOFF PASS ebtrack` (30 checks passed) and `SIGNOFF PASS ebtrack_revb` (31 passed, the frozen check included), in modes `func` and `shift` at the slow, typical and fast corners, with the power goal met in both, and `make signoff` exited 0 in both passes. Every one of the project's own checks passed on both. `signoff/pending` is empty. `runs/25-excerpts.txt` holds the verdict lines and the own checks as printed, and `runs/signoff.csv` the figures of the `--record` pass.
 
 Every figure below is from run 25. The RTL, the testbench and the constraints are release 1.1's. The flow now sizes each stage of the clock tree's local trees to its load and steps down the data buffers that have slack, which took the workload power from 44.9 to 37.9 mW. The records are `runs/10-closure.rst` (base), `runs/11-revb-eco.rst` and `runs/12-revb-id.rst` (rev B) and `runs/13-power.rst` (power).
 
