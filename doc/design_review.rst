@@ -73,7 +73,7 @@ The plan was checked against the requirements before design work, working only f
      - The clock pin slew limit is sign-off's, 150 ps at the typical corner, and the SDC sets no clock-path limit of its own. The tree stage's estimate at typical is at most 0.129 ns (42 of 6,367 pins over 0.12 ns), and run 23's routed tree read 13% under its own estimate (86.8 ps against 99.4 ps). Sizing to 0.13 ns at slow would give back much of the saving.
      - sign-off's ``clocks`` check in both revisions of run 25, which passed with 144.0 ps at typical
    * - DR13
-     - A clock gate has one drive strength, and the stages behind it may grow to ``buf_8`` or larger, with no rule on the slew at the gate's output. In the first sizing attempt a ``buf_16`` behind a snapshot slot gate slowed the gate's output to 0.275 ns at slow.
+     - A clock gate has one drive strength, and the stages behind it may grow to ``buf_8`` or larger, with no rule on the slew at the gate's output. In the second sizing attempt a ``buf_16`` behind a snapshot slot gate slowed the gate's output to 0.275 ns at slow.
      - serious
      - A stage that a gate drives stops at ``buf_8``. The worst gate output slew at the tree stage is then 0.102 ns at typical. The pad cells drive a single pin each.
      - sign-off's ``electrical`` check (Liberty slew at every corner and mode) and ``clocks`` check in both revisions of run 25, which passed

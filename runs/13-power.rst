@@ -76,7 +76,7 @@ Both fixes were judged at the tree stage, on the tree stage's placement parasiti
 Attempts at the tree stage
 --------------------------
 
-The first sizing let every stage start from ``buf_2``. The estimate fell by 5.8 mW, but the gated trees of band N came out 0.23 ns later, and the latest register reached 2.875 ns at the slow corner against 2.647 ns in run 23:
+The first sizing let every stage start from ``buf_2`` (its power was not estimated). The gated trees of band N came out 0.23 ns later, and the latest register reached 2.875 ns at the slow corner against 2.647 ns in run 23:
 
 .. code-block:: none
 
