@@ -26,7 +26,7 @@ $(STAMPS)/%.sha256: % FORCE
 .PHONY: FORCE
 FORCE:
 
-.PHONY: all synth floorplan scan pdn place stitch repair dpl ci-flow early check-floorplan check-bad-case image clean
+.PHONY: all synth floorplan scan pdn place spares stitch repair dpl ci-flow early check-floorplan check-bad-case image clean
 
 all: dpl
 
@@ -36,6 +36,7 @@ floorplan: $(BUILD)/floorplan.odb
 scan: $(BUILD)/scan.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
+spares: $(BUILD)/spares.odb
 stitch: $(BUILD)/stitch.odb
 repair: $(BUILD)/repair.odb
 dpl: $(BUILD)/dpl.odb
@@ -59,7 +60,10 @@ $(BUILD)/pdn.odb: $(BUILD)/scan.odb $(call sources,flow/pdn.tcl $(SETTINGS))
 $(BUILD)/place.odb: $(BUILD)/pdn.odb $(call sources,flow/place.tcl $(SETTINGS) $(SDC))
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
 
-$(BUILD)/stitch.odb: $(BUILD)/place.odb $(call sources,flow/stitch.tcl flow/scan_trace.tcl $(SETTINGS))
+$(BUILD)/spares.odb: $(BUILD)/place.odb $(call sources,flow/spares.tcl flow/spare_plan.tcl $(SETTINGS))
+	$(OPENROAD) flow/spares.tcl 2>&1 | tee $(LOGS)/spares.log
+
+$(BUILD)/stitch.odb: $(BUILD)/spares.odb $(call sources,flow/stitch.tcl flow/scan_trace.tcl $(SETTINGS))
 	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(LOGS)/stitch.log
 
 $(BUILD)/repair.odb: $(BUILD)/stitch.odb $(call sources,flow/repair.tcl $(SETTINGS) $(SDC))
@@ -77,12 +81,16 @@ early: $(BUILD)/stitch.odb
 check-floorplan: $(BUILD)/stitch.odb scripts/check_floorplan.tcl scripts/check_chains.tcl
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
-# The check must refuse the deliberately bad floorplan.
-check-bad-case: $(BUILD)/stitch.odb tests/cases/bad_floorplan.tcl
+# The check must refuse the deliberately bad floorplan, and spares away from their plan.
+check-bad-case: $(BUILD)/stitch.odb tests/cases/bad_floorplan.tcl tests/cases/bad_spares.tcl
 	@if CHECK_CASE=tests/cases/bad_floorplan.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_bad_case.log 2>&1; then \
 	  echo "check_floorplan passed the bad case"; exit 1; \
 	fi
 	@grep "^FAIL" $(LOGS)/check_bad_case.log
+	@if CHECK_CASE=tests/cases/bad_spares.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_bad_spares.log 2>&1; then \
+	  echo "check_floorplan passed the bad spares"; exit 1; \
+	fi
+	@grep "^FAIL spare_cells" $(LOGS)/check_bad_spares.log
 
 # Layout picture for the README
 image: $(BUILD)/final.odb scripts/layout_image.tcl

@@ -134,11 +134,12 @@ foreach iterm $sram_pins {
 puts "Clock: [llength $sram_pins] SRAM clock pins set aside"
 
 # Snapshot ready registers
-# The ready leaves must keep two of their eight sinks free for the rev B change, so these registers
-# also wait outside the tree and get leaves of their own, cloned from their neighbours.
+# These registers and the spare flops of the ready cluster wait outside the tree and get leaves of their own,
+# cloned from their neighbours, so that rev B's release flags are spare flops that these leaves already clock.
 set ready_insts {}
 foreach inst [$block getInsts] {
-  if {[string match *u_snap_in.u_ready.* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {([string match *u_snap_in.u_ready.* [$inst getName]] || [string match spare_ready_* [$inst getName]])
+      && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     lappend ready_insts $inst
   }
 }
@@ -158,7 +159,12 @@ foreach iterm [[[[$driver getInst] findITerm D] getNet] getITerms] {
     lappend ready_insts [$iterm getInst]
   }
 }
-set ready_insts [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $ready_insts]
+# The ready registers come first and the spares after them, so that the two ready flops share a leaf.
+set ready_insts [lsort -unique -command {apply {{a b} {
+  set spare_a [string match spare_* [$a getName]]
+  set spare_b [string match spare_* [$b getName]]
+  expr {$spare_a != $spare_b ? $spare_a - $spare_b : [string compare [$a getName] [$b getName]]}
+}}} $ready_insts]
 if {[llength $ready_insts] == 0} {
   error "Clock: no snapshot ready registers found"
 }
@@ -471,7 +477,7 @@ while {[llength $remaining] > 0} {
   }
   set model [lindex [lsort -integer -index 0 $ranked] 0 1]
   set parent [[$model findITerm A] getNet]
-  # Rev B adds up to five registers to each ready leaf, with the tree frozen, so a ready leaf is at least a buf_4.
+  # Rev B's release flags on the ready leaves' spare flops start to toggle, so a ready leaf is at least a buf_4.
   set cell [[$model getMaster] getName]
   if {[lsearch -exact $stage_sizes $cell] < 1} { set cell [lindex $stage_sizes 1] }
   set leaf [add_buffer clock_ready_leaf_$group_index $cell [um $x] [um $y] $parent]
@@ -720,6 +726,25 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
 }
+
+# Ready leaves at the mean
+# The ready leaves copy a neighbour, and in the first tree with the spares their registers saw the clock
+# 0.3 ns before the mean register. Rev B's ready logic, made from strength-1 spares, then missed setup into
+# the ready flops by 0.057 ns, while every path that they launch had over 1.4 ns to spare. So each ready leaf
+# whose registers are more than 0.15 ns early takes a pad that brings them to about 0.05 ns before the mean,
+# inside the 0.3 ns that the port registers may differ from it.
+set times [register_latencies]
+set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+foreach leaf [lmap inst [$block getInsts] { expr {[string match clock_ready_leaf_* [$inst getName]] ? $inst : [continue]} }] {
+  set arrivals [lmap iterm [[output_net $leaf] getITerms] {
+    expr {[dict exists $times [$iterm getInst]] ? [dict get $times [$iterm getInst]] : [continue]}
+  }]
+  set early [expr {$mean - 0.05 - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  if {$early < 0.15} continue
+  pad_pin [$leaf findITerm A] $early
+  puts [format "Clock: ready leaf %s %.3f ns before the mean, padded" [$leaf getName] [expr {$early + 0.05}]]
+}
+estimate_parasitics -placement
 
 proc sram_latency {} {
   set times {}

@@ -1,7 +1,7 @@
 # Scan chains stitched by placement
 source flow/settings.tcl
 source flow/libraries.tcl
-read_db $build_dir/place.odb
+read_db $build_dir/spares.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

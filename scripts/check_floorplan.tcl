@@ -1,5 +1,6 @@
 # Holds the placed design and the flow settings to the floorplan and scan targets
 source flow/settings.tcl
+source flow/spare_plan.tcl
 read_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/stitch.odb"}]
 if {[info exists ::env(CHECK_CASE)]} {
   source $::env(CHECK_CASE)
@@ -168,6 +169,107 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict [expr {$top_metal2 == 0}] top_metal2 "$top_metal2 shapes on TopMetal2"
+
+# Spare cells
+# Counts by master against the plan, each cluster about its registers, each grid group at its node, and every
+# spare input tied.
+set spares [dict create]
+set counts [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(ready|regs|grid_(\d+)_(\d+))_} [$inst getName]] || [string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  dict lappend spares [lindex [regexp -inline {^spare_(ready|regs|grid_\d+_\d+)_} [$inst getName]] 1] $inst
+}
+proc centre_of {insts} {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+proc farthest {insts x y} {
+  set far 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    foreach corner_x [list [$box xMin] [$box xMax]] corner_y [list [$box yMin] [$box yMax]] {
+      set far [expr {max($far, abs($corner_x - $x), abs($corner_y - $y))}]
+    }
+  }
+  return [um $far]
+}
+set ready_regs [lmap inst [$block getInsts] {
+  expr {[string match {u_snap_in.u_ready.*} [$inst getName]] && ![string match spare_* [$inst getName]]
+        || [string match {*ready$_DFF*} [$inst getName]] ? $inst : [continue]}
+}]
+set read_regs [lmap name {{ack_data\[0\]$_DFFE_PP_} {ack_data\[1\]$_DFFE_PP_}} { $block findInst $name }]
+set wrong {}
+foreach {cluster anchors} [list ready $ready_regs regs $read_regs] {
+  set insts [expr {[dict exists $spares $cluster] ? [dict get $spares $cluster] : {}}]
+  set found [dict create]
+  foreach inst $insts { dict incr found [[$inst getMaster] getName] }
+  dict for {name count} [dict get $spare_clusters $cluster] {
+    set seen [expr {[dict exists $found $name] ? [dict get $found $name] : 0}]
+    if {$seen != $count} { lappend wrong "$cluster has $seen $name, plan $count" }
+  }
+  if {[llength $insts] == 0 || [llength $anchors] == 0 || "NULL" in $anchors} {
+    lappend wrong "$cluster cluster or its registers missing"
+    continue
+  }
+  set reach [farthest $insts {*}[centre_of $anchors]]
+  if {$reach > $spare_cluster_reach} {
+    lappend wrong [format "%s cluster reaches %.1f um from its registers, plan %.0f" $cluster $reach $spare_cluster_reach]
+  }
+  puts [format "INFO spare_cluster %s: %d cells within %.1f um of its %d registers" $cluster [llength $insts] $reach [llength $anchors]]
+}
+
+set pitch [expr {round($spare_grid_pitch * $dbu)}]
+set expected_nodes 0
+set reach [expr {round(20.0 * $dbu)}]
+for {set column 0} {[set x [expr {[$core xMin] + $pitch / 2 + $column * $pitch}]] < [$core xMax]} {incr column} {
+  for {set line 0} {[set y [expr {[$core yMin] + $pitch / 2 + $line * $pitch}]] < [$core yMax]} {incr line} {
+    set clear 1
+    foreach macro $macros {
+      set box [$macro getBBox]
+      if {$x + $reach > [$box xMin] - $margin && $x - $reach < [$box xMax] + $margin &&
+          $y + $reach > [$box yMin] - $margin && $y - $reach < [$box yMax] + $margin} { set clear 0 }
+    }
+    if {!$clear} continue
+    incr expected_nodes
+    set key grid_${column}_$line
+    set insts [expr {[dict exists $spares $key] ? [dict get $spares $key] : {}}]
+    set masters [lsort [lmap inst $insts { [$inst getMaster] getName }]]
+    set planned [lsort [concat $spare_grid_group {*}[lindex $spare_grid_alternate [expr {($column + $line) % 2}]]]]
+    if {$masters ne $planned} {
+      lappend wrong "node $column,$line holds [llength $insts] cells, not its group"
+    } elseif {[farthest $insts $x $y] > $spare_node_reach} {
+      lappend wrong [format "node %d,%d reaches %.1f um from its point" $column $line [farthest $insts $x $y]]
+    }
+  }
+}
+set grid_nodes [llength [lmap key [dict keys $spares] { expr {[string match grid_* $key] ? 1 : [continue]} }]]
+if {$grid_nodes != $expected_nodes} { lappend wrong "$grid_nodes grid nodes, plan $expected_nodes" }
+
+set untied 0
+set touchable 0
+dict for {key insts} $spares {
+  foreach inst $insts {
+    set flop [string match sg13g2_sdf* [[$inst getMaster] getName]]
+    if {!$flop && ![$inst isDoNotTouch]} { incr touchable }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SCD SCE RESET_B}} continue
+      set net [$iterm getNet]
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL" || ![string match sg13g2_tielo [[[$driver getInst] getMaster] getName]]} { incr untied }
+    }
+  }
+}
+if {$untied > 0} { lappend wrong "$untied spare inputs not tied low" }
+if {$touchable > 0} { lappend wrong "$touchable spare gates not dont_touch" }
+set total [tcl::mathop::+ {*}[lmap insts [dict values $spares] { llength $insts }]]
+verdict [expr {[llength $wrong] == 0}] spare_cells \
+  "$total spares, $grid_nodes grid nodes at [format %.0f $spare_grid_pitch] um[expr {[llength $wrong] ? ", [join [lrange $wrong 0 4] {, }]" : ""}]"
 
 # Scan
 set plain 0
