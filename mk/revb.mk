@@ -104,7 +104,23 @@ revb-eco: $(REVB)/final.gds
 $(REVB)/cones.tcl: $(REVB)/synth.v $(REVB)/netlist_diff.txt $(call revb_base,synth.v) $(call revb_sources,scripts/revb_cones.py)
 	python3 scripts/revb_cones.py $(REVB)/synth.v $(REVB)/netlist_diff.txt $@ --base $(BUILD)/synth.v 2>&1 | tee $(REVB_LOGS)/cones.log
 
-$(REVB)/eco.odb: $(REVB)/cones.tcl $(call revb_base,final.odb eco2.spef scan_chains.txt) \
+# The cones mapped onto the spare masters alone, with a proof that each register's next value is unchanged
+REVB_SPARE_MASTERS := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1
+
+$(REVB)/cones_spares.tcl: $(REVB)/cones.tcl $(call revb_sources,scripts/revb_spare_map.py)
+	python3 scripts/revb_spare_map.py $(REVB)/cones.tcl $@ --masters $(REVB_SPARE_MASTERS) \
+	  --report $(REVB)/spare_map.txt --work $(REVB)/spare_map 2>&1 | tee $(REVB_LOGS)/spare_map.log
+
+# The proof must refuse a mapping with two gate inputs exchanged.
+.PHONY: revb-spare-map-bad
+revb-spare-map-bad: $(REVB)/cones.tcl scripts/revb_spare_map.py | $(REVB_LOGS)
+	@if python3 scripts/revb_spare_map.py $(REVB)/cones.tcl $(REVB)/cones_spares_bad.tcl --masters $(REVB_SPARE_MASTERS) \
+	    --bad-case > $(REVB_LOGS)/spare_map_bad.log 2>&1; then \
+	  echo "revb_spare_map passed the exchanged inputs"; exit 1; \
+	fi
+	@grep "^FAIL spare_map" $(REVB_LOGS)/spare_map_bad.log
+
+$(REVB)/eco.odb: $(REVB)/cones_spares.tcl $(call revb_base,final.odb eco2.spef scan_chains.txt) \
     $(call revb_sources,flow/eco_revb.tcl $(SETTINGS) $(SDC))
 	BUILD_DIR=$(REVB) $(OPENROAD) flow/eco_revb.tcl 2>&1 | tee $(REVB_LOGS)/eco.log
 
@@ -135,8 +151,24 @@ $(REVB)/final.gds: $(REVB)/final.odb $(REVB)/timing.txt $(call revb_sources,flow
 # Sign-off of rev B
 # The project's own checks run on the rev B layout, then the sign-off command. Every check runs, and any failure
 # fails the target. The reset simulation runs on the patched RTL and on the rev B netlist.
-.PHONY: revb-check-scan revb-check-xstate revb-check-xstate-rtl revb-check-insertion revb-check-tm2
-REVB_OWN_CHECKS := revb-check-scan revb-check-xstate revb-check-xstate-rtl revb-check-insertion revb-check-tm2
+.PHONY: revb-check-scan revb-check-xstate revb-check-xstate-rtl revb-check-insertion revb-check-tm2 revb-mask-diff revb-mask-diff-bad
+REVB_OWN_CHECKS := revb-check-scan revb-check-xstate revb-check-xstate-rtl revb-check-insertion revb-check-tm2 \
+  revb-mask-diff revb-mask-diff-bad
+
+# Masks that a rev B respin changes: the two GDS files may differ only on the metal and via layers up to Metal5.
+REVB_MASKS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+
+revb-mask-diff: $(REVB)/final.gds $(BUILD)/final.gds scripts/mask_diff.py | $(REVB_LOGS)
+	python3 scripts/mask_diff.py $(BUILD)/final.gds $(REVB)/final.gds --allow $(REVB_MASKS) \
+	  --report $(REVB)/mask_diff.txt 2>&1 | tee $(REVB_LOGS)/mask_diff.log
+
+# The check must refuse the same pair with Metal2 to Metal5 left out of the allowed layers.
+revb-mask-diff-bad: $(REVB)/final.gds $(BUILD)/final.gds scripts/mask_diff.py | $(REVB_LOGS)
+	@if python3 scripts/mask_diff.py $(BUILD)/final.gds $(REVB)/final.gds --allow Metal1 Via1 \
+	    > $(REVB_LOGS)/mask_diff_bad.log 2>&1; then \
+	  echo "mask_diff passed with only Metal1 and Via1 allowed"; exit 1; \
+	fi
+	@grep "^FAIL mask_diff" $(REVB_LOGS)/mask_diff_bad.log
 
 revb-check-scan: $(REVB)/final.odb scripts/scan_flush.py scripts/scan_flush_tb.sv | $(REVB_LOGS)
 	python3 scripts/scan_flush.py $(REVB)/final.odb $(REVB)/scan_chains.txt --work $(REVB)/scan_flush \
@@ -159,6 +191,6 @@ revb-check-tm2: $(REVB)/final.gds scripts/check_tm2.py | $(REVB_LOGS)
 
 signoff-revb: $(REVB)/final.gds
 	@status=0; \
-	$(MAKE) -k revb-bench revb-bench-base revb-diff revb-diff-bad $(REVB_OWN_CHECKS) || status=1; \
+	$(MAKE) -k revb-bench revb-bench-base revb-diff revb-diff-bad revb-spare-map-bad $(REVB_OWN_CHECKS) || status=1; \
 	signoff run signoff/ebtrack_revb.toml --out build/signoff/ebtrack_revb -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(REVB_LOGS)/signoff.log || status=1; \
 	exit $$status

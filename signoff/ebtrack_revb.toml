@@ -66,13 +66,14 @@ reason = "the register block loads the answer before it toggles the acknowledge,
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/ebt_sram_2p_model.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
-# The ECO keeps the base's ports, pin shapes and order, outline and clock tree. The release flags are new
-# sinks on the two ready leaves, which were built with free sinks for them.
+# The ECO is a metal-only change: the base's cells and fill stay as they are, and only wires and vias up to
+# Metal5 change. The release flags are spare flops that the ready leaves already clock, so the tree and its
+# sinks are the base's.
 [frozen]
 start = "build/ebtrack/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_snap_in.u_ready.slot_free*"]
-reason = "the rev B release flags are new registers, clocked from the ready leaves clock_ready_leaf_0 and clock_ready_leaf_1"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "rev B is made from the base's spare cells, so a respin changes only the metal and via masks from Metal1 to Metal5"
 
 # ECO size
 [[goal]]
