@@ -255,7 +255,7 @@ Clock tree
 
 ``clk`` enters at the south end of the spine. A trunk of four ``sg13g2_buf_16`` stages climbs the spine, with a node at each band row and one at mid-height, and each band row node sends a branch west and east along its band, with a ``buf_16`` repeater in every segment of up to 400 um. Each trunk or branch buffer is a tap for the sinks nearest to it, with one ``sg13g2_buf_8`` tap buffer for its free registers and one for its clock gates. Below each tap and each clock gate the tree builder makes a local tree whose leaves hold at most eight sinks within 100 um, since the kit's Liberty limits fanout to 8 on clock nets too. The taps and gates are then padded with delay cells until the mean arrival of each group of registers is within 0.1 ns of the latest tap's (at most 2.50 ns), so that no register passes 2.7 ns at the slow corner. The SRAM clock pins hang on a separate branch that is padded to lead the mean register arrival by about 0.5 ns, and ``ring_clk`` has a small tree of its own.
 
-Each stage of the local trees is sized to its load. A leaf starts from ``sg13g2_buf_2`` and a stage above the leaves from ``buf_8``, and a stage steps up one size at a time while the slew at any pin it drives exceeds 0.20 ns at the slow corner. A stage driven by a clock gate stops at ``buf_8``, because the gate has a single drive strength and a larger load would delay its registers. The two ready leaves keep room for the registers that rev B adds, so each is at least a ``buf_4``. The slew limit on clock pins is 150 ps at the typical corner. With 0.20 ns at slow the estimate at the tree stage is at most 0.129 ns at typical, and run 23's routed tree read 13% under its estimate. The tree builder's own choice was ``buf_16`` for nearly every stage, which met slew with a wide margin and took a fifth of the workload power.
+Each stage of the local trees is sized to its load. A leaf starts from ``sg13g2_buf_2`` and a stage above the leaves from ``buf_8``, and a stage steps up one size at a time while the slew at any pin it drives exceeds 0.20 ns at the slow corner. A stage driven by a clock gate stops at ``buf_8``, because the gate has a single drive strength and a larger load would delay its registers. The ready registers and the ready cluster's spare flops get leaves of their own, at most five sinks each and at least a ``buf_4``, with the ready registers first so that the two ready flops share a leaf (*Spare cells*). The slew limit on clock pins is 150 ps at the typical corner. With 0.20 ns at slow the estimate at the tree stage is at most 0.129 ns at typical, and run 23's routed tree read 13% under its estimate. The tree builder's own choice was ``buf_16`` for nearly every stage, which met slew with a wide margin and took a fifth of the workload power.
 
 Scan is full, with eight core chains of at most 800 flops and one ring chain, each within one clock domain and stitched by placement. The chains are inserted in the flow, and the scan ports are declared in the RTL with ``scan_out`` tied low until then. The flow drives each ``scan_out`` through an AND with ``scan_mode``, so the port stays low in functional mode.
 
@@ -376,4 +376,83 @@ Every bank's pins face a logic band, and each band is bordered by the four banks
 Rev B
 -----
 
-Rev B changes only when ``snap_ready`` rises: beat b of the next snapshot may be taken once the lane has reached the last entry of row 4b+3 of the current one, as the table under *Ready* in :doc:`interface` gives. The base keeps a rows-issued count in a register beside the ready logic, so rev B adds one compare and a few flops there and changes only the shared next value of the two ready flops. The buffer already tracks which snapshot each beat slot holds, so both revisions use it unchanged. The change is made as an ECO on the routed base database.
+Rev B changes only when ``snap_ready`` rises: beat b of the next snapshot may be taken once the lane has reached the last entry of row 4b+3 of the current one, as the table under *Ready* in :doc:`interface` gives. The base keeps a rows-issued count in a register beside the ready logic, so rev B adds one compare and a few flops there and changes only the shared next value of the two ready flops. The buffer already tracks which snapshot each beat slot holds, so both revisions use it unchanged.
+
+The owner of the channelizer has not yet accepted the overlapped handshake, and the answer may come after the base's masks are made. Rev B is therefore built as a metal-only change on the routed base database: the base carries spare cells, and rev B takes its gates and flops from them, so a respin changes only the metal and via masks up to Metal5. No cell is added, removed, moved or resized, and the filler cells stay as they are. The block has no metal fill of its own.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares stand in two clusters, one by the ready registers (the registers of ``u_snap_in.u_ready``, an ``ebt_snap_ready``, and the two ready flops) and one by bits 0 and 1 of the read data register ``ack_data`` of ``u_regs``, and in a grid over the rest of the standard cell area. They are inserted right after global placement, before the scan chains are stitched, at places computed from the placed registers and the SRAM keep-outs (``flow/spares.tcl``). Each stands on a legal site with its placement held, so detailed placement moves the logic around them.
+
+*Masters.* Rev B's cones, mapped onto a small set of masters, need only inverters, ``nand2``, ``nor2``, ``a21oi``, ``o21ai``, ``mux2`` and ``xor2``, all of strength 1. The release flags are eight flops with an asynchronous reset, which are ``sg13g2_sdfrbpq_1`` once scan is in, like every register of the block. ``buf_2`` and ``dlygate4sd3_1`` serve a net over the fanout limit and a hold miss. A general fix elsewhere needs the same small gates, a flop now and then and a ``mux2`` for a changed select.
+
+*Counts.* Mapped onto these masters, rev B's cones take 136 gates: 49 ``nand2``, 25 ``a21oi``, 24 inverters, 22 ``nor2``, 14 ``o21ai`` and 2 ``xor2`` (``scripts/revb_spare_map.py`` on run 25's cones). Of these, 102 form the ready flops' next value and the release flags, and 34 the two read data bits that ID changes, since the cone of each bit is rebuilt from the registers that the read mux selects. Each cluster holds about 1.5 times its cone's need in each master, with 12 flops for the 8 flags, and a few cells of the masters that its cone does not use. The table gives the counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 10 10 46
+
+   * - master
+     - ready
+     - regs
+     - grid node
+     - use
+   * - ``sg13g2_inv_1``
+     - 32
+     - 6
+     - 1
+     - inversion, and the fix that most often comes
+   * - ``sg13g2_nand2_1``
+     - 48
+     - 28
+     - 1
+     - general logic
+   * - ``sg13g2_nor2_1``
+     - 28
+     - 6
+     - 1
+     - general logic
+   * - ``sg13g2_a21oi_1``
+     - 26
+     - 12
+     - 1
+     - AND-OR
+   * - ``sg13g2_o21ai_1``
+     - 20
+     - 4
+     - 1
+     - OR-AND
+   * - ``sg13g2_mux2_1``
+     - 4
+     - 2
+     - every other node
+     - selects
+   * - ``sg13g2_xor2_1``
+     - 6
+     - 2
+     -
+     - the row and column compares
+   * - ``sg13g2_buf_2``
+     - 8
+     - 4
+     - every other node
+     - a net over the fanout limit of 8
+   * - ``sg13g2_dlygate4sd3_1``
+     - 8
+     - 4
+     - every other node
+     - hold
+   * - ``sg13g2_sdfrbpq_1``
+     - 12
+     - 2
+     - every other node
+     - the release flags, and registers of later fixes
+
+*Grid pitch.* A fix wires a spare into a path, so the path gains up to twice the distance to the nearest spare in wire, driven by strength-1 gates. At the slow corner a ``nand2_1`` adds 4.3 ps per fF, and the wire has 0.173 fF per um, or 0.194 fF per um with the slow corner's factor of 1.12, so each um of detour costs about 0.83 ps. In a square grid of pitch p no point is farther than p from a node (Manhattan), so a fix adds at most 2p x 0.83 ps. With p = 170 um that is 0.28 ns on top of the spare's own delay, which a path with 0.5 ns of slack can absorb, and a node holds five gates and two more cells, so the grid comes to about 1% of the logic cells. Nodes alternate in a checkerboard between a scan flop with a ``buf_2`` and a ``mux2`` with a ``dlygate4sd3_1``, so these masters are within 2p of any point. A fix on a path with less slack, such as the accumulator loop, has to use spares that happen to lie closer. A node whose group would come within 20 um of an SRAM, or 20 um of its halo, is dropped, so no spare sits in a keep-out. Each group must stand within 30 um of its node, since the rows between the north SRAMs and the basis RAM are short. Each cluster must lie within 60 um of the mean place of its registers.
+
+*Connections.* Every spare input is tied low through a ``sg13g2_tielo`` of at most 8 loads, the kit's fanout limit, and the outputs are left open. The spare flops keep their clock on ``clk``, and the tree builder gives them sinks like any register. The ready cluster's flops get no leaf of their own. They join the ready registers on the ready leaves, which now hold 19 sinks on four leaves of five or less, so the release flags are sinks of those leaves before rev B and rev B adds no sink. Their reset is the ready registers' reset, which the flags need, and every other spare flop's reset is tied high. All spare flops are stitched into the chains by placement like the others, with their data inputs tied low, so rev B changes no chain. The spare gates are ``dont_touch``, so no repair resizes or removes them. The flops are left free, since the tree builder stops on a ``dont_touch`` flop and the hold repair must put buffers in front of their scan inputs, which it cannot do on a ``dont_touch`` cell.
+
+*Cost.* The grid has 74 nodes with 518 cells, and the clusters 192 and 70 cells, 780 spares in all, with 252 tie cells. Together they add 11,596 um2, 1.1% of the cell area of run 25 and 0.4 points of utilization. Their leakage at the typical corner is about 0.12 uW. Their inputs never toggle, so their power is that of the 51 spare flops' clock pins and of the leaves that clock them. A free-running flop that holds its value takes about 5.2 uW at the workload (run 23's 116 free registers of ``u_regs`` took 0.6 mW), so the spare flops take about 0.27 mW. Their leaves and the wire to the 37 lone grid flops may bring that to about 0.5 mW, against the 2.0 mW left under 40 mW in rev B in run 25. The stitching cuts the core flops into eight equal chains, so each grows from 785 to 790 or 791 flops, under the limit of 800. The clusters take half of the sites within about 40 um of the ready registers, where the ready decision's logic also stands, so the margins on that path are judged again after the base is rebuilt.
+
+Rev B's ECO maps the changed and new registers' cones onto the spare masters, assigns each gate to the free spare of its master nearest to the cells it connects to, unties those spares and routes the changed nets (*Rev B* in :doc:`integration`).
