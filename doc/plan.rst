@@ -255,7 +255,7 @@ Clock tree
 
 ``clk`` enters at the south end of the spine. A trunk of four ``sg13g2_buf_16`` stages climbs the spine, with a node at each band row and one at mid-height, and each band row node sends a branch west and east along its band, with a ``buf_16`` repeater in every segment of up to 400 um. Each trunk or branch buffer is a tap for the sinks nearest to it, with one ``sg13g2_buf_8`` tap buffer for its free registers and one for its clock gates. Below each tap and each clock gate the tree builder makes a local tree whose leaves hold at most eight sinks within 100 um, since the kit's Liberty limits fanout to 8 on clock nets too. The taps and gates are then padded with delay cells until the mean arrival of each group of registers is within 0.1 ns of the latest tap's (at most 2.50 ns), so that no register passes 2.7 ns at the slow corner. The SRAM clock pins hang on a separate branch that is padded to lead the mean register arrival by about 0.5 ns, and ``ring_clk`` has a small tree of its own.
 
-Each stage of the local trees is sized to its load. A leaf starts from ``sg13g2_buf_2`` and a stage above the leaves from ``buf_8``, and a stage steps up one size at a time while the slew at any pin it drives exceeds 0.20 ns at the slow corner. A stage driven by a clock gate stops at ``buf_8``, because the gate has a single drive strength and a larger load would delay its registers. The ready registers and the ready cluster's spare flops get leaves of their own, at most five sinks each and at least a ``buf_4``, with the ready registers first so that the two ready flops share a leaf (*Spare cells*). The slew limit on clock pins is 150 ps at the typical corner. With 0.20 ns at slow the estimate at the tree stage is at most 0.129 ns at typical, and run 23's routed tree read 13% under its estimate. The tree builder's own choice was ``buf_16`` for nearly every stage, which met slew with a wide margin and took a fifth of the workload power.
+Each stage of the local trees is sized to its load. A leaf starts from ``sg13g2_buf_2`` and a stage above the leaves from ``buf_8``, and a stage steps up one size at a time while the slew at any pin it drives exceeds 0.20 ns at the slow corner. A stage driven by a clock gate stops at ``buf_8``, because the gate has a single drive strength and a larger load would delay its registers. The ready registers and the ready cluster's spare flops get leaves of their own, at most five sinks each and at least a ``buf_4``, with the ready registers first so that the two ready flops share a leaf (*Spare cells*). Each ready leaf then takes a pad of about 0.14 ns. Rev B's ready logic is made from strength-1 spares and needs the time, while the paths that the ready flops launch have over 1.4 ns to spare, and the ready flops stay well within 0.3 ns of the mean arrival. The slew limit on clock pins is 150 ps at the typical corner. With 0.20 ns at slow the estimate at the tree stage is at most 0.129 ns at typical, and run 23's routed tree read 13% under its estimate. The tree builder's own choice was ``buf_16`` for nearly every stage, which met slew with a wide margin and took a fifth of the workload power.
 
 Scan is full, with eight core chains of at most 800 flops and one ring chain, each within one clock domain and stitched by placement. The chains are inserted in the flow, and the scan ports are declared in the RTL with ``scan_out`` tied low until then. The flow drives each ``scan_out`` through an AND with ``scan_mode``, so the port stays low in functional mode.
 

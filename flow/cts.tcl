@@ -727,22 +727,14 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
-# Ready leaves at the mean
-# The ready leaves copy a neighbour, and in the first tree with the spares their registers saw the clock
-# 0.3 ns before the mean register. Rev B's ready logic, made from strength-1 spares, then missed setup into
-# the ready flops by 0.057 ns, while every path that they launch had over 1.4 ns to spare. So each ready leaf
-# whose registers are more than 0.15 ns early takes a pad that brings them to about 0.05 ns before the mean,
-# inside the 0.3 ns that the port registers may differ from it.
-set times [register_latencies]
-set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+# Ready leaves, useful skew
+# Rev B's release logic is made from strength-1 spares, and in run 26 its path into the ready flops missed setup
+# by 0.057 ns, while every path that the ready flops launch had 1.4 ns or more to spare. Those flops saw the
+# clock about 0.08 ns before the mean of the port registers. So each ready leaf takes a pad of about 0.14 ns,
+# which keeps the ready flops well inside the 0.3 ns that the port registers may stand from the mean.
 foreach leaf [lmap inst [$block getInsts] { expr {[string match clock_ready_leaf_* [$inst getName]] ? $inst : [continue]} }] {
-  set arrivals [lmap iterm [[output_net $leaf] getITerms] {
-    expr {[dict exists $times [$iterm getInst]] ? [dict get $times [$iterm getInst]] : [continue]}
-  }]
-  set early [expr {$mean - 0.05 - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  if {$early < 0.15} continue
-  pad_pin [$leaf findITerm A] $early
-  puts [format "Clock: ready leaf %s %.3f ns before the mean, padded" [$leaf getName] [expr {$early + 0.05}]]
+  pad_pin [$leaf findITerm A] 0.14
+  puts "Clock: ready leaf [$leaf getName] padded for useful skew"
 }
 estimate_parasitics -placement
 

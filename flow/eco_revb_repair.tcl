@@ -1,4 +1,4 @@
-# Rev B repair on its own extraction, with spares only
+# Rev B hold repair on its own extraction, with spares only
 source flow/settings.tcl
 source flow/libraries.tcl
 source flow/checks.tcl
@@ -30,7 +30,11 @@ proc free_spare {master x y} {
   set best ""
   foreach inst [$::block getInsts] {
     if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne $master} continue
-    if {![is_tie_net [[$inst findITerm A] getNet]]} continue
+    set tied 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SCD SCE RESET_B} && ![is_tie_net [$iterm getNet]]} { set tied 0 }
+    }
+    if {!$tied} continue
     lassign [centre $inst] spare_x spare_y
     set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -40,17 +44,32 @@ proc free_spare {master x y} {
   }
   return $best
 }
+# A used spare keeps its hold, which is lifted while one of its pins moves.
+proc rewire {iterm net} {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $held
+}
+proc db_iterm {pin} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  return [$inst findITerm [get_property $pin lib_pin_name]]
+}
+
+global_route -start_incremental
+set changed [dict create]
 
 # Hold
 # A register input that misses hold at the fast corner gets a spare delay cell in front of it, or a spare
 # buffer once the delay cells are used up.
-set changed [dict create]
 set delayed 0
 foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100 -slack_max 0.0] {
   set pin [get_property $path endpoint]
-  if {[catch {get_full_name [get_property $pin instance]} inst_name]} { error "Repair: hold missed at the port [get_full_name $pin]" }
-  set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  if {[get_property $pin is_port]} { error "Repair: hold missed at the port [get_full_name $pin]" }
+  set iterm [db_iterm $pin]
+  set inst [$iterm getInst]
   set net [$iterm getNet]
   lassign [centre $inst] x y
   set spare [free_spare sg13g2_dlygate4sd3_1 $x $y]
@@ -62,8 +81,7 @@ foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1
   [$spare findITerm A] disconnect
   [$spare findITerm A] connect $net
   [$spare findITerm X] connect $delayed_net
-  $iterm disconnect
-  $iterm connect $delayed_net
+  rewire $iterm $delayed_net
   $spare setDoNotTouch 1
   foreach touched [list $tie $net $delayed_net] { dict set changed [$touched getName] $touched }
   puts [format "Repair: %s misses hold by %.3f ns, %s in front of it" [get_full_name $pin] [expr {-[get_property $path slack]}] [$spare getName]]
@@ -75,7 +93,6 @@ foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 if {$delayed > 0} {
-  global_route -start_incremental
   foreach net [dict values $changed] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
