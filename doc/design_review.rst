@@ -150,7 +150,7 @@ The plan was checked against the requirements before design work, working only f
    * - DR28
      - With 51 spare flops, placement stitching could give one chain all the ready cluster's flops and reach 801.
      - rejected
-     - The stitching sorts all core flops by place and cuts them into eight equal chains, so chains differ by at most one flop: 790 and 791.
+     - The stitching sorts all core flops by place and cuts them into eight chains of equal length, the last a few flops shorter (791 and 790 in run 28).
      - ``check_floorplan`` ``scan_chain_length`` and the scan shift simulation of both revisions
    * - DR29
      - The clock tree section still spoke of two ready leaves for the flops that rev B adds, and four leaves could split the two ready flops.

@@ -210,9 +210,9 @@ foreach {cluster anchors reset} [list ready $ready_regs $ready_reset regs $read_
 }
 
 # Grid
-# Nodes stand a pitch apart from half a pitch inside the core. A node whose group would touch an SRAM's halo
-# or leave the rows is dropped, and the rest alternate a scan flop and a buffer, or a MUX2 and a delay cell,
-# beside their gates, in a checkerboard.
+# Nodes stand a pitch apart from half a pitch inside the core. A node whose group would touch an SRAM's halo,
+# or that has no rows across its square, is dropped. The rest alternate a scan flop and a buffer, or a MUX2
+# and a delay cell, beside their gates, in a checkerboard.
 set core [$block getCoreArea]
 set pitch [expr {round($spare_grid_pitch * $dbu)}]
 set halo [expr {round($macro_halo * $dbu)}]
@@ -220,6 +220,22 @@ set reach [expr {round(20.0 * $dbu)}]
 set macro_boxes [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}
 }]
+# Rows must run across the node's square at its middle and both edges. In run 28 two nodes stood where the
+# SRAM rows end, with no row within 31 um.
+proc rows_cover {x y reach} {
+  foreach height [list [expr {$y - $reach}] $y [expr {$y + $reach - $::row_height}]] {
+    set found 0
+    dict for {row_y spans} $::rows {
+      if {$height < $row_y || $height >= $row_y + $::row_height} continue
+      foreach span $spans {
+        lassign $span left right
+        if {$left <= $x - $reach && $right >= $x + $reach} { set found 1 }
+      }
+    }
+    if {!$found} { return 0 }
+  }
+  return 1
+}
 set nodes 0
 set dropped 0
 for {set column 0} {[set x [expr {[$core xMin] + $pitch / 2 + $column * $pitch}]] < [$core xMax]} {incr column} {
@@ -231,7 +247,7 @@ for {set column 0} {[set x [expr {[$core xMin] + $pitch / 2 + $column * $pitch}]
         set clear 0
       }
     }
-    if {!$clear} {
+    if {!$clear || ![rows_cover $x $y $reach]} {
       incr dropped
       continue
     }
@@ -241,7 +257,7 @@ for {set column 0} {[set x [expr {[$core xMin] + $pitch / 2 + $column * $pitch}]
     incr nodes
   }
 }
-puts "Spares: grid of $nodes nodes at [format %.0f $spare_grid_pitch] um, $dropped nodes dropped by the SRAM keep-outs"
+puts "Spares: grid of $nodes nodes at [format %.0f $spare_grid_pitch] um, $dropped nodes dropped by the SRAM keep-outs or for want of rows"
 
 # Supplies
 # global_connect skips dont_touch cells, so the spares and their ties are joined to VDD and VSS here, with

@@ -225,6 +225,8 @@ foreach {cluster anchors} [list ready $ready_regs regs $read_regs] {
 }
 
 set pitch [expr {round($spare_grid_pitch * $dbu)}]
+set row_step [[lindex [$block getRows] 0] getBBox]
+set row_step [expr {[$row_step yMax] - [$row_step yMin]}]
 set expected_nodes 0
 set reach [expr {round(20.0 * $dbu)}]
 for {set column 0} {[set x [expr {[$core xMin] + $pitch / 2 + $column * $pitch}]] < [$core xMax]} {incr column} {
@@ -234,6 +236,14 @@ for {set column 0} {[set x [expr {[$core xMin] + $pitch / 2 + $column * $pitch}]
       set box [$macro getBBox]
       if {$x + $reach > [$box xMin] - $margin && $x - $reach < [$box xMax] + $margin &&
           $y + $reach > [$box yMin] - $margin && $y - $reach < [$box yMax] + $margin} { set clear 0 }
+    }
+    foreach height [list [expr {$y - $reach}] $y [expr {$y + $reach - $row_step}]] {
+      set found 0
+      foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$height >= [$box yMin] && $height < [$box yMax] && [$box xMin] <= $x - $reach && [$box xMax] >= $x + $reach} { set found 1 }
+      }
+      if {!$found} { set clear 0 }
     }
     if {!$clear} continue
     incr expected_nodes
