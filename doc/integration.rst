@@ -181,7 +181,34 @@ In both revisions the lane issues entry 0 of L+1 in the cycle after entry 527 of
 
 Rev B awaits the channelizer owner's approval of this overlapped handshake, so both revisions are built and signed off, and a chip takes one of them. They have the same cell name, ports, pin shapes and order, outline and clock tree, since sign-off's frozen check holds rev B to the base's database in each of these. The chip's floorplan, supply, pin connections and clock balancing are therefore the same for both, and a chip selects rev B by taking its GDS (``build/revb/final.gds``), netlist and timing views (``make views-revb``) in place of the base's. Over the ring, software tells them apart by ``ID`` alone.
 
-Rev B adds eight registers, ``u_snap_in.u_ready.slot_free[0]`` to ``[7]``, one release flag per beat slot. They are clocked from the two ready leaves of the base's tree and follow ``u_snap_in.u_ready.rows_issued[4]`` in scan chain 7, so a test program for rev B must use its own chain lengths:
+Rev B is a metal-only change on the base's routed database. The base carries spare cells (:doc:`plan`, *Spare cells*), and rev B takes its 136 gates, three buffers for nets that had their 8 loads, and its eight release flags, ``u_snap_in.u_ready.slot_free[0]`` to ``[7]`` in its RTL, from them. No cell is added, removed, moved or resized, and the filler cells are the base's. Only wires and vias from Metal1 to Metal5 change, so a rev B respin changes only the masks of those layers, as sign-off's frozen check holds every cell and the TopVia1, TopMetal1, TopVia2 and TopMetal2 layers to the base. In run 28 the two GDS files differ on the drawn shapes of Metal1 to Metal5 and Via1 to Via4 only (``make revb-mask-diff``), so a respin of rev B changes those nine masks and keeps every other.
+
+The release flags are spare flops of the ready cluster, which the base's ready leaves already clock and whose places in the scan chains the base already has. In run 28 they are these (``build/revb/spare_assignment.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - rev B register
+     - layout instance
+   * - ``u_snap_in.u_ready.slot_free[0]``
+     - ``spare_ready_sdfrbpq_1_29``
+   * - ``slot_free[1]``
+     - ``spare_ready_sdfrbpq_1_19``
+   * - ``slot_free[2]``
+     - ``spare_ready_sdfrbpq_1_65``
+   * - ``slot_free[3]``
+     - ``spare_ready_sdfrbpq_1_57``
+   * - ``slot_free[4]``
+     - ``spare_ready_sdfrbpq_1_73``
+   * - ``slot_free[5]``
+     - ``spare_ready_sdfrbpq_1_48``
+   * - ``slot_free[6]``
+     - ``spare_ready_sdfrbpq_1_9``
+   * - ``slot_free[7]``
+     - ``spare_ready_sdfrbpq_1_79``
+
+The scan chains are the same in both revisions, spare flops included, so one test program serves both. In run 28 they were:
 
 .. list-table::
    :header-rows: 1
@@ -191,13 +218,13 @@ Rev B adds eight registers, ``u_snap_in.u_ready.slot_free[0]`` to ``[7]``, one r
      - base
      - rev B
    * - 0 to 6, each
-     - 785 flops
-     - 785 flops
+     - 791 flops
+     - 791 flops
    * - 7
-     - 781 flops
-     - 789 flops
+     - 790 flops
+     - 790 flops
    * - 8 (``ring_clk``)
      - 74 flops
      - 74 flops
 
-At the snapshot pins only the paths into the ready flops change. At sign-off of runs 17 and 21 the worst of them, at the slow corner, had +0.365 ns in the base, from ``snap_valid``, and +0.562 ns in rev B, from ``snap_sos``. On our extraction of run 25 the ready decision has +0.382 ns from ``snap_valid`` in the base and +0.932 ns in rev B, and +0.444 ns and +0.741 ns from ``snap_sos``. ``snap_ready`` comes from the same pin flop in both.
+At the snapshot pins only the paths into the ready flops change. At sign-off of runs 17 and 21 the worst of them, at the slow corner, had +0.365 ns in the base, from ``snap_valid``, and +0.562 ns in rev B, from ``snap_sos``. On our extraction of run 28 the ready decision has +0.150 ns from ``snap_valid`` in the base and +0.685 ns in rev B, and +0.253 ns and +0.588 ns from ``snap_sos`` (run 25: +0.382 and +0.932 ns, +0.444 and +0.741 ns). The base lost margin there because the ready cluster's spares take half the sites around the ready logic, whose wires came out about twice as long. ``snap_ready`` comes from the same pin flop in both.

@@ -267,3 +267,43 @@ Each row is one run of the flow on the full design at 7.518 ns. Slack is setup a
      - 0
      - 1,032,109 (cells); rev B 1,033,243
      - :doc:`13-power`
+   * - 26
+     - 3f10468 to f0bb810 in a build carried over from run 25 at placement; spare cells and the metal-only rev B
+     - GDS of both revisions, parts of sign-off
+     - +0.124 (own extraction); rev B -0.057
+     - 0; rev B -0.057
+     - +0.043
+     - 0
+     - 0
+     - n/a
+     - :doc:`14-spares`
+   * - 27
+     - f0bb810, release pass
+     - base flow, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`14-spares`
+   * - 28
+     - 40ad33c, ready leaves padded for useful skew; release pass
+     - GDS, views and full sign-off of both revisions, ``--record`` then ``--release``
+     - +0.072 (sign-off); rev B +0.124
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 1,044,282 (cells); rev B 1,044,282
+     - :doc:`14-spares`
+   * - 29
+     - 8349642, the grid's row rule; a plain ``make signoff``
+     - GDS of both revisions and the own checks, stopped in sign-off at the session's end
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - :doc:`14-spares`
