@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-This page tells the chip team what the tracker expects from its surroundings: the outline, the supply, the clocks, the resets and the test controls, and what the hand-off views contain. Ports and their timing at the pins are in :doc:`interface`, and the floorplan and clocking behind them in :doc:`plan`. Each table and figure names the run it comes from. Run 25 is the release run of both revisions (release 1.2).
+This page tells the chip team what the tracker expects from its surroundings: the outline, the supply, the clocks, the resets and the test controls, and what the hand-off views contain. Ports and their timing at the pins are in :doc:`interface`, and the floorplan and clocking behind them in :doc:`plan`. Each table and figure names the run it comes from. Run 25 is the release run of both revisions (release 1.2). The *Rev B* section below describes rev B as the metal-only change of release 1.3, with figures from run 28, and release 1.3 is not yet released.
 
 Outline and pins
 ----------------

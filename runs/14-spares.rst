@@ -82,7 +82,7 @@ Run 28 is ``make signoff`` with ``--record`` on a fresh clone of 40ad33c with an
 
 Sign-off's frozen check on rev B passed all 10 items with ``base_layers`` and the four TopMetal layers held, and counted 0 cells added, removed, moved and resized and 300 nets rerouted. The two GDS files differ only on the drawn shapes of Metal1 to Metal5 and Via1 to Via4.
 
-Every own check passed but the floorplan check, which failed on grid nodes 4,8 and 7,8. Those stand where the SRAM rows end beside the basis RAM, and no row lies within 31 um of them, against the plan's 30 um. Commit 8349642 drops a node without rows across its square, in ``flow/spares.tcl`` and in the check alike. On run 28's placement that leaves 72 nodes and 766 spares, and the check passes. Run 29, a plain ``make signoff`` on a fresh clone of 8349642, rebuilt the base with 72 nodes and 766 spares and passed the floorplan check, and the check refused both bad cases. It was stopped in sign-off, so its release run is still to be made and release 1.3 is not yet released.
+The ``--release`` pass on the same checkout gave ``SIGNOFF PASS ebtrack: 30 passed`` and ``SIGNOFF PASS ebtrack_revb: 31 passed``, so sign-off's release bars hold in both revisions. Every own check passed in both passes but the floorplan check, which failed on grid nodes 4,8 and 7,8, so ``make signoff`` exited non-zero both times. Those stand where the SRAM rows end beside the basis RAM, and no row lies within 31 um of them, against the plan's 30 um. Commit 8349642 drops a node without rows across its square, in ``flow/spares.tcl`` and in the check alike. On run 28's placement that leaves 72 nodes and 766 spares, and the check passes. Run 29, a plain ``make signoff`` on a fresh clone of 8349642, rebuilt the base with 72 nodes and 766 spares and passed the floorplan check, and the check refused both bad cases. It was stopped in sign-off, so its release run is still to be made and release 1.3 is not yet released.
 
 .. list-table::
    :header-rows: 1

@@ -76,7 +76,7 @@ Open, and known weaknesses:
 
 Release 1.3 puts spare cells into the base and makes rev B from them, so that rev B can be taken as a respin of the metal and via masks alone if the channelizer owner approves it after the base's masks are made. The RTL (51afde2), the testbench, the reference model, the limits and the rev B patch are release 1.2's. `flow/spares.tcl` places 766 spares after global placement: a cluster by the ready registers, one by the read data bits that `ID` changes, and a group of seven cells at each node of a 170 um grid (`doc/plan.rst`, *Spare cells*). Rev B's cones are mapped onto the spare masters with a proof, and `flow/eco_revb.tcl` wires free spares into them and reroutes only the changed nets. The record is `runs/14-spares.rst`.
 
-Run 28 is `make signoff` on a fresh clone of 40ad33c with an empty `build/`, with `SIGNOFF_FLAGS=--record`. Sign-off passed in both revisions (`SIGNOFF PASS ebtrack`, 29 checks, and `SIGNOFF PASS ebtrack_revb`, 30 checks, the frozen check with `base_layers` included), and every own check passed but one. The floorplan check failed on two grid groups, which stood 31.3 um from their nodes against the plan's 30 um, where the SRAM rows end beside the basis RAM and no row lies nearer. Commit 8349642 drops a node without rows across its square, in the flow and the check alike, which leaves 72 nodes and 766 spares (780 in run 28). Its release run is open. Run 28's figures against release 1.2's:
+Run 28 is `make signoff` on a fresh clone of 40ad33c with an empty `build/`, with `SIGNOFF_FLAGS=--record` and then `--release`. Sign-off passed in both revisions in both passes (with `--release`, `SIGNOFF PASS ebtrack`, 30 checks, and `SIGNOFF PASS ebtrack_revb`, 31 checks, the frozen check with `base_layers` included), and every own check passed but one, so `make signoff` exited non-zero. The floorplan check failed on two grid groups, which stood 31.3 um from their nodes against the plan's 30 um, where the SRAM rows end beside the basis RAM and no row lies nearer. Commit 8349642 drops a node without rows across its square, in the flow and the check alike, which leaves 72 nodes and 766 spares (780 in run 28). Its release run is open. Run 28's figures against release 1.2's:
 
 | figure | limit | release 1.2 (run 25), base and rev B | run 28, base | run 28, rev B |
 |---|---|---|---|---|
