@@ -376,6 +376,7 @@ foreach {revision build} $builds {
     close $file
     set worst ""
     set unconnected ""
+    set unloaded ""
     foreach line $lines {
       switch -- [lindex $line 0] {
         read {
@@ -388,6 +389,7 @@ foreach {revision build} $builds {
           }
         }
         unconnected { set unconnected [lindex $line 1] }
+        unloaded { set unloaded [lindex $line 1] }
         worst {
           if {[lindex $line 1] eq $check} {
             set worst [lrange $line 2 end]
@@ -395,11 +397,12 @@ foreach {revision build} $builds {
         }
       }
     }
-    if {[llength $worst] != 3 || ![string is double -strict [lindex $worst 0]] || $unconnected eq ""} {
+    if {[llength $worst] != 3 || ![string is double -strict [lindex $worst 0]] || $unconnected eq ""
+        || $unloaded eq ""} {
       fail "$path holds no worst $check slack"
       continue
     }
-    dict set reproduced $revision $session [concat $worst $unconnected]
+    dict set reproduced $revision $session [concat $worst $unconnected $unloaded]
   }
 }
 
@@ -509,12 +512,12 @@ puts $file "     - corner, mode"
 puts $file "     - worst slack"
 puts $file "     - startpoint"
 puts $file "     - endpoint"
-set counts {}
+set counts [dict create]
 foreach {revision build} $builds {
   foreach session $sessions {
     lassign $session check corner mode
-    lassign [dict get $reproduced $revision $session] slack from to unconnected
-    lappend counts $unconnected
+    lassign [dict get $reproduced $revision $session] slack from to unconnected unloaded
+    dict lappend counts $revision "$unconnected and $unloaded"
     puts $file "   * - [dict get $titles $revision]"
     puts $file "     - $check"
     puts $file "     - $corner, $mode"
@@ -524,9 +527,16 @@ foreach {revision build} $builds {
   }
 }
 puts $file ""
-set counts [lsort -unique -integer $counts]
+set notes {}
+dict for {revision pairs} $counts {
+  foreach pair [lsort -unique $pairs] {
+    lassign $pair unconnected - unloaded
+    lappend notes "[dict get $titles $revision], $unconnected without a net and $unloaded on a net without a load"
+  }
+}
 puts $file "Every session read without a warning. The drivers without parasitics were the outputs of the clock\
-  tree's dummy loads, which drive no net ([join $counts { and }] of them)."
+  tree's dummy loads and of the spare cells, which drive no net, and in rev B the outputs of the replaced\
+  cones and of tie cells that the ECO emptied, whose nets have no load and no wire ([join $notes {; }])."
 puts $file ""
 
 # Sources

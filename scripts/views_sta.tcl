@@ -63,18 +63,31 @@ quietly constraints {
 }
 
 # Annotation
-# The clock tree's dummy loads (clkload*) drive no net, so the SPEF has nothing for them. Every other driver
-# must be annotated.
+# The clock tree's dummy loads (clkload*) and the spare cells drive no net, so the SPEF has nothing for them.
+# Rev B leaves the old cones' outputs and emptied tie cells on nets without a load or a wire, which have
+# nothing to extract either. Every other driver must be annotated.
+proc has_load {net} {
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] ne "output"} { return 1 }
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    if {[get_property $port direction] ne "input"} { return 1 }
+  }
+  return 0
+}
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set text [sta::redirect_string_end]
 set unconnected 0
+set unloaded 0
 set unannotated {}
 foreach line [split $text \n] {
   if {![regexp {^\s*(\S+/\S+)\s*$} $line -> name]} continue
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
   if {$pin ne "" && [$pin net] eq "NULL"} {
     incr unconnected
+  } elseif {$pin ne "" && ![has_load [$pin net]]} {
+    incr unloaded
   } else {
     lappend unannotated $name
   }
@@ -82,8 +95,9 @@ foreach line [split $text \n] {
 if {![regexp {Found (\d+) unannotated drivers} $text -> found] || ![regexp {Found (\d+) partially} $text -> partial]} {
   fail "report_parasitic_annotation gave no count"
 }
-if {$found != $unconnected + [llength $unannotated]} {
-  fail "report_parasitic_annotation counts $found unannotated drivers and lists [expr {$unconnected + [llength $unannotated]}]"
+if {$found != $unconnected + $unloaded + [llength $unannotated]} {
+  fail "report_parasitic_annotation counts $found unannotated drivers and lists\
+    [expr {$unconnected + $unloaded + [llength $unannotated]}]"
 }
 if {[llength $unannotated] > 0 || $partial > 0} {
   fail "[llength $unannotated] connected drivers unannotated and $partial partly, first [lrange $unannotated 0 4]"
@@ -107,6 +121,7 @@ foreach path [list $netlist $spef $sdc] {
   puts $file [list read $path [digest $path]]
 }
 puts $file [list unconnected $unconnected]
+puts $file [list unloaded $unloaded]
 dict for {check figures} $worst {
   puts $file [list worst $check {*}$figures]
 }
@@ -115,5 +130,5 @@ dict for {check figures} $worst {
   lassign $figures slack from to
   puts [format "Views STA: %s %s, worst %s %+.3f ns from %s to %s" $corner $mode $check $slack $from $to]
 }
-puts "Views STA: $found drivers without parasitics, all $unconnected of them without a net"
+puts "Views STA: $found drivers without parasitics, $unconnected of them without a net and $unloaded on a net without a load"
 puts "Views STA: wrote $result"
