@@ -92,6 +92,12 @@ check-bad-case: $(BUILD)/stitch.odb tests/cases/bad_floorplan.tcl tests/cases/ba
 	fi
 	@grep "^FAIL spare_cells" $(LOGS)/check_bad_spares.log
 
+# Trial fixes through the grid spares, measured against the grid pitch's detour estimate
+.PHONY: trial-fix
+trial-fix: $(BUILD)/final.odb $(BUILD)/views/ebtrack_slow.spef \
+    $(call sources,scripts/trial_fix.sh scripts/trial_fix.tcl scripts/trial_fix_report.py)
+	scripts/trial_fix.sh $(BUILD)/trial_fix
+
 # Layout picture for the README
 image: $(BUILD)/final.odb scripts/layout_image.tcl
 	IMAGE_DB=$(BUILD)/final.odb IMAGE_PNG=doc/images/ebtrack_routed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_image.tcl
