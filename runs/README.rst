@@ -289,7 +289,7 @@ Each row is one run of the flow on the full design at 7.518 ns. Slack is setup a
      - :doc:`14-spares`
    * - 28
      - 40ad33c, ready leaves padded for useful skew; release pass
-     - GDS, views and full sign-off of both revisions, ``--record`` then ``--release``
+     - GDS, views and full sign-off of both revisions, ``--record`` then ``--release``; the floorplan check and the rev B views reading failed
      - +0.072 (sign-off); rev B +0.124
      - 0
      - +0.043
@@ -306,4 +306,24 @@ Each row is one run of the flow on the full design at 7.518 ns. Slack is setup a
      - 0
      - n/a
      - n/a
+     - :doc:`14-spares`
+   * - 30
+     - d4eb9bc, the flow of 8349642; release pass
+     - GDS, views and sign-off of both revisions with ``--record``; the rev B views reading failed, and the ``--release`` pass was stopped
+     - +0.105 (sign-off); rev B +0.107
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 1,041,535 (cells); rev B 1,041,535
+     - :doc:`14-spares`
+   * - 31
+     - ef45466, the views reading counts drivers on nets without a load; the release 1.3 run
+     - GDS, views and full sign-off of both revisions, ``--record`` then ``--release``, every own check passed
+     - +0.105 (sign-off); rev B +0.107
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 1,041,535 (cells); rev B 1,041,535
      - :doc:`14-spares`
