@@ -71,7 +71,7 @@ The plan was checked against the requirements before design work, working only f
      - The local tree stages are sized to 0.20 ns of slew at the slow corner, so a clock pin between 0.15 and 0.20 ns at slow passes the rule, and the figure at the typical corner rests on a ratio that the plan did not derive.
      - rejected
      - The clock pin slew limit is sign-off's, 150 ps at the typical corner, and the SDC sets no clock-path limit of its own. The tree stage's estimate at typical is at most 0.129 ns (42 of 6,367 pins over 0.12 ns), and run 23's routed tree read 13% under its own estimate (86.8 ps against 99.4 ps). Sizing to 0.13 ns at slow would give back much of the saving.
-     - sign-off's ``clocks`` check in both revisions of run 25, which passed with 144.0 ps at typical
+     - sign-off's ``clocks`` check in both revisions of run 25, which passed with 144.0 ps at typical, and 147.4 ps in run 31
    * - DR13
      - A clock gate has one drive strength, and the stages behind it may grow to ``buf_8`` or larger, with no rule on the slew at the gate's output. In the second sizing attempt a ``buf_16`` behind a snapshot slot gate slowed the gate's output to 0.275 ns at slow.
      - serious
@@ -121,17 +121,17 @@ The plan was checked against the requirements before design work, working only f
      - Rev B builds the ready flops' next value from strength-1 spares at the nearest free spare of each master. Three stages that each drive about 80 um of wire lose more than 0.25 ns, and the plan gives rev B's ready decision no slack figure. A metal-only change cannot upsize a gate later.
      - serious
      - The ready cluster stands within 60 um of the ready registers, the ECO assigns each gate to the free spare nearest the cells it connects to, and rev B must keep the 65% snapshot budget with the base's setup target. The slack is reported for both revisions.
-     - rev B's setup and ready decision at sign-off of run 28. In run 26 rev B's paths into the ready flops missed setup by 0.057 ns, and cloning spare gates on that path made it worse (-0.229 ns), so the ready leaves now take a pad of about 0.14 ns for useful skew
+     - rev B's setup and ready decision at sign-off of run 31 (+0.607 ns from ``snap_valid``). In run 26 rev B's paths into the ready flops missed setup by 0.057 ns, and cloning spare gates on that path made it worse (-0.229 ns), so the ready leaves now take a pad of about 0.14 ns for useful skew
    * - DR23
      - The ready cluster takes half the sites within 40 um of the ready registers, where the ready decision's logic and the west capture flops stand, so detailed placement pushes that logic out and the 2.39 ns paths lose margin in the base.
      - serious
      - The cluster keeps a free site beside every spare, and the base's margins are judged again with the spares in, against release 1.2.
-     - the base's setup and ready decision at sign-off of run 28, against release 1.2's
+     - the base's setup and ready decision at sign-off of run 31, against release 1.2's. The ready decision from ``snap_valid`` fell from +0.487 to +0.105 ns and is now the base's worst setup path, which meets
    * - DR24
      - Nothing holds rev B to a metal-only change. A repair, antenna or placement step in its flow could add, resize or move cells, and a repair in the base's later stages could resize a spare flop.
      - serious
      - The ECO scripts refuse to write a database whose instances differ from the base's in name, master, place or orientation. Sign-off's frozen check keeps ``base_layers`` and the TopMetal layers. The spare gates are ``dont_touch``. The spare flops cannot be, since the hold repair buffers their scan inputs (RSZ-3009 when they were), so the ECO takes a spare flop of whatever size the repairs left. The base rebuilds exactly at a fixed thread count, so the rebuilt base is the one that rev B starts from.
-     - the ECO scripts' own counts, sign-off's frozen check of rev B with ``base_layers`` and the TopMetal layers, and the comparison of the two GDS files layer by layer (``make revb-mask-diff``) in run 28. In run 26 the frozen check passed all 10 items
+     - the ECO scripts' own counts, sign-off's frozen check of rev B with ``base_layers`` and the TopMetal layers, and the comparison of the two GDS files layer by layer (``make revb-mask-diff``) in run 31. In run 26 the frozen check passed all 10 items
    * - DR25
      - Rerouting on Metal1 to Metal5 may clash with metal fill, and regenerating the fill would change more than the rev B nets.
      - minor
@@ -141,7 +141,7 @@ The plan was checked against the requirements before design work, working only f
      - No spare antenna diodes exist, so an antenna violation on a rev B net can only be mended by routing.
      - minor
      - The cluster nets are short (the cluster lies within 60 um of its registers). A violation would be mended by a layer change. Spare diodes were not added, since each would leave an unconnected input in the base.
-     - the antenna check of rev B at sign-off of run 28. Run 26's ECO routed with no antenna violation
+     - the antenna check of rev B at sign-off of run 31. Run 26's ECO routed with no antenna violation
    * - DR27
      - The grid pitch leaves out the spare's own delay, and the wire figure was written backwards. The grid had no ``buf_2`` or delay cell, so a fanout or hold fix away from the clusters could not be made in metal, and 0.3 ns is above the accumulator loop's setup slack.
      - minor
@@ -150,28 +150,28 @@ The plan was checked against the requirements before design work, working only f
    * - DR28
      - With 51 spare flops, placement stitching could give one chain all the ready cluster's flops and reach 801.
      - rejected
-     - The stitching sorts all core flops by place and cuts them into eight chains of equal length, the last a few flops shorter (791 and 790 in run 28).
+     - The stitching sorts all core flops by place and cuts them into eight chains of equal length, the last a few flops shorter (791 and 789 in run 31).
      - ``check_floorplan`` ``scan_chain_length`` and the scan shift simulation of both revisions
    * - DR29
      - The clock tree section still spoke of two ready leaves for the flops that rev B adds, and four leaves could split the two ready flops.
      - minor
      - The section now describes four ready leaves of five or less. The ready registers are placed first in the leaf groups, so both ready flops share a leaf.
-     - the tree stage's log and the port register spread of ``check_insertion`` in run 28
+     - the tree stage's log and the port register spread of ``check_insertion`` in run 31
    * - DR30
      - The base has 51 flops that its RTL lacks, and in rev B eight of them stand for the release flags under spare names. The reset value of the flags is not stated.
      - minor
      - The flags reset to 0, as ``sg13g2_sdfrbpq_1`` does, and their reset is the ready registers'. Sign-off's equivalence compares both revisions with the spares in. The other spare flops have their reset tied high and load 0 on every clock, and their outputs reach only the next flop's scan input.
-     - sign-off's equiv and rtl checks of both revisions in run 28. In run 26 equiv and structure passed on both revisions with the spares in
+     - sign-off's equiv and rtl checks of both revisions in run 31. In run 26 equiv and structure passed on both revisions with the spares in
    * - DR31
      - The spare flops' leaves have no derived power, and the margin quoted was the base's.
      - minor
      - The plan quotes rev B's 2.0 mW and allows up to 0.5 mW for the spares.
-     - the workload power of both revisions at sign-off of run 28. The tree stage's estimate of run 26 was 36.81 mW, against 35.86 mW in run 25
+     - the workload power of both revisions at sign-off of run 31. The tree stage's estimate of run 26 was 36.81 mW, against 35.86 mW in run 25
    * - DR32
      - If spares brought into use counted as added cells, rev B's 136 gates, 8 flops and a few repair cells would pass the 150-cell limit.
      - rejected
      - Sign-off counts instances that the base lacks. A spare brought into use is an instance of the base, and ``base_layers`` holds every instance. The ECO's report lists the spares used apart.
-     - the ECO scripts' own counts, sign-off's frozen check of rev B with ``base_layers`` and the TopMetal layers, and the comparison of the two GDS files layer by layer (``make revb-mask-diff``) in run 28. In run 26 the frozen check passed all 10 items
+     - the ECO scripts' own counts, sign-off's frozen check of rev B with ``base_layers`` and the TopMetal layers, and the comparison of the two GDS files layer by layer (``make revb-mask-diff``) in run 31. In run 26 the frozen check passed all 10 items
    * - DR33
      - The ready cluster's anchor named ``u_snap_in`` where the registers live in ``u_snap_in.u_ready``, so a query could miss them.
      - minor
@@ -181,4 +181,4 @@ The plan was checked against the requirements before design work, working only f
      - The rebuilt read data bits add a load to every register that the read mux selects while the old cone keeps its loads, so a net at 8 loads goes to 9.
      - minor
      - The ECO takes such a net from further up its buffer tree where a load is free, or moves one of its loads behind a spare ``buf_2``. It stops if a net of its own passes 8 loads.
-     - the fanout check of rev B at sign-off of run 28. In run 26 three loads moved behind spare buffers
+     - the fanout check of rev B at sign-off of run 31. In run 26 three loads moved behind spare buffers

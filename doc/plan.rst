@@ -449,7 +449,7 @@ The spares stand in two clusters, one by the ready registers (the registers of `
      - every other node
      - the release flags, and registers of later fixes
 
-*Grid pitch.* A fix wires a spare into a path, so the path gains up to twice the distance to the nearest spare in wire, driven by strength-1 gates. At the slow corner a ``nand2_1`` adds 4.3 ps per fF, and the wire has 0.173 fF per um, or 0.194 fF per um with the slow corner's factor of 1.12, so each um of detour costs about 0.83 ps. In a square grid of pitch p no point is farther than p from a node (Manhattan), so a fix adds at most 2p x 0.83 ps. With p = 170 um that is 0.28 ns on top of the spare's own delay, which a path with 0.5 ns of slack can absorb, and a node holds five gates and two more cells, so the grid comes to about 1% of the logic cells. Nodes alternate in a checkerboard between a scan flop with a ``buf_2`` and a ``mux2`` with a ``dlygate4sd3_1``, so these masters are within 2p of any point. A fix on a path with less slack, such as the accumulator loop, has to use spares that happen to lie closer. A node whose group would come within 20 um of an SRAM, or 20 um of its halo, is dropped, so no spare sits in a keep-out. So is a node without rows across its 40 um square, as where the SRAM rows end beside the basis RAM. Each group must stand within 30 um of its node. Each cluster must lie within 60 um of the mean place of its registers.
+*Grid pitch.* A fix wires a spare into a path, so the path gains up to twice the distance to the nearest spare in wire, driven by strength-1 gates. At the slow corner a ``nand2_1`` adds 4.3 ps per fF, and the wire has 0.173 fF per um, or 0.194 fF per um with the slow corner's factor of 1.12, so each um of detour costs about 0.83 ps. In a square grid of pitch p no point is farther than p from a node (Manhattan), so a fix adds at most 2p x 0.83 ps. With p = 170 um that is 0.28 ns on top of the spare's own delay, which a path with 0.5 ns of slack can absorb, and a node holds five gates and two more cells, so the grid comes to about 1% of the logic cells. Nodes alternate in a checkerboard between a scan flop with a ``buf_2`` and a ``mux2`` with a ``dlygate4sd3_1``, so these masters are within 2p of any point. A fix on a path with less slack, such as the accumulator loop, has to use spares that happen to lie closer. A node whose group would come within 20 um of an SRAM, or 20 um of its halo, is dropped, so no spare sits in a keep-out. So is a node without rows across its 40 um square, as where the SRAM rows end beside the basis RAM. Each group must stand within 30 um of its node. Each cluster must lie within 60 um of the mean place of its registers. Trial fixes at 28 register inputs of the routed base measured 0.76 ps per um on average where a buffer drives the net, close to this estimate, but up to 2.0 ps per um behind a strength-1 cell, whose own output then drives the detour. Behind such a cell the grid serves a path with about 0.8 ns of slack, or the fix first puts a spare buffer at the driver (*Runs 26 to 31*, in the run records).
 
 *Connections.* Every spare input is tied low through a ``sg13g2_tielo`` of at most 8 loads, the kit's fanout limit, and the outputs are left open. The spare flops keep their clock on ``clk``, and the tree builder gives them sinks like any register. The ready cluster's flops get no leaf of their own. They join the ready registers on the ready leaves, which now hold 19 sinks on four leaves of five or less, so the release flags are sinks of those leaves before rev B and rev B adds no sink. Their reset is the ready registers' reset, which the flags need, and every other spare flop's reset is tied high. All spare flops are stitched into the chains by placement like the others, with their data inputs tied low, so rev B changes no chain. The spare gates are ``dont_touch``, so no repair resizes or removes them. The flops are left free, since the tree builder stops on a ``dont_touch`` flop and the hold repair must put buffers in front of their scan inputs, which it cannot do on a ``dont_touch`` cell.
 
