@@ -63,9 +63,9 @@ For entry (i, j) of a snapshot x, with k the forgetting shift of that snapshot (
 
 The forgetting factor is 1 - 2^-k and the rank-one term is scaled by 1/32, so R settles at the mean of P/32. The update is rounded once, after the old value and the new term are combined, so that positive and negative entries decay alike. A zero input takes an entry into the dead band -2^(k-1)+1 .. 2^(k-1) and leaves it there, and there is no drift.
 
-R stays within -16,384..16,384. The largest |P.re| and |P.im| are 2^19 (every part at -512), so P/32 lies within that range. For k = 0 the update gives rnd(P/32), and for larger k it gives a value between R and P/32 rounded to an integer, which cannot leave a range with integer bounds. Every entry starts from 0 (see *Blocks and sets*), so the 16-bit entry is never exceeded and the adder needs no saturation. The covariance lane asserts the bound.
+R stays within -16,384..16,384. The largest \|P.re\| and \|P.im\| are 2^19 (every part at -512), so P/32 lies within that range. For k = 0 the update gives rnd(P/32), and for larger k it gives a value between R and P/32 rounded to an integer, which cannot leave a range with integer bounds. Every entry starts from 0 (see *Blocks and sets*), so the 16-bit entry is never exceeded and the adder needs no saturation. The covariance lane asserts the bound.
 
-The smallest term that still moves an entry away from 0 is |P| = 2^(k+4). At the reset value k = 4 this is |x|^2 = 256, about 16 LSB of amplitude, or -30 dB against full scale.
+The smallest term that still moves an entry away from 0 is \|P\| = 2^(k+4). At the reset value k = 4 this is \|x\|^2 = 256, about 16 LSB of amplitude, or -30 dB against full scale.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +74,7 @@ The smallest term that still moves an entry away from 0 is |P| = 2^(k+4). At the
    * - k
      - forgetting factor
      - time constant
-     - smallest |P| that accumulates
+     - smallest \|P\| that accumulates
    * - 0
      - 0
      - 1 snapshot
@@ -103,7 +103,7 @@ The product y = R v uses each stored entry twice, directly and conjugated. For e
            y_j = sat_24(y_j + rnd(conj(R_ij) * v_i, 9))
    y_i = sat_24(y_i + sat_24(s))
 
-Every y starts at 0. Products are exact complex products, (a + jb)(c + jd) = (ac - bd) + j(ad + bc). The order matters only where saturation is reached, and it is the order above: y_j gets its conjugate terms from rows 0 to j-1 in row order, then row j's own sum. With |R| <= 16,384 and |v| <= 2^15 every y_i stays below about 5.93 x 10^6, under 2^23, so the product never reaches saturation. The saturation is kept because the projection's result has no such bound by the same argument, although no input has been found that saturates it.
+Every y starts at 0. Products are exact complex products, (a + jb)(c + jd) = (ac - bd) + j(ad + bc). The order matters only where saturation is reached, and it is the order above: y_j gets its conjugate terms from rows 0 to j-1 in row order, then row j's own sum. With \|R\| <= 16,384 and \|v\| <= 2^15 every y_i stays below about 5.93 x 10^6, under 2^23, so the product never reaches saturation. The saturation is kept because the projection's result has no such bound by the same argument, although no input has been found that saturates it.
 
 Projection
 ~~~~~~~~~~
@@ -130,7 +130,7 @@ Normalization
        v_i = sat_16(rnd(y_i * r, p + 2))                     for i = 0..31
        level = 2048 p + floor(q * 2^11 / 2^p) - 2048         (p in bits 15..11, mantissa in 10..0)
 
-So v = y 2^15 / |y|, and |v| is 1 in Q1.15 within rounding. A part lands on +32,768 only when all of y is in that part, and it is then held at 32,767. The seed of beam k is 32,767 + j0 at element k and 0 elsewhere. A zero vector arises from a zero matrix (after reset, or with a silent input) or when deflation removes all of y, and it restarts the beam from its seed. ``LEVELk`` is the level of beam k's second step.
+So v = y 2^15 / \|y\|, and \|v\| is 1 in Q1.15 within rounding. A part lands on +32,768 only when all of y is in that part, and it is then held at 32,767. The seed of beam k is 32,767 + j0 at element k and 0 elsewhere. A zero vector arises from a zero matrix (after reset, or with a silent input) or when deflation removes all of y, and it restarts the beam from its seed. ``LEVELk`` is the level of beam k's second step.
 
 Weights
 ~~~~~~~
