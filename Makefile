@@ -4,13 +4,23 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
-BUILD := build/ebtrack
+# Configuration
+# CONFIG names one of flow/configs.tcl: ebtrack, the base, or ebtrack_compact, the compact derivative. The
+# stages read its settings through FLOW_CONFIG, and its build folder comes from the same table.
+CONFIG ?= ebtrack
+export FLOW_CONFIG := $(CONFIG)
+BUILD := $(shell tclsh flow/configs.tcl $(CONFIG) build_dir)
+ifeq ($(BUILD),)
+$(error no build folder for the configuration $(CONFIG) in flow/configs.tcl)
+endif
+BASE_BUILD := $(shell tclsh flow/configs.tcl ebtrack build_dir)
+SIGNOFF_CONFIG := $(shell tclsh flow/configs.tcl $(CONFIG) signoff_config)
 LOGS := $(BUILD)/logs
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 OPENROAD := openroad -no_init -exit
 export TMPDIR := /tmp
 
-SETTINGS := flow/settings.tcl flow/libraries.tcl flow/checks.tcl flow/rc.tcl flow/repair_cells.tcl
+SETTINGS := flow/settings.tcl flow/configs.tcl flow/libraries.tcl flow/checks.tcl flow/rc.tcl flow/repair_cells.tcl
 SDC := constraints/ebtrack_func.sdc constraints/ebtrack_shift.sdc
 
 # Content stamps
@@ -44,9 +54,18 @@ dpl: $(BUILD)/dpl.odb
 $(LOGS):
 	mkdir -p $@
 
+ifeq ($(BUILD),$(BASE_BUILD))
 $(BUILD)/synth.v: $(call sources,flow/synth.tcl flow/settings.tcl $(RTL_FILES)) | $(LOGS)
 	RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl 2>&1 | tee $(LOGS)/synth.log
 	@cat $(BUILD)/synth_cells.txt
+else
+# A derivative takes the base's netlist: the same RTL, synthesized once.
+$(BUILD)/synth.v: | $(LOGS)
+	$(MAKE) CONFIG=ebtrack $(BASE_BUILD)/synth.v
+	@cmp -s $(BASE_BUILD)/synth.v $@ || cp $(BASE_BUILD)/synth.v $@
+	@cp $(BASE_BUILD)/synth_cells.txt $(BASE_BUILD)/synth_stat.txt $(BUILD)/
+$(BUILD)/synth.v: FORCE
+endif
 
 $(BUILD)/floorplan.odb: $(BUILD)/synth.v $(call sources,flow/floorplan.tcl flow/pins.tcl $(SETTINGS) $(SDC))
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
@@ -76,7 +95,7 @@ $(BUILD)/dpl.odb: $(BUILD)/repair.odb $(call sources,flow/dpl.tcl flow/report.tc
 ci-flow: $(BUILD)/stitch.odb check-floorplan
 
 early: $(BUILD)/stitch.odb
-	signoff run signoff/ebtrack.toml --early $(BUILD)/stitch.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/stitch.odb --out build/signoff/early_$(CONFIG)
 
 check-floorplan: $(BUILD)/stitch.odb scripts/check_floorplan.tcl scripts/check_chains.tcl
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
@@ -98,9 +117,16 @@ trial-fix: $(BUILD)/final.odb $(BUILD)/views/ebtrack_slow.spef \
     $(call sources,scripts/trial_fix.sh scripts/trial_fix.tcl scripts/trial_fix_report.py)
 	scripts/trial_fix.sh $(BUILD)/trial_fix
 
+# Feed points of the static drop analysis, from the power grid
+# The file is committed with the sign-off configuration, so it is written on request only.
+.PHONY: power-file
+power-file: $(BUILD)/pdn.odb scripts/power_sources.tcl
+	$(OPENROAD) scripts/power_sources.tcl 2>&1 | tee $(LOGS)/power_sources.log
+
 # Layout picture for the README
 image: $(BUILD)/final.odb scripts/layout_image.tcl
-	IMAGE_DB=$(BUILD)/final.odb IMAGE_PNG=doc/images/ebtrack_routed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_image.tcl
+	IMAGE_DB=$(BUILD)/final.odb IMAGE_PNG=doc/images/$(CONFIG)_routed.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) scripts/layout_image.tcl
 
 clean:
 	rm -rf $(BUILD)
@@ -179,7 +205,8 @@ check-tm2-bad: scripts/check_tm2.py | $(LOGS)
 
 # Scan shift simulation of the final netlist
 check-scan: $(BUILD)/final.odb scripts/scan_flush.py scripts/scan_flush_tb.sv
-	python3 scripts/scan_flush.py $(BUILD)/final.odb $(BUILD)/scan_chains.txt 2>&1 | tee $(LOGS)/check_scan.log
+	python3 scripts/scan_flush.py $(BUILD)/final.odb $(BUILD)/scan_chains.txt --work $(BUILD)/scan_flush 2>&1 \
+	  | tee $(LOGS)/check_scan.log
 
 # The shift simulation must refuse two exchanged flops and an open link.
 check-scan-bad: $(BUILD)/final.odb scripts/scan_flush.py scripts/scan_flush_tb.sv
@@ -196,31 +223,66 @@ check-scan-bad: $(BUILD)/final.odb scripts/scan_flush.py scripts/scan_flush_tb.s
 OWN_CHECKS := check-floorplan check-bad-case check-insertion-final check-insertion-bad check-tm2 check-tm2-bad \
   check-scan check-scan-bad check-xstate check-xstate-gate check-xstate-bad views-check-bad pin-tables-bad
 
-# SIGNOFF_FLAGS passes --release and --record to both configurations. The base's checks and the rev B ECO
-# with its checks run side by side, since rev B needs only the base's final database. The pin timing of the
-# notes reads both revisions' views, so it and its bad cases run once both sides are done.
+# SIGNOFF_FLAGS passes --release and --record to every configuration. The base's checks, the rev B ECO with
+# its checks and the compact derivative's flow and checks run side by side once the base's netlist is there,
+# since rev B needs only the base's final database and the derivative only its netlist. The pin timing of the
+# notes reads the views of all three, so it and its bad cases run once every side is done.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 5
+COMPACT_BUILD := $(shell tclsh flow/configs.tcl ebtrack_compact build_dir)
 
 signoff:
 	@status=0; \
-	$(MAKE) -k -j 2 signoff-base signoff-revb-all || status=1; \
+	$(MAKE) $(BASE_BUILD)/synth.v || status=1; \
+	$(MAKE) -k -j 3 signoff-base signoff-revb-all signoff-compact || status=1; \
 	$(MAKE) -k $(HANDOFF_CHECKS) || status=1; \
 	exit $$status
 
-.PHONY: signoff-base signoff-revb-all
-signoff-base: $(BUILD)/final.odb $(BUILD)/final.gds views
+# The derivative skips the four-state reset simulations, which read the RTL and the netlist that it shares
+# with the base.
+LAYOUT_CHECKS := check-floorplan check-bad-case check-insertion-final check-insertion-bad check-tm2 check-tm2-bad \
+  check-scan check-scan-bad views-check-bad pin-tables-bad
+CONFIG_CHECKS := $(if $(filter $(BASE_BUILD),$(BUILD)),$(OWN_CHECKS),$(LAYOUT_CHECKS))
+
+.PHONY: signoff-base signoff-revb-all signoff-compact signoff-config timing-agreement timing-agreement-bad
+signoff-base: signoff-config
+
+signoff-compact:
+	$(MAKE) CONFIG=ebtrack_compact signoff-config
+
+signoff-config: $(BUILD)/final.odb $(BUILD)/final.gds views
 	@status=0; \
-	$(MAKE) -k $(OWN_CHECKS) loop-report || status=1; \
-	signoff run signoff/ebtrack.toml --out build/signoff/ebtrack -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 \
+	$(MAKE) -k $(CONFIG_CHECKS) loop-report $(BUILD)/timing.txt || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 \
 	  | tee $(LOGS)/signoff.log || status=1; \
+	$(MAKE) -k timing-agreement timing-agreement-bad || status=1; \
 	exit $$status
 
 signoff-revb-all: $(BUILD)/final.odb
 	@status=0; \
 	$(MAKE) -k signoff-revb views-revb || status=1; \
 	$(MAKE) loop-report LOOP_BUILD=build/revb || status=1; \
+	$(MAKE) timing-agreement TIMING_BUILD=build/revb TIMING_SIGNOFF=build/signoff/ebtrack_revb || status=1; \
 	exit $$status
+
+# The flow's last timing report against sign-off's timing of the same layout
+TIMING_BUILD ?= $(BUILD)
+TIMING_SIGNOFF ?= build/signoff/$(CONFIG)
+
+timing-agreement: scripts/timing_agreement.py | $(LOGS)
+	python3 scripts/timing_agreement.py $(TIMING_BUILD)/timing.txt $(TIMING_SIGNOFF) 2>&1 \
+	  | tee $(TIMING_BUILD)/logs/timing_agreement.log
+
+# The comparison must refuse a report whose snap_ready flop reads 20 ps more slack than sign-off's.
+timing-agreement-bad: scripts/timing_agreement.py | $(LOGS)
+	awk '/ready_endpoint snap_ready/ { $$6 = sprintf("%.4f", $$6 + 0.020) } { print }' $(BUILD)/timing.txt \
+	  > $(BUILD)/timing_bad.txt
+	! cmp -s $(BUILD)/timing.txt $(BUILD)/timing_bad.txt
+	@if python3 scripts/timing_agreement.py $(BUILD)/timing_bad.txt $(TIMING_SIGNOFF) \
+	    > $(LOGS)/timing_agreement_bad.log 2>&1; then \
+	  echo "timing_agreement passed a bad report"; exit 1; \
+	fi
+	@grep "^FAIL timing_agreement  setup into snap_ready" $(LOGS)/timing_agreement_bad.log
 
 # Four-state reset simulation
 .PHONY: check-xstate check-xstate-gate check-xstate-bad

@@ -74,6 +74,18 @@ proc read_corner_spefs {spef {corners {}}} {
   }
 }
 
+# Extracted timing as sign-off reads it
+# Port budgets count from the register that at_mean_arrival picks when the SDC is read, so the parasitics
+# must be in by then. Read first, as in release 1.3, the SDC picked its register on unannotated clock nets,
+# and the flow saw the ready decision 0.128 ns better than sign-off did. A set_load or set_driving_cell
+# reaches a net's delay only once its parasitics are read again, so they are read a second time.
+proc read_timing {sdc spef {corners {}}} {
+  read_corner_spefs $spef $corners
+  set ::clock_tree_built 1
+  read_constraints $sdc
+  read_corner_spefs $spef $corners
+}
+
 # SRAM rows
 # Coordinates are in database units. Two points are separated when a vertical run at either one's x would
 # cross an SRAM between them, so that a wire joining them has to go round the end of a row.

@@ -522,7 +522,7 @@ dict for {macro pins} $sram_groups {
   }
 }
 
-set_placement_padding -global -left 1 -right 1
+set_placement_padding -global -left $::detail_padding -right $::detail_padding
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 set_propagated_clock [all_clocks]
@@ -768,7 +768,7 @@ if {$lead < $sram_lead - 0.15} {
   puts [format "Clock: the SRAM branch leads by only %.3f ns" $lead]
 }
 
-set_placement_padding -global -left 1 -right 1
+set_placement_padding -global -left $::detail_padding -right $::detail_padding
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 

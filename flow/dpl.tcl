@@ -9,8 +9,10 @@ source flow/repair_cells.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 # Legalization
-# One free site on each side of every cell leaves room for pin access on Metal2.
-set_placement_padding -global -left 1 -right 1
+# The base keeps detail_padding free sites on each side of every cell, for pin access on Metal2. The compact
+# derivative keeps none, as the kit's stock flow does, since its repairs fill the room that the global
+# placer's own padding left and the padded cells would not fit at the ends of the bands.
+set_placement_padding -global -left $::detail_padding -right $::detail_padding
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 
@@ -27,7 +29,7 @@ buffer_row_crossings Placement
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -match_cell_footprint -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-set_placement_padding -global -left 1 -right 1
+set_placement_padding -global -left $::detail_padding -right $::detail_padding
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 

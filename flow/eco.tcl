@@ -6,8 +6,7 @@ source flow/checks.tcl
 set eco_from $::env(ECO_FROM)
 set eco_to $::env(ECO_TO)
 read_db $build_dir/$eco_from.odb
-set ::clock_tree_built 1
-read_constraints constraints/ebtrack_func.sdc
+read_timing constraints/ebtrack_func.sdc $build_dir/$eco_from.spef
 source flow/rc.tcl
 source flow/repair_cells.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
@@ -25,9 +24,6 @@ unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}[at_mean_arrival ring_clk] -min 0.0 [get_ports {scan_in[8]}]
-
-# Parasitics extracted from the routed database
-read_corner_spefs $build_dir/$eco_from.spef
 
 proc report_corners {title} {
   puts "\n==== $title"

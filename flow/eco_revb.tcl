@@ -2,10 +2,9 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 source flow/checks.tcl
-set base_dir build/ebtrack
+set base_dir [setting build_dir ebtrack]
 read_db $base_dir/final.odb
-set ::clock_tree_built 1
-read_constraints constraints/ebtrack_func.sdc
+read_timing constraints/ebtrack_func.sdc $base_dir/eco2.spef
 source flow/rc.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 
@@ -18,8 +17,6 @@ unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
 set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}[at_mean_arrival ring_clk] -min 0.0 [get_ports {scan_in[8]}]
-
-read_corner_spefs $base_dir/eco2.spef
 
 proc report_ready {title} {
   puts "\n==== $title"

@@ -3,12 +3,10 @@ source flow/settings.tcl
 source flow/libraries.tcl
 source flow/checks.tcl
 read_db $build_dir/eco.odb
-set ::clock_tree_built 1
-read_constraints constraints/ebtrack_func.sdc
+read_timing constraints/ebtrack_func.sdc $build_dir/eco.spef
 source flow/rc.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 unset_case_analysis [get_ports scan_en]
-read_corner_spefs $build_dir/eco.spef
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -5,14 +5,12 @@ source flow/settings.tcl
 source flow/libraries.tcl
 source flow/checks.tcl
 read_db $::env(EXTRACT_DB)
-set ::clock_tree_built 1
-read_constraints constraints/ebtrack_func.sdc
-unset_case_analysis [get_ports scan_en]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(EXTRACT_SPEF)
-read_corner_spefs $::env(EXTRACT_SPEF)
+read_timing constraints/ebtrack_func.sdc $::env(EXTRACT_SPEF)
+unset_case_analysis [get_ports scan_en]
 
 foreach corner {slow fast} {
   puts "\n==== Setup and hold, $corner corner"

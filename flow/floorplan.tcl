@@ -40,12 +40,12 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-# Frozen outline
-# The RTL froze at commit 51afde2, and the core keeps the size that its netlist gave at 50% utilization.
-set core_width 2044.32
-set core_height 1572.48
-
-if {[info exists core_width] && [info exists core_height]} {
+# Outline
+# The base's core keeps the size that its netlist gave at 50% utilization when the RTL froze at commit
+# 51afde2. A configuration without a fixed core_size sizes it from its target utilization, with flops
+# counted at scan size, a width aspect_ratio times the height, and both rounded to rows and sites.
+if {[llength $core_size] == 2} {
+  lassign $core_size core_width core_height
   puts [format "Floorplan: fixed core %.2f x %.2f um" $core_width $core_height]
 } else {
   set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
@@ -111,12 +111,25 @@ set east_x [snap [expr {$core_right - $bank_width}] $core_left $site_width down]
 set basis_x [snap [expr {($core_left + $core_right - $basis_width) / 2}] $core_left $site_width down]
 set spine_left [expr {$west_x + $bank_width + $macro_halo}]
 set spine_right [expr {$east_x - $macro_halo}]
-if {$spine_right - $spine_left < $basis_width} {
-  error "Floorplan: the spine is [expr {$spine_right - $spine_left}] um wide, too narrow for the basis RAM"
-}
 
 set north_y [snap [expr {$core_top - $bank_height}] $core_bottom $row_height down]
-set basis_y [snap [expr {$core_top - $basis_height}] $core_bottom $row_height down]
+# The basis RAM stands at the north end of the spine with its pins down: on the core's north edge between
+# the north banks where it fits there (the base), or else below the north row, a halo under the banks'
+# inner ends, which it overlaps (the compact derivative, whose banks leave 388 um for its 416.64 um).
+switch $basis_place {
+  north_edge {
+    set basis_y [snap [expr {$core_top - $basis_height}] $core_bottom $row_height down]
+    set spine_left [expr {$west_x + $bank_width + $macro_halo}]
+    set spine_right [expr {$east_x - $macro_halo}]
+    if {$spine_right - $spine_left < $basis_width} {
+      error "Floorplan: the spine is [expr {$spine_right - $spine_left}] um wide, too narrow for the basis RAM"
+    }
+  }
+  under_north_row {
+    set basis_y [snap [expr {$north_y - $macro_halo - $basis_height}] $core_bottom $row_height down]
+  }
+  default { error "Floorplan: basis_place $basis_place is neither north_edge nor under_north_row" }
+}
 set middle_y [snap [expr {($core_bottom + $core_top) / 2}] $core_bottom $row_height down]
 set upper_y [snap [expr {$middle_y + $macro_halo / 2}] $core_bottom $row_height up]
 set lower_y [snap [expr {$middle_y - $macro_halo / 2 - $bank_height}] $core_bottom $row_height down]
@@ -155,6 +168,25 @@ puts [format "Floorplan: band N %.1f to %.1f um, band S %.1f to %.1f um, spine %
 # We also drop row pieces shorter than one TopMetal1 pitch, such as those beside the basis RAM, since
 # their rails could miss the stripes of one supply.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width [expr {$top_stripe_pitch + $top_stripe_width}]
+
+# Pocket above the basis RAM
+# Under the north row, the basis RAM closes the top of the spine off between the north banks, and a wire from
+# there could leave only through the 20 um halos or over the macros. In the first compact run the clock tree
+# found no trunk node that reached the cells placed in it, so the pocket gets no rows.
+if {$basis_place eq "under_north_row"} {
+  set basis_box [$basis getBBox]
+  set pocket_left [[[dict get $banks 00] getBBox] xMax]
+  set pocket_right [[[dict get $banks 01] getBBox] xMin]
+  set removed 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= [$basis_box yMax] && [$box xMin] >= $pocket_left && [$box xMax] <= $pocket_right} {
+      odb::dbRow_destroy $row
+      incr removed
+    }
+  }
+  puts "Floorplan: $removed rows removed from the pocket above the basis RAM"
+}
 
 # Ports
 proc place_edge {pins layer edge start step} {
@@ -221,6 +253,7 @@ foreach first $macros {
 set report [open $build_dir/floorplan.txt w]
 puts $report [format "core_width_um %.2f\ncore_height_um %.2f\ncell_area_um2 %.0f\nmacro_area_um2 %.0f\nutilization %.4f" \
   $core_width $core_height $cell_area $macro_area $utilization]
+puts $report [format "die_width_um %.2f\ndie_height_um %.2f\ndie_area_um2 %.0f" $die_width $die_height [expr {$die_width * $die_height}]]
 close $report
 write_pin_placement $build_dir/pin_placement.tcl
 write_db $build_dir/floorplan.odb

@@ -3,9 +3,6 @@ source flow/settings.tcl
 source flow/libraries.tcl
 source flow/checks.tcl
 read_db $build_dir/cts.odb
-set ::clock_tree_built 1
-read_constraints constraints/ebtrack_func.sdc
-unset_case_analysis [get_ports scan_en]
 source flow/rc.tcl
 source flow/repair_cells.tcl
 
@@ -26,7 +23,12 @@ global_route -congestion_iterations 50 -congestion_report_file $build_dir/grt_co
 # Nets that cross between the bands detour round the SRAM rows, which placement cannot see. In run 10 such a
 # net gave a 4.99 ns slew at global route and the worst routed path missed by 3.68 ns, so we repair
 # slew, capacitance, setup and hold here, on global-route parasitics, and legalize and reroute what moved.
-# The crossing bounds and the free scan enable are as in the clock-tree repair.
+# The crossing bounds and the free scan enable are as in the clock-tree repair. The SDC is read on the global
+# routes' parasitics, so that the port budgets count from the register that sign-off will pick.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_constraints constraints/ebtrack_func.sdc
+unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -setup -from [get_clocks ring_clk] -to [get_clocks clk]
 unset_path_exceptions -setup -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay 7.518 -from [get_clocks ring_clk] -to [get_clocks clk]
@@ -36,7 +38,7 @@ report_worst_slack -max -digits 3
 repair_design -match_cell_footprint -slew_margin 10 -cap_margin 10
 proc legalize {} {
   global_route -start_incremental
-  set_placement_padding -global -left 1 -right 1
+  set_placement_padding -global -left $::detail_padding -right $::detail_padding
   detailed_placement
   set_placement_padding -global -left 0 -right 0
   global_route -end_incremental -congestion_report_file $::build_dir/grt_congestion_repair.rpt

@@ -28,5 +28,4 @@ set south_pins [concat \
   [bus scan_in 0 7] [bus scan_out 0 7] \
   ring_out_valid [bus ring_out_data 0 15]]
 
-set pin_pitch_side 2.52
-set pin_pitch_south 3.84
+# The pin pitches are settings of the configuration (flow/configs.tcl).

@@ -1,7 +1,14 @@
 # Flow settings for ebtrack, read by every stage
 
 set design ebtrack
-set build_dir build/ebtrack
+
+# The outline's settings come from the configuration that FLOW_CONFIG names (flow/configs.tcl). BUILD_DIR
+# points a stage at another build folder of the same configuration, such as rev B's.
+source [file join [file dirname [info script]] configs.tcl]
+set flow_config [flow_config_name]
+dict for {key value} [flow_config] {
+  set $key $value
+}
 if {[info exists ::env(BUILD_DIR)]} {
   set build_dir $::env(BUILD_DIR)
 }
@@ -35,7 +42,7 @@ set abc_load_ff 6.0
 set abc_period_ps 7518
 
 # Floorplan
-set target_utilization 0.50
+# target_utilization and core_size come from the configuration.
 set aspect_ratio 1.3
 set macro_halo 20.0
 set core_margin 10.0
@@ -71,7 +78,6 @@ set typ_libs [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 set typ_cap_scale 1.0
 
 # Placement
-set place_density 0.60
 set buffer_gain 4.0
 set min_signal_layer Metal2
 set max_signal_layer Metal5

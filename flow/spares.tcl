@@ -60,7 +60,7 @@ proc free_spot {y x0 x1} {
 
 # Cells are laid left to right along rows about the centre, the nearest rows first, with a gap as wide as each
 # cell, so the spares take half the sites there and the placer keeps room for the logic around them.
-proc lay_out {masters centre_x centre_y} {
+proc cluster_side {masters} {
   set width 0
   set widest 0
   foreach name $masters {
@@ -68,7 +68,11 @@ proc lay_out {masters centre_x centre_y} {
     incr width [expr {2 * $cell_width}]
     set widest [expr {max($widest, 2 * $cell_width)}]
   }
-  set side [expr {max($widest, int(sqrt(double($width) * $::row_height)))}]
+  return [expr {max($widest, int(sqrt(double($width) * $::row_height)))}]
+}
+
+proc lay_out {masters centre_x centre_y} {
+  set side [cluster_side $masters]
   set x0 [expr {$centre_x - $side / 2}]
   set x0 [expr {$x0 - $x0 % $::site_width}]
   set x1 [expr {$x0 + $side}]
@@ -133,7 +137,8 @@ proc high_net {prefix} {
   return $net
 }
 
-proc add_spares {prefix masters centre_x centre_y reset} {
+# A cluster stands about the given centre, or with east_of set, east of that x, a gap beyond it.
+proc add_spares {prefix masters centre_x centre_y reset {east_of ""}} {
   set ::tie_insts {}
   set ::created {}
   set ::tie_index 0
@@ -166,6 +171,10 @@ proc add_spares {prefix masters centre_x centre_y reset} {
 
   # Each tie goes in just ahead of the cells that it serves.
   set ordered $::created
+  set names [lmap inst $ordered { [$inst getMaster] getName }]
+  if {$east_of ne ""} {
+    set centre_x [expr {$east_of + round($::spare_ready_gap * $::dbu) + [cluster_side $names] / 2}]
+  }
   set spots [lay_out [lmap inst $ordered { [$inst getMaster] getName }] $centre_x $centre_y]
   foreach inst $ordered spot $spots {
     lassign $spot name x y orient
@@ -194,8 +203,11 @@ proc interleave {counts} {
 }
 
 # Clusters
-# The ready cluster centres on the snapshot ready registers and takes their reset, so that rev B's release
-# flags need no new reset branch. The register block's cluster centres on the two read data bits that ID changes.
+# The ready cluster takes the snapshot ready registers' reset, so that rev B's release flags need no new reset
+# branch. With spare_ready_side around it centres on those registers (the base). In release 1.3 it then took
+# half the sites around the ready logic and cost the base 0.38 ns of its ready decision, so with east it
+# stands beside them instead, spare_ready_gap east of the easternmost one, at their mean height (the compact
+# derivative). The register block's cluster centres on the two read data bits that ID changes.
 set ready_regs [lmap inst [$block getInsts] {
   expr {[string match {u_snap_in.u_ready.*} [$inst getName]] || [string match {*ready$_DFF*} [$inst getName]] ? $inst : [continue]}
 }]
@@ -205,7 +217,16 @@ set read_regs [list [find_inst {ack_data\[0\]$_DFFE_PP_}] [find_inst {ack_data\[
 
 foreach {cluster anchors reset} [list ready $ready_regs $ready_reset regs $read_regs ""] {
   lassign [centre_of $anchors] x y
-  set insts [add_spares spare_$cluster [interleave [dict get $spare_clusters $cluster]] $x $y $reset]
+  set east_of ""
+  if {$cluster eq "ready"} {
+    switch $spare_ready_side {
+      around {}
+      east { set east_of [tcl::mathfunc::max {*}[lmap inst $anchors { [$inst getBBox] xMax }]] }
+      default { error "Spares: spare_ready_side $spare_ready_side is neither around nor east" }
+    }
+  }
+  set insts [add_spares spare_$cluster [interleave [dict get $spare_clusters $cluster]] $x $y $reset $east_of]
+  lassign [centre_of $insts] x y
   puts [format "Spares: %s cluster of %d cells about (%.1f, %.1f) um" $cluster [llength $insts] [um $x] [um $y]]
 }
 

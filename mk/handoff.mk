@@ -6,6 +6,29 @@ REVB_BUILD := build/revb
 VIEW_CORNERS := slow typ fast
 VIEW_SOURCES = $(call sources,flow/views.tcl flow/settings.tcl flow/checks.tcl)
 
+# The flow's last timing report
+# Each mode at each corner in a session of its own, as sign-off reads them: $(1) is the build folder, $(2) its
+# extraction of final.odb and $(3) the stamps of the scripts. Eight worst paths and two ready decisions.
+TIMING_SESSIONS := func:slow func:fast shift:slow shift:fast
+
+define timing_rules
+$(1)/timing.txt: $(2) $(3)
+	@mkdir -p $(1)/logs
+	@status=0; \
+	for session in $$(TIMING_SESSIONS); do \
+	  mode=$$$${session%:*}; corner=$$$${session#*:}; \
+	  TIMING_MODE=$$$$mode TIMING_CORNER=$$$$corner TIMING_DB=$(1)/final.odb TIMING_SPEF=$(2) \
+	    $$(OPENROAD) flow/timing.tcl > $(1)/logs/timing_$$$${mode}_$$$$corner.log 2>&1 || status=1; \
+	  grep -h "^TIMING\|^PASS timing\|^FAIL timing" $(1)/logs/timing_$$$${mode}_$$$$corner.log; \
+	done > $$@.tmp; \
+	cat $$@.tmp; \
+	if [ $$$$status -ne 0 ] || grep -q "^FAIL" $$@.tmp || [ $$$$(grep -c "timing" $$@.tmp) -ne 8 ] || \
+	    [ $$$$(grep -c "ready_decision" $$@.tmp) -ne 4 ]; then \
+	  echo "timing: $(1) missed or the report is incomplete"; exit 1; \
+	fi; \
+	mv $$@.tmp $$@
+endef
+
 # Views of one build folder
 # $(1) is the folder and $(2) the target that builds all of its views. Each step reruns only when its
 # database or a stamp of its scripts and constraints changes.
@@ -43,6 +66,7 @@ endef
 
 $(eval $(call view_rules,$(BUILD),views))
 $(eval $(call view_rules,$(REVB_BUILD),views-revb))
+$(eval $(call timing_rules,$(BUILD),$(BUILD)/handoff/ebtrack.spef,$(call sources,flow/timing.tcl $(SETTINGS) $(SDC))))
 
 # The arc check must refuse a fast view written in a session that also had the slow corner loaded.
 BAD_VIEWS := $(BUILD)/handoff/bad_views
@@ -79,8 +103,10 @@ $(LOOP_BUILD)/handoff/loop_timing.txt: $(LOOP_BUILD)/final.odb $(LOOP_BUILD)/han
 # port lists of the floorplan.
 PIN_BUILD ?= $(BUILD)
 
+PIN_TABLE_RST := $(if $(filter $(BASE_BUILD),$(BUILD)),doc/pins_generated.rst,doc/pins_compact_generated.rst)
+
 pin-tables: $(PIN_BUILD)/final.odb $(call sources,scripts/pin_table.tcl flow/pins.tcl)
-	PIN_DB=$(PIN_BUILD)/final.odb PIN_RST=doc/pins_generated.rst $(OPENROAD) scripts/pin_table.tcl 2>&1 \
+	PIN_DB=$(PIN_BUILD)/final.odb PIN_RST=$(PIN_TABLE_RST) $(OPENROAD) scripts/pin_table.tcl 2>&1 \
 	  | tee $(LOGS)/pin_tables.log
 
 # The pin table must refuse a port list in which two west pins trade places.
@@ -143,9 +169,13 @@ views-sta-bad: scripts/views_sta.tcl | $(LOGS)
 # RUN_LABEL names the run in the generated file, by default the commit of the checkout.
 RUN_LABEL ?= $(if $(CHECKOUT),checkout $(CHECKOUT))
 CHECKOUT = $(shell git describe --always --dirty 2>/dev/null)
-PIN_TIMING_BUILDS := base $(BUILD) revb $(REVB_BUILD)
+PIN_TIMING_BUILDS := base $(BUILD) revb $(REVB_BUILD) compact $(COMPACT_BUILD)
 
-pin-timing: views-sta views-sta-revb scripts/pin_timing.tcl flow/pins.tcl | $(LOGS)
+.PHONY: views-sta-compact
+views-sta-compact:
+	$(MAKE) CONFIG=ebtrack_compact views-sta
+
+pin-timing: views-sta views-sta-revb views-sta-compact scripts/pin_timing.tcl flow/pins.tcl | $(LOGS)
 	PIN_TIMING_BUILDS="$(PIN_TIMING_BUILDS)" RUN_LABEL="$(RUN_LABEL)" $(STA) scripts/pin_timing.tcl 2>&1 \
 	  | tee $(LOGS)/pin_timing.log
 
@@ -168,13 +198,18 @@ pin-timing-bad: views-sta scripts/pin_timing.tcl tests/cases/strip_port_arcs.tcl
 # Workload power by unit and by class, from each revision's sign-off power report and activity
 .PHONY: power-breakdown
 power-breakdown: scripts/power_breakdown.py | $(LOGS)
-	@mkdir -p $(BUILD)/handoff $(REVB_BUILD)/handoff
+	@mkdir -p $(BUILD)/handoff $(REVB_BUILD)/handoff $(COMPACT_BUILD)/handoff
 	python3 scripts/power_breakdown.py --netlist $(BUILD)/views/ebtrack.v \
 	  --power build/signoff/ebtrack/power/instances.tsv --activity build/signoff/ebtrack/activity/activity.tcl \
 	  --label "base, $(RUN_LABEL)" > $(BUILD)/handoff/power_breakdown.txt
 	python3 scripts/power_breakdown.py --netlist $(REVB_BUILD)/views/ebtrack.v \
 	  --power build/signoff/ebtrack_revb/power/instances.tsv --activity build/signoff/ebtrack_revb/activity/activity.tcl \
 	  --label "rev B, $(RUN_LABEL)" > $(REVB_BUILD)/handoff/power_breakdown.txt
-	@cat $(BUILD)/handoff/power_breakdown.txt $(REVB_BUILD)/handoff/power_breakdown.txt
+	python3 scripts/power_breakdown.py --netlist $(COMPACT_BUILD)/views/ebtrack.v \
+	  --power build/signoff/ebtrack_compact/power/instances.tsv \
+	  --activity build/signoff/ebtrack_compact/activity/activity.tcl \
+	  --label "compact derivative, $(RUN_LABEL)" > $(COMPACT_BUILD)/handoff/power_breakdown.txt
+	@cat $(BUILD)/handoff/power_breakdown.txt $(REVB_BUILD)/handoff/power_breakdown.txt \
+	  $(COMPACT_BUILD)/handoff/power_breakdown.txt
 
 HANDOFF_CHECKS := pin-timing pin-timing-bad views-sta-bad power-breakdown

@@ -21,9 +21,9 @@ $(REVB_STAMPS)/%.sha256: % FORCE
 revb_base = $(patsubst %,$(REVB_STAMPS)/base/%.sha256,$(1))
 
 $(REVB_STAMPS)/base/%.sha256: FORCE
-	@test -f $(BUILD)/$* || { echo "rev B: $(BUILD)/$* is missing, build the base first"; exit 1; }
+	@test -f $(BASE_BUILD)/$* || { echo "rev B: $(BASE_BUILD)/$* is missing, build the base first"; exit 1; }
 	@mkdir -p $(@D)
-	@sha256sum $(BUILD)/$* | cmp -s - $@ || sha256sum $(BUILD)/$* > $@
+	@sha256sum $(BASE_BUILD)/$* | cmp -s - $@ || sha256sum $(BASE_BUILD)/$* > $@
 
 $(REVB_LOGS):
 	mkdir -p $@
@@ -74,19 +74,19 @@ REVB_CHANGED := u_snap_in.ready$$_DFF_PN0_ snap_ready$$_DFF_PN0_ ack_data[0]$$_D
 revb-diff: $(REVB)/netlist_diff.txt
 
 $(REVB)/netlist_diff.txt: $(call revb_base,synth.v) $(REVB)/synth.v $(call revb_sources,scripts/revb_netlist_diff.py)
-	python3 scripts/revb_netlist_diff.py $(BUILD)/synth.v $(REVB)/synth.v --allow $(foreach name,$(REVB_CHANGED),'$(name)') \
+	python3 scripts/revb_netlist_diff.py $(BASE_BUILD)/synth.v $(REVB)/synth.v --allow $(foreach name,$(REVB_CHANGED),'$(name)') \
 	  --work $(REVB)/netlist_diff --report $@.tmp 2>&1 | tee $(REVB_LOGS)/netlist_diff.log
 	mv $@.tmp $@
 
 # The proof must refuse the same netlists with no register allowed to differ, and with an unchanged read data
 # bit allowed as well.
 revb-diff-bad: $(call revb_base,synth.v) $(REVB)/synth.v scripts/revb_netlist_diff.py | $(REVB_LOGS)
-	@if python3 scripts/revb_netlist_diff.py $(BUILD)/synth.v $(REVB)/synth.v --work $(REVB)/netlist_diff_bad \
+	@if python3 scripts/revb_netlist_diff.py $(BASE_BUILD)/synth.v $(REVB)/synth.v --work $(REVB)/netlist_diff_bad \
 	    --report $(REVB)/netlist_diff_bad.txt > $(REVB_LOGS)/netlist_diff_bad.log 2>&1; then \
 	  echo "revb_netlist_diff passed with no register allowed to differ"; exit 1; \
 	fi
 	@grep "^FAIL" $(REVB_LOGS)/netlist_diff_bad.log
-	@if python3 scripts/revb_netlist_diff.py $(BUILD)/synth.v $(REVB)/synth.v \
+	@if python3 scripts/revb_netlist_diff.py $(BASE_BUILD)/synth.v $(REVB)/synth.v \
 	    --allow $(foreach name,$(REVB_CHANGED) ack_data[2]$$_DFFE_PP_,'$(name)') --work $(REVB)/netlist_diff_extra \
 	    --report $(REVB)/netlist_diff_extra.txt > $(REVB_LOGS)/netlist_diff_extra.log 2>&1; then \
 	  echo "revb_netlist_diff passed with an unchanged register allowed"; exit 1; \
@@ -102,7 +102,7 @@ revb-diff-bad: $(call revb_base,synth.v) $(REVB)/synth.v scripts/revb_netlist_di
 revb-eco: $(REVB)/final.gds
 
 $(REVB)/cones.tcl: $(REVB)/synth.v $(REVB)/netlist_diff.txt $(call revb_base,synth.v) $(call revb_sources,scripts/revb_cones.py)
-	python3 scripts/revb_cones.py $(REVB)/synth.v $(REVB)/netlist_diff.txt $@ --base $(BUILD)/synth.v 2>&1 | tee $(REVB_LOGS)/cones.log
+	python3 scripts/revb_cones.py $(REVB)/synth.v $(REVB)/netlist_diff.txt $@ --base $(BASE_BUILD)/synth.v 2>&1 | tee $(REVB_LOGS)/cones.log
 
 # The cones mapped onto the spare masters alone, with a proof that each register's next value is unchanged
 REVB_SPARE_MASTERS := sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1
@@ -133,17 +133,7 @@ $(REVB)/final.odb: $(REVB)/eco.odb $(REVB)/eco.spef $(call revb_sources,flow/eco
 $(REVB)/final.spef: $(REVB)/final.odb $(call revb_sources,flow/extract.tcl $(SETTINGS) $(SDC))
 	BUILD_DIR=$(REVB) EXTRACT_DB=$(REVB)/final.odb EXTRACT_SPEF=$@ $(OPENROAD) flow/extract.tcl 2>&1 | tee $(REVB_LOGS)/extract.log
 
-$(REVB)/timing.txt: $(REVB)/final.spef $(call revb_sources,flow/timing_revb.tcl $(SETTINGS) $(SDC))
-	@for mode in func shift; do \
-	  TIMING_MODE=$$mode TIMING_DB=$(REVB)/final.odb TIMING_SPEF=$(REVB)/final.spef \
-	    $(OPENROAD) flow/timing_revb.tcl > $(REVB_LOGS)/timing_$$mode.log 2>&1 || status=1; \
-	  grep -h "^TIMING\|timing" $(REVB_LOGS)/timing_$$mode.log | grep -v "^\[" ; \
-	done; \
-	grep -h "^PASS timing\|^FAIL timing\|^TIMING" $(REVB_LOGS)/timing_func.log $(REVB_LOGS)/timing_shift.log > $@.tmp; \
-	if [ -n "$$status" ] || grep -q "^FAIL" $@.tmp || [ $$(grep -c "timing" $@.tmp) -ne 8 ]; then \
-	  echo "revb: timing missed or incomplete"; exit 1; \
-	fi; \
-	mv $@.tmp $@
+$(eval $(call timing_rules,$(REVB),$(REVB)/final.spef,$(call revb_sources,flow/timing.tcl $(SETTINGS) $(SDC))))
 
 $(REVB)/final.gds: $(REVB)/final.odb $(REVB)/timing.txt $(call revb_sources,flow/gds.py)
 	python3 flow/gds.py $(REVB)/final.def $@ 2>&1 | tee $(REVB_LOGS)/gds.log
@@ -158,13 +148,13 @@ REVB_OWN_CHECKS := revb-check-scan revb-check-xstate revb-check-xstate-rtl revb-
 # Masks that a rev B respin changes: the two GDS files may differ only on the metal and via layers up to Metal5.
 REVB_MASKS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
 
-revb-mask-diff: $(REVB)/final.gds $(BUILD)/final.gds scripts/mask_diff.py | $(REVB_LOGS)
-	python3 scripts/mask_diff.py $(BUILD)/final.gds $(REVB)/final.gds --allow $(REVB_MASKS) \
+revb-mask-diff: $(REVB)/final.gds $(BASE_BUILD)/final.gds scripts/mask_diff.py | $(REVB_LOGS)
+	python3 scripts/mask_diff.py $(BASE_BUILD)/final.gds $(REVB)/final.gds --allow $(REVB_MASKS) \
 	  --report $(REVB)/mask_diff.txt 2>&1 | tee $(REVB_LOGS)/mask_diff.log
 
 # The check must refuse the same pair with Metal2 to Metal5 left out of the allowed layers.
-revb-mask-diff-bad: $(REVB)/final.gds $(BUILD)/final.gds scripts/mask_diff.py | $(REVB_LOGS)
-	@if python3 scripts/mask_diff.py $(BUILD)/final.gds $(REVB)/final.gds --allow Metal1 Via1 \
+revb-mask-diff-bad: $(REVB)/final.gds $(BASE_BUILD)/final.gds scripts/mask_diff.py | $(REVB_LOGS)
+	@if python3 scripts/mask_diff.py $(BASE_BUILD)/final.gds $(REVB)/final.gds --allow Metal1 Via1 \
 	    > $(REVB_LOGS)/mask_diff_bad.log 2>&1; then \
 	  echo "mask_diff passed with only Metal1 and Via1 allowed"; exit 1; \
 	fi

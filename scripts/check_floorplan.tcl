@@ -1,6 +1,7 @@
 # Holds the placed design and the flow settings to the floorplan and scan targets
 source flow/settings.tcl
 source flow/spare_plan.tcl
+source flow/pins.tcl
 read_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/stitch.odb"}]
 if {[info exists ::env(CHECK_CASE)]} {
   source $::env(CHECK_CASE)
@@ -113,6 +114,48 @@ foreach macro $macros {
 verdict [expr {$seen == 9 && [llength $wrong] == 0}] macro_orientation \
   "$seen SRAMs found[expr {[llength $wrong] ? ", [join $wrong {, }]" : ""}]"
 
+# Macro places
+# Banks flush with the west and east core edges, the north and south rows on the core's edges, and the
+# basis RAM centred on the spine, on the north edge or one halo under the north row as basis_place gives.
+set wrong {}
+set boxes [dict create]
+foreach macro $macros {
+  if {[regexp {u_bank_(s[01]_b[0-3])|u_(basis)} [$macro getName] -> bank basis]} {
+    dict set boxes [expr {$bank ne "" ? $bank : $basis}] [$macro getBBox]
+  }
+}
+if {[dict size $boxes] == 9} {
+  foreach key {s0_b0 s0_b2 s1_b2 s1_b0} {
+    if {[[dict get $boxes $key] xMin] != [$core xMin]} { lappend wrong "$key off the west edge" }
+  }
+  foreach key {s0_b1 s0_b3 s1_b3 s1_b1} {
+    if {[[dict get $boxes $key] xMax] - [$core xMax] > [expr {round(0.48 * $dbu)}] || [[dict get $boxes $key] xMax] > [$core xMax]} {
+      lappend wrong "$key off the east edge"
+    }
+  }
+  foreach key {s1_b0 s1_b1} {
+    if {[[dict get $boxes $key] yMin] != [$core yMin]} { lappend wrong "$key off the south edge" }
+  }
+  set row_step [expr {round(3.78 * $dbu)}]
+  foreach key {s0_b0 s0_b1} {
+    if {[$core yMax] - [[dict get $boxes $key] yMax] >= $row_step} { lappend wrong "$key off the north edge" }
+  }
+  set basis_box [dict get $boxes basis]
+  set offset [expr {abs(([$basis_box xMin] + [$basis_box xMax]) - ([$core xMin] + [$core xMax])) / 2.0}]
+  if {$offset > 0.48 * $dbu} { lappend wrong [format "basis %.1f um off the spine's centre" [um $offset]] }
+  set north_bottom [[dict get $boxes s0_b0] yMin]
+  switch $basis_place {
+    north_edge { set gap [expr {[$core yMax] - [$basis_box yMax]}] }
+    under_north_row { set gap [expr {$north_bottom - round($macro_halo * $dbu) - [$basis_box yMax]}] }
+    default { set gap -1 }
+  }
+  if {$gap < 0 || $gap >= $row_step} { lappend wrong "basis not at its place ($basis_place)" }
+} else {
+  lappend wrong "[dict size $boxes] of 9 SRAMs found"
+}
+verdict [expr {[llength $wrong] == 0}] macro_places \
+  "basis $basis_place[expr {[llength $wrong] ? ", [join [lrange $wrong 0 4] {, }]" : ""}]"
+
 # Port sides
 set die [$block getDieArea]
 set misplaced {}
@@ -133,6 +176,32 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {[llength $misplaced] == 0}] pin_sides \
   "[llength $misplaced] ports off their edge[expr {[llength $misplaced] ? ": [join [lrange $misplaced 0 4] {, }]" : ""}]"
+
+# Pin order
+# West and east pins from north to south, south pins from west to east, as flow/pins.tcl lists them
+proc pin_centre {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} { return "" }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return ""
+}
+set disordered {}
+foreach {edge pins axis sign} [list west $west_pins 1 -1 east $east_pins 1 -1 south $south_pins 0 1] {
+  set previous ""
+  foreach pin $pins {
+    set centre [pin_centre $pin]
+    if {$centre eq ""} { lappend disordered "$pin missing"; continue }
+    set along [expr {$sign * [lindex $centre $axis]}]
+    if {$previous ne "" && $along <= [lindex $previous 1]} { lappend disordered "$pin before [lindex $previous 0] on the $edge edge" }
+    set previous [list $pin $along]
+  }
+}
+verdict [expr {[llength $disordered] == 0}] pin_order \
+  "[llength $disordered] ports out of order[expr {[llength $disordered] ? ": [join [lrange $disordered 0 4] {, }]" : ""}]"
 
 # Routing layers
 set top_layer [$tech findLayer $max_signal_layer]
@@ -218,6 +287,12 @@ foreach {cluster anchors} [list ready $ready_regs regs $read_regs] {
     continue
   }
   set reach [farthest $insts {*}[centre_of $anchors]]
+  # Beside rather than around: every ready register west of the cluster's cells
+  if {$cluster eq "ready" && $spare_ready_side eq "east"} {
+    set cluster_west [tcl::mathfunc::min {*}[lmap inst $insts { [$inst getBBox] xMin }]]
+    set inside [llength [lmap inst $anchors { expr {[[$inst getBBox] xMax] > $cluster_west ? 1 : [continue]} }]]
+    if {$inside > 0} { lappend wrong "$inside ready registers east of the ready cluster's west edge" }
+  }
   if {$reach > $spare_cluster_reach} {
     lappend wrong [format "%s cluster reaches %.1f um from its registers, plan %.0f" $cluster $reach $spare_cluster_reach]
   }

@@ -1,11 +1,11 @@
 # Pin timing, arc check and OpenSTA figures of each revision's hand-off views, written for the integration notes
-set builds [expr {[info exists ::env(PIN_TIMING_BUILDS)] ? $::env(PIN_TIMING_BUILDS) : "base build/ebtrack revb build/revb"}]
+set builds [expr {[info exists ::env(PIN_TIMING_BUILDS)] ? $::env(PIN_TIMING_BUILDS) : "base build/ebtrack revb build/revb compact build/compact"}]
 set output [expr {[info exists ::env(PIN_TIMING_RST)] ? $::env(PIN_TIMING_RST) : "doc/pin_timing_generated.rst"}]
 set run_label [expr {[info exists ::env(RUN_LABEL)] ? [string trim $::env(RUN_LABEL)] : ""}]
 set design ebtrack
 set corners {slow typ fast}
-set titles [dict create base base revb {rev B}]
-set captions [dict create base {the base} revb {rev B}]
+set titles [dict create base base revb {rev B} compact {compact derivative}]
+set captions [dict create base {the base} revb {rev B} compact {the compact derivative}]
 set failures 0
 
 proc fail {text} {
@@ -22,7 +22,7 @@ if {$run_label eq ""} {
 }
 foreach {revision build} $builds {
   if {![dict exists $titles $revision]} {
-    fail "revision $revision unknown, expected base or revb"
+    fail "revision $revision unknown, expected base, revb or compact"
   }
 }
 

@@ -23,3 +23,19 @@ odb::dbSBox_create $strap [$tech findLayer TopMetal2] 100000 100000 900000 11000
 # Chain 3 cut from its scan output while the settings claim the chains are stitched
 set scan_stitched 1
 [[ord::get_db_block] findBTerm {scan_out[3]}] disconnect
+
+# Two west pins traded
+set block [ord::get_db_block]
+set centres {}
+foreach name {snap_data[3] snap_data[4]} {
+  set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+  lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+place_pin -pin_name {snap_data[3]} -layer Metal3 -location [lindex $centres 1] -pin_size {1.0 0.4} -force_to_die_boundary
+place_pin -pin_name {snap_data[4]} -layer Metal3 -location [lindex $centres 0] -pin_size {1.0 0.4} -force_to_die_boundary
+
+# The basis RAM 40 um east of the spine's centre
+set basis [$block findInst u_basis.u_macro]
+lassign [$basis getLocation] x y
+$basis setPlacementStatus PLACED
+$basis setLocation [expr {$x + 40000}] $y
