@@ -21,6 +21,9 @@
 # spare_cluster_reach  how far in um a cluster's cells may stand from the mean place of its registers
 # place_density        global placement's target density
 # detail_padding       free sites kept on each side of a cell in detailed placement
+# centre_gap           the gap in um between the two centre rows: a halo when they stand back to back
+# neck_rows            keep, or remove the rows of the spine beside the centre rows
+# routing_reserve      the share of each layer's tracks that global routing leaves free
 
 set flow_configs [dict create \
   ebtrack {
@@ -38,6 +41,9 @@ set flow_configs [dict create \
     spare_cluster_reach 60.0
     place_density 0.60
     detail_padding 1
+    centre_gap 20.0
+    neck_rows keep
+    routing_reserve {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.10}
   } \
   ebtrack_compact {
     build_dir build/compact
@@ -54,6 +60,9 @@ set flow_configs [dict create \
     spare_cluster_reach 120.0
     place_density 0.75
     detail_padding 0
+    centre_gap 20.0
+    neck_rows remove
+    routing_reserve {Metal2 0.50 Metal3 0.5 Metal4 0.10 Metal5 0.10}
   }]
 
 proc flow_config_name {} {

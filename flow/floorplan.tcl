@@ -131,8 +131,8 @@ switch $basis_place {
   default { error "Floorplan: basis_place $basis_place is neither north_edge nor under_north_row" }
 }
 set middle_y [snap [expr {($core_bottom + $core_top) / 2}] $core_bottom $row_height down]
-set upper_y [snap [expr {$middle_y + $macro_halo / 2}] $core_bottom $row_height up]
-set lower_y [snap [expr {$middle_y - $macro_halo / 2 - $bank_height}] $core_bottom $row_height down]
+set upper_y [snap [expr {$middle_y + $centre_gap / 2}] $core_bottom $row_height up]
+set lower_y [snap [expr {$middle_y - $centre_gap / 2 - $bank_height}] $core_bottom $row_height down]
 set south_y $core_bottom
 
 # Banks face their band: the north and upper rows face band N, the lower and south rows face band S.
@@ -186,6 +186,29 @@ if {$basis_place eq "under_north_row"} {
     }
   }
   puts "Floorplan: $removed rows removed from the pocket above the basis RAM"
+}
+
+# Neck
+# Every wire between the bands passes the centre rows through the spine. With neck_rows remove, the spine
+# beside each centre row and its halo gets no rows, so that no cell takes its Metal2 for pin access.
+if {$neck_rows eq "remove"} {
+  set neck_left [[[dict get $banks 02] getBBox] xMax]
+  set neck_right [[[dict get $banks 03] getBBox] xMin]
+  set halo_dbu [expr {round($macro_halo * $dbu)}]
+  set removed 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < $neck_left || [$box xMax] > $neck_right} continue
+    foreach key {02 12} {
+      set bank_box [[dict get $banks $key] getBBox]
+      if {[$box yMax] > [$bank_box yMin] - $halo_dbu && [$box yMin] < [$bank_box yMax] + $halo_dbu} {
+        odb::dbRow_destroy $row
+        incr removed
+        break
+      }
+    }
+  }
+  puts "Floorplan: $removed rows removed from the neck beside the centre rows"
 }
 
 # Ports

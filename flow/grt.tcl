@@ -10,12 +10,12 @@ source flow/repair_cells.tcl
 # Crowding Metal2 slows detailed routing most on this kit, so we reserve most of its capacity and
 # progressively less of the layers above.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
 # Metal5 is the one layer that crosses the SRAMs, and in run 8 its only two overflows lay where it leaves
-# the centre row beside the spine, at 24% average usage. So we keep less of it in reserve.
-set_global_routing_layer_adjustment Metal5 0.10
+# the centre row beside the spine, at 24% average usage. So we keep less of it in reserve. The reserves are
+# settings of the configuration (routing_reserve).
+dict for {layer reserve} $routing_reserve {
+  set_global_routing_layer_adjustment $layer $reserve
+}
 
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/grt_congestion.rpt -verbose
 
