@@ -24,6 +24,7 @@
 # centre_gap           the gap in um between the two centre rows: a halo when they stand back to back
 # neck_rows            keep, or remove the rows of the spine beside the centre rows
 # routing_reserve      the share of each layer's tracks that global routing leaves free
+# tie_fanout           loads on each tie cell that the repair adds, or 0 for a tie at every load
 
 set flow_configs [dict create \
   ebtrack {
@@ -44,6 +45,7 @@ set flow_configs [dict create \
     centre_gap 20.0
     neck_rows keep
     routing_reserve {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.10}
+    tie_fanout 0
   } \
   ebtrack_compact {
     build_dir build/compact
@@ -63,6 +65,7 @@ set flow_configs [dict create \
     centre_gap 20.0
     neck_rows remove
     routing_reserve {Metal2 0.50 Metal3 0.5 Metal4 0.10 Metal5 0.10}
+    tie_fanout 8
   }]
 
 proc flow_config_name {} {

@@ -361,9 +361,9 @@ proc register_latencies {} {
 }
 
 # Fanout split
-# With one clustering level the builder hangs up to 16 clusters on a root. Each such driver gets a twin of
-# the same size on its own input net, which takes the eastern half of the sinks, so both halves keep the
-# root's arrival.
+# With one clustering level the builder hangs up to 16 clusters on a root, and up to 32 on the compact
+# derivative's larger gated nets. Each such driver gets twins of the same size on its own input net, which
+# take the eastern groups of at most eight sinks, so every group keeps the root's arrival.
 set split 0
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
@@ -373,18 +373,23 @@ foreach net [$block getNets] {
   set clock_sinks [lmap iterm $sinks { expr {[[$iterm getMTerm] getName] eq "CLK" || [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]} }]
   if {[llength $clock_sinks] < [llength $sinks]} continue
   set inst [$driver getInst]
-  set keyed [lmap iterm $sinks { list [lindex [$iterm getAvgXY] 1] $iterm }]
-  set moved [lrange [lsort -integer -index 0 $keyed] [expr {[llength $sinks] / 2}] end]
+  set keyed [lsort -integer -index 0 [lmap iterm $sinks { list [lindex [$iterm getAvgXY] 1] $iterm }]]
+  set groups [expr {([llength $sinks] + 7) / 8}]
   lassign [centre $inst] x y
-  set twin [add_buffer [$inst getName]_twin [[$inst getMaster] getName] [um $x] [um $y] [[$inst findITerm A] getNet]]
-  foreach item $moved {
-    set iterm [lindex $item 1]
-    $iterm disconnect
-    $iterm connect [output_net $twin]
+  for {set group 1} {$group < $groups} {incr group} {
+    set suffix [expr {$group == 1 ? "_twin" : "_twin$group"}]
+    set twin [add_buffer [$inst getName]$suffix [[$inst getMaster] getName] [um $x] [um $y] [[$inst findITerm A] getNet]]
+    set first [expr {$group * [llength $sinks] / $groups}]
+    set last [expr {($group + 1) * [llength $sinks] / $groups - 1}]
+    foreach item [lrange $keyed $first $last] {
+      set iterm [lindex $item 1]
+      $iterm disconnect
+      $iterm connect [output_net $twin]
+    }
   }
   incr split
 }
-puts "Clock: $split roots over eight sinks split in two"
+puts "Clock: $split roots over eight sinks split in groups of eight"
 
 # Sinks across an SRAM row
 # The builder clusters sinks by straight distance, and Metal5, the only layer over an SRAM, runs across

@@ -9,9 +9,13 @@ source flow/repair_cells.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 # Tie cells
-# Synthesis leaves one tie cell of each kind for the whole block, so we give every load its own next to it.
-repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
-repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
+# Synthesis leaves one tie cell of each kind for the whole block, so we give every load its own next to it,
+# or with tie_fanout set, one to each group of that many loads. At one a load the 8,126 ties take 59,000 um2,
+# which the compact derivative's rows cannot spare.
+foreach tie [list $tie_high $tie_low] {
+  set fanout [expr {$tie_fanout > 0 ? [list -max_fanout $tie_fanout] : {}}]
+  repair_tie_fanout -separation 5 {*}$fanout [lindex $tie 0]/[lindex $tie 1]
+}
 
 # Test control trees
 # The functional constraints hold scan_en and scan_mode constant, and buffer_ports and repair_design leave a
