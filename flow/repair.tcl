@@ -9,12 +9,46 @@ source flow/repair_cells.tcl
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 # Tie cells
-# Synthesis leaves one tie cell of each kind for the whole block, so we give every load its own next to it,
-# or with tie_fanout set, one to each group of that many loads. At one a load the 8,126 ties take 59,000 um2,
-# which the compact derivative's rows cannot spare.
-foreach tie [list $tie_high $tie_low] {
-  set fanout [expr {$tie_fanout > 0 ? [list -max_fanout $tie_fanout] : {}}]
-  repair_tie_fanout -separation 5 {*}$fanout [lindex $tie 0]/[lindex $tie 1]
+# Synthesis leaves one tie cell of each kind for the whole block, so we give every load its own next to it.
+repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
+repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
+
+# Shared ties
+# At one a load the 8,126 ties take 59,000 um2, which the compact derivative's rows cannot spare, and
+# repair_tie_fanout's -max_fanout still gave one a load. With tie_fanout set, the loads in each 20 um
+# square share one tie, at most tie_fanout of them. The spares' own ties are dont_touch and stay.
+if {$tie_fanout > 0} {
+  set block [ord::get_db_block]
+  set square [expr {round(20.0 * [$block getDbUnitsPerMicron])}]
+  set removed 0
+  foreach master [list [lindex $tie_high 0] [lindex $tie_low 0]] {
+    set buckets [dict create]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master || [$inst isDoNotTouch]} continue
+      lassign [$inst getLocation] x y
+      dict lappend buckets "[expr {$x / $square}],[expr {$y / $square}]" $inst
+    }
+    dict for {key ties} $buckets {
+      for {set first 0} {$first < [llength $ties]} {incr first $tie_fanout} {
+        set group [lrange $ties $first [expr {$first + $tie_fanout - 1}]]
+        set keeper [lindex $group 0]
+        set shared [[lindex [lmap iterm [$keeper getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
+        foreach tie [lrange $group 1 end] {
+          set output [lindex [lmap iterm [$tie getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+          set net [$output getNet]
+          foreach load [$net getITerms] {
+            if {$load eq $output} continue
+            $load disconnect
+            $load connect $shared
+          }
+          odb::dbInst_destroy $tie
+          odb::dbNet_destroy $net
+          incr removed
+        }
+      }
+    }
+  }
+  puts "Repair: $removed tie cells taken out, their loads sharing a tie in groups of at most $tie_fanout"
 }
 
 # Test control trees
