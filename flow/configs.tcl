@@ -25,6 +25,7 @@
 # neck_rows            keep, or remove the rows of the spine beside the centre rows
 # routing_reserve      the share of each layer's tracks that global routing leaves free
 # tie_fanout           loads on each tie cell that the repair adds, or 0 for a tie at every load
+# neck_keepout         1 to keep global placement out of the spine between the centre rows
 
 set flow_configs [dict create \
   ebtrack {
@@ -46,6 +47,7 @@ set flow_configs [dict create \
     neck_rows keep
     routing_reserve {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.10}
     tie_fanout 0
+    neck_keepout 0
   } \
   ebtrack_compact {
     build_dir build/compact
@@ -63,9 +65,10 @@ set flow_configs [dict create \
     place_density 0.75
     detail_padding 0
     centre_gap 20.0
-    neck_rows remove
-    routing_reserve {Metal2 0.50 Metal3 0.5 Metal4 0.10 Metal5 0.10}
+    neck_rows keep
+    routing_reserve {Metal2 0.30 Metal3 0.5 Metal4 0.05 Metal5 0.10}
     tie_fanout 8
+    neck_keepout 0
   }]
 
 proc flow_config_name {} {

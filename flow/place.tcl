@@ -52,6 +52,21 @@ foreach side {west east} {
     [expr {double($right) / $dbu}] [expr {double($top + $corner_reach) / $dbu}]]
 }
 
+# Neck keep-out
+# With neck_keepout set, the spine between the centre rows is kept free of cells at global placement too,
+# so that the wires between the bands find its Metal2 and Metal4 tracks (the compact derivative's neck is
+# 388 um wide). Detailed placement may still use its rows for cells that find no room elsewhere.
+if {$neck_keepout} {
+  set west_inner [tcl::mathfunc::max {*}[lmap box $centre_row { expr {[$box xMax] < $centre_x ? [$box xMax] : [continue]} }]]
+  set east_inner [tcl::mathfunc::min {*}[lmap box $centre_row { expr {[$box xMin] > $centre_x ? [$box xMin] : [continue]} }]]
+  set bottom [tcl::mathfunc::min {*}[lmap box $centre_row { $box yMin }]]
+  set top [tcl::mathfunc::max {*}[lmap box $centre_row { $box yMax }]]
+  set keepout [odb::dbBlockage_create $block $west_inner $bottom $east_inner $top]
+  $keepout setSoft
+  puts [format "Placement: neck keep-out %.1f %.1f %.1f %.1f um" [expr {double($west_inner) / $dbu}] \
+    [expr {double($bottom) / $dbu}] [expr {double($east_inner) / $dbu}] [expr {double($top) / $dbu}]]
+}
+
 # Timing-driven, since the snapshot capture and the accumulator loop need their cells close together.
 global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven
 
