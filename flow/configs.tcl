@@ -26,6 +26,7 @@
 # routing_reserve      the share of each layer's tracks that global routing leaves free
 # tie_fanout           loads on each tie cell that the repair adds, or 0 for a tie at every load
 # neck_keepout         1 to keep global placement out of the spine between the centre rows
+# legal_displacement   detailed_placement's -max_displacement words, or none for its own window
 
 set flow_configs [dict create \
   ebtrack {
@@ -48,6 +49,7 @@ set flow_configs [dict create \
     routing_reserve {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.10}
     tie_fanout 0
     neck_keepout 0
+    legal_displacement {}
   } \
   ebtrack_compact {
     build_dir build/compact
@@ -68,7 +70,8 @@ set flow_configs [dict create \
     neck_rows keep
     routing_reserve {Metal2 0.30 Metal3 0.5 Metal4 0.05 Metal5 0.10}
     tie_fanout 8
-    neck_keepout 0
+    neck_keepout 1
+    legal_displacement {-max_displacement {1000 200}}
   }]
 
 proc flow_config_name {} {

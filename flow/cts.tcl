@@ -528,7 +528,7 @@ dict for {macro pins} $sram_groups {
 }
 
 set_placement_padding -global -left $::detail_padding -right $::detail_padding
-detailed_placement
+detailed_placement {*}$::legal_displacement
 set_placement_padding -global -left 0 -right 0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -774,7 +774,7 @@ if {$lead < $sram_lead - 0.15} {
 }
 
 set_placement_padding -global -left $::detail_padding -right $::detail_padding
-detailed_placement
+detailed_placement {*}$::legal_displacement
 set_placement_padding -global -left 0 -right 0
 
 check_placement -verbose

@@ -97,7 +97,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "Repair: $stepped data buffers step down from buf_8 to buf_4"
 
 set_placement_padding -global -left $::detail_padding -right $::detail_padding
-detailed_placement
+detailed_placement {*}$::legal_displacement
 set_placement_padding -global -left 0 -right 0
 optimize_mirroring
 check_placement -verbose

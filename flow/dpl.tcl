@@ -13,7 +13,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 # derivative keeps none, as the kit's stock flow does, since its repairs fill the room that the global
 # placer's own padding left and the padded cells would not fit at the ends of the bands.
 set_placement_padding -global -left $::detail_padding -right $::detail_padding
-detailed_placement
+detailed_placement {*}$::legal_displacement
 set_placement_padding -global -left 0 -right 0
 
 # Second setup repair on legal positions
@@ -30,7 +30,7 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -match_cell_footprint -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 set_placement_padding -global -left $::detail_padding -right $::detail_padding
-detailed_placement
+detailed_placement {*}$::legal_displacement
 set_placement_padding -global -left 0 -right 0
 
 optimize_mirroring

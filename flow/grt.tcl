@@ -39,7 +39,7 @@ repair_design -match_cell_footprint -slew_margin 10 -cap_margin 10
 proc legalize {} {
   global_route -start_incremental
   set_placement_padding -global -left $::detail_padding -right $::detail_padding
-  detailed_placement
+  detailed_placement {*}$::legal_displacement
   set_placement_padding -global -left 0 -right 0
   global_route -end_incremental -congestion_report_file $::build_dir/grt_congestion_repair.rpt
   estimate_parasitics -global_routing
