@@ -68,9 +68,9 @@ set flow_configs [dict create \
     detail_padding 0
     centre_gap 20.0
     neck_rows keep
-    routing_reserve {Metal2 0.30 Metal3 0.5 Metal4 0.05 Metal5 0.10}
+    routing_reserve {Metal2 0.25 Metal3 0.5 Metal4 0.0 Metal5 0.10}
     tie_fanout 8
-    neck_keepout 1
+    neck_keepout 0
     legal_displacement {-max_displacement {1000 200}}
   }]
 
