@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked against the requirements before design work, working only from the requirements and the plan. Each finding below came with a failing case. The plan and the specification were fixed as stated, and no requirement was eased. DR9 to DR11 come from a second reading of the plan and the requirements. DR12 to DR21 come from the review of the clock tree sizing and the power budget that the 40 mW limit brought, again from the requirements and the changed plan alone. DR22 to DR34 come from the review of the spare cells that make rev B a metal-only change, on the same terms.
+The plan was checked against the requirements before design work, working only from the requirements and the plan. Each finding below came with a failing case. The plan and the specification were fixed as stated, and no requirement was eased. DR9 to DR11 come from a second reading of the plan and the requirements. DR12 to DR21 come from the review of the clock tree sizing and the power budget that the 40 mW limit brought, again from the requirements and the changed plan alone. DR22 to DR34 come from the review of the spare cells that make rev B a metal-only change, on the same terms. DR35 to DR44 come from the review of the compact derivative's plan, from the requirements, the interface and the plan with its new section alone. Their covering runs are in *Runs 32 to 41* of the run records, and the ones that are still open say so.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +182,53 @@ The plan was checked against the requirements before design work, working only f
      - minor
      - The ECO takes such a net from further up its buffer tree where a load is free, or moves one of its loads behind a spare ``buf_2``. It stops if a net of its own passes 8 loads.
      - the fanout check of rev B at sign-off of run 31. In run 26 three loads moved behind spare buffers
+   * - DR35
+     - The requirements fix the outline at 50% starting utilization at RTL freeze, and the derivative's outline is 64.9% (die 2,543,805 um2, 2,195 um2 under its goal's upper bound). The requirements ask for one design, and no requirement states a second outline.
+     - serious
+     - The base keeps the requirements' outline and ships unchanged. The derivative is held to limits of its own (``signoff/ebtrack_compact.limits.toml``), whose die-area goal the requirements do not state, so that goal stands in ``signoff/pending`` with this reason. The plan no longer claims the base's outline target for the derivative.
+     - the floorplan check of the derivative in CI (utilization against its own 65%) and sign-off's die-area goal on its layout
+   * - DR36
+     - At reserves of 0.30 on Metal2 and 0.05 on Metal4 the plan's own figures give 1,066 neck tracks against about 1,151 crossings, and run 32's wires came out 5% longer than the base's where the plan had scaled them 12% shorter. With the product engine and accumulator file pushed out of the neck by a keep-out, their nets cross the whole neck.
+     - serious
+     - Measured, and open. At 0.30 and 0.05 without the keep-out, run 40 still left 413 overflows at the outer ends of the lower centre row. With the keep-out, run 42 left 6,402 and 7.35 mm of wire, so the keep-out is off again. A region adjustment over the neck alone was not tried. A lower starting utilization would widen the neck but is outside the derivative's limits.
+     - the global route of every compact run, which stops on any overflow (``GRT-0116``) before detailed routing
+   * - DR37
+     - The base's accumulator loop spans about 300 um at the tree stage (+0.002 ns), but in run 32 the loop spread over 770 um of band S and missed by 0.788 ns after the tree's repair, since the spine at band S cannot hold the file's 1,536 flops beside the other engines.
+     - serious
+     - Open. A placement region for the accumulator file, or a share of the neck for the loop, was not tried.
+     - ``make loop-report`` in the derivative's sign-off, which no compact run has reached
+   * - DR38
+     - With the ready cluster beside the ready logic, a rev B fix's two legs add 190 to 260 um of wire, and the outgoing leg starts at an ``xnor2_1`` of the logic. At 2.0 and 0.76 ps per um that leaves +0.02 to -0.08 ns of run 31's +0.278 ns before any buffer delay.
+     - serious
+     - Open, since rev B of the derivative is not built. Keeping rev B's cone spares within about 40 um of the ready registers and a grid ``buf_2`` among them would answer it.
+     - a trial rev B ECO on the derivative's routed base, not run
+   * - DR39
+     - The plan argues the fit on the netlist alone, but after repair run 38 took 83% of the rows left outside a rowless neck, above the placement density of 0.75, before the tree, the hold cells and the spares.
+     - minor
+     - The neck keeps its rows (run 40), the ties share one cell among up to eight loads, and legalization has a wider window. The plan quotes the measured figures.
+     - the legalization of the detailed placement and tree stages of each compact run (``DPL-0036`` stops the flow)
+   * - DR40
+     - The grid starts at the core's corner, so the top of band S and the sides of the basis RAM lie 159 to 213 um from a node, 0.64 to 0.85 ns of detour behind a strength-1 cell, and a ``buf_2`` can be 318 um away.
+     - minor
+     - Open. Grid lines centred in the bands at a 100 um pitch would keep the detour within 0.48 ns and the chains within 800 flops.
+     - not measured; the floorplan check counts the nodes but not the distance from a site to its nearest node
+   * - DR41
+     - The ready cluster's far edge stands about 80 um east of the easternmost ready register, so a spread of 54 um east of the mean gives a reach of 134 um against 120, and two grid nodes fall among the ready registers and inside the cluster's square.
+     - minor
+     - Measured: run 32's floorplan check found the cluster within 91.0 um. Moving grid groups out of the ready zone was not done.
+     - ``check_floorplan`` ``spare_cells`` on each compact run, with its bad case
+   * - DR42
+     - The power estimate counts 0.1 to 0.3 mW saved by fewer repair buffers, while run 32 needed a large repair and routed longer than the base, so the margin to 40 mW is about 0.4 mW rather than 0.8 mW.
+     - minor
+     - The plan carries the buffer term both ways and states the smaller margin.
+     - sign-off power of the derivative on the workload, not yet run
+   * - DR43
+     - Static IR drop with the denser rows and fewer feed points (230 on VDD and 216 on VSS).
+     - rejected
+     - Even twice the plan's 0.72 mV is about 0.12% of 1.2 V, far under 3%.
+     - sign-off's static IR of the derivative, not yet run
+   * - DR44
+     - Insertion delay against 2.7 ns with the shorter branches.
+     - rejected
+     - The tree keeps its seven stages over shorter wires. Run 32 measured 2.199 to 2.560 ns at the slow corner at the tree stage.
+     - the insertion check on the derivative's final layout, not yet run

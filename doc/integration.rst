@@ -253,3 +253,44 @@ The scan chains are the same in both revisions, spare flops included, so one tes
      - 74 flops
 
 At the snapshot pins only the paths into the ready flops change. Read from the hand-off views in OpenSTA at the slow corner, as sign-off times them, the ready decision in run 31 has +0.105 ns from ``snap_valid`` in the base and +0.607 ns in rev B, and +0.208 ns and +0.529 ns from ``snap_sos``. In release 1.2 (run 25) the same reading gave +0.487 and +1.038 ns, and +0.550 and +0.846 ns. The base lost margin there because the ready cluster's spares take half the sites around the ready logic, whose wires came out about twice as long, and its path from ``snap_valid`` is now the base's worst setup path. ``snap_ready`` comes from the same pin flop in both.
+
+Compact derivative
+------------------
+
+``ebtrack_compact`` is the base's netlist in a smaller outline, built by the same flow (``make CONFIG=ebtrack_compact``) into ``build/compact/``. It has the base's ports, pin order on each edge, pin layers and pitches, clocks, modes, constraints and cell name, so a chip takes it in place of the base and nowhere beside it. It is not signed off yet, and the figures below are the floorplan's and the plan's, as the run records give them (*Runs 32 to 41*), until its release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - base
+     - compact derivative
+   * - die
+     - 2,064.48 x 1,595.16 um, 3,293,176 um2
+     - 1,813.92 x 1,402.38 um, 2,543,805 um2
+   * - core
+     - 2,044.32 x 1,572.48 um
+     - 1,793.76 x 1,379.70 um
+   * - starting utilization (cells at scan size and macros over the core)
+     - 50.0%
+     - 64.9%
+   * - west pins (83, Metal3, 2.52 um), centred on band N
+     - y = 1,091.6 to 1,298.2 um
+     - y = 946.3 to 1,152.9 um
+   * - east pins (32, Metal3, 2.52 um), centred on band S
+     - y = 360.4 to 438.5 um
+     - y = 311.2 to 389.3 um
+   * - south pins (58, Metal2, 3.84 um), centred on the spine
+     - x = 922.6 to 1,141.4 um
+     - x = 797.3 to 1,016.2 um
+   * - TopMetal1 supply stripes
+     - 27 VDD and 27 VSS
+     - 23 VDD and 24 VSS
+   * - feed points at the assumed chip straps (150 um, 37.5 and 112.5 um up)
+     - 297 VDD and 270 VSS
+     - 230 VDD and 216 VSS (``signoff/ebtrack_compact.power.toml``)
+
+The SRAMs keep the base's four rows of two banks with the same orientations, each bank flush with the west or east core edge. The banks of a row stand 387.73 um apart, so the spine's rows are 347.73 um wide. The basis RAM (416.64 um wide) does not fit between the north banks, so it stands centred below the north row, at (698.40, 1,111.32) um, one halo under the banks' inner ends, with its pins down. The pocket above it, between the north banks, has no rows and holds no cells. The pins are placed at the same pitch and in the same order as the base's, each group centred on its band or on the spine, so every pin moves with its band but keeps its neighbours.
+
+The clock enters at the same pin, and the tree has the base's trunk, branches and seven stages over shorter wires. The plan estimates 2.0 to 2.55 ns of insertion at the slow corner against 2.7 ns, and run 32's tree stage measured 2.199 to 2.560 ns, mean 2.420 ns, before routing. The plan expects 37.2 to 39.2 mW on the workload against 40 mW and a static drop of about 0.72 mV (0.06%) with the feed points above. The derivative carries the base's spare mix in its two clusters and a grid at a 120 um pitch, 941 spares on 97 nodes, and the ready cluster stands east of the ready registers rather than around them. Its scan chains have the same ports, with eight core chains of at most 793 flops and the ring chain of 74.

@@ -456,3 +456,242 @@ The spares stand in two clusters, one by the ready registers (the registers of `
 *Cost.* The grid has 72 nodes with 504 cells, and the clusters 192 and 70 cells, 766 spares in all, with 247 tie cells. Together they add about 11,380 um2, 1.1% of the cell area of run 25 and 0.4 points of utilization. Their leakage at the typical corner is about 0.12 uW. Their inputs never toggle, so their power is that of the 51 spare flops' clock pins and of the leaves that clock them. A free-running flop that holds its value takes about 5.2 uW at the workload (run 23's 116 free registers of ``u_regs`` took 0.6 mW), so the 50 spare flops take about 0.26 mW. Their leaves and the wire to the 36 lone grid flops may bring that to about 0.5 mW, against the 2.0 mW left under 40 mW in rev B in run 25. The stitching cuts the core flops into eight equal chains, so each grows from 785 to 790 or 791 flops, under the limit of 800. The clusters take half of the sites within about 40 um of the ready registers, where the ready decision's logic also stands, so the margins on that path are judged again after the base is rebuilt.
 
 Rev B's ECO maps the changed and new registers' cones onto the spare masters, assigns each gate to the free spare of its master nearest to the cells it connects to, unties those spares and routes the changed nets (*Rev B* in :doc:`integration`).
+
+Compact derivative
+------------------
+
+``ebtrack_compact`` is the tracker in a smaller outline. It has the base's RTL and netlist, function, ports, pin order on each edge, clocks, modes, constraints and targets, and the same flow builds it with the configuration ``ebtrack_compact`` of ``flow/configs.tcl``. The outline is sized for 65% starting utilization instead of 50%, which moves the basis RAM, narrows the spine and shortens the bands, so the floorplan, the paths across it, the clock tree, the power grid and the spare cells are worked out again below. Runs 32 to 41 placed the compact and built its clock tree, and run 32's clock tree database was also routed globally (*Runs 32 to 41*, in the run records). The figures that these runs measured are given as such. Every other figure for the compact is either arithmetic on its outline or an estimate from the base's release run (run 31, release 1.3), and the text says which.
+
+Outline
+~~~~~~~
+
+The rule of *RTL freeze*, above, counts the frozen netlist's 786,259 um2 of cells, with every flop at scan size, and the 819,621 um2 of the nine SRAMs. At 0.65 the core needs (786,259 + 819,621) / 0.65 = 2,470,585 um2. Its height is sqrt(2,470,585 / 1.3) = 1,378.6 um, which rounds to 365 rows of 3.78 um, or 1,379.70 um, and its width is 1.3 x 1,379.70 = 1,793.61 um, which rounds to 3,737 sites of 0.48 um, or 1,793.76 um. This core of 1,793.76 x 1,379.70 um has 2,474,851 um2, so the utilization is 1,605,880 / 2,474,851 = 64.9%, with a width 1.300 times the height. The die keeps the base's margins of 10.08 um at each side and 11.34 um at the top and bottom, for 1,813.92 x 1,402.38 um and a die area of 2,543,805 um2. That is inside the outline's limits of 2,528,000 to 2,546,000 um2 and 22.8% less than the base's 3,293,176 um2. The core is 0.770 times the base's.
+
+The rows that the SRAMs and their halos leave, less the pocket above the basis RAM (*SRAM places*, below), hold 770,374 sites, or 1,397,767 um2, against 2,172,056 um2 in the base. The cells fill 56.3% of them (36.2% in the base). Global placement pads each of its 46,074 cells with one site on each side, which brings the demand to (786,259 + 46,074 x 2 x 1.8144) / 1,397,767 = 68.2% of the rows. The base's placement density of 0.60 is below that, so the compact places at 0.75 (``place_density`` in ``flow/configs.tcl``). Its cells therefore stand closer together than the base's.
+
+The repair gives every tie load a tie cell of its own, 8,126 ties of 7.26 um2 or 59,000 um2 in all, and the base keeps them. In the compact the loads in each 20 um square share one tie, at most eight to a tie (``tie_fanout`` 8), which took out 5,485 ties, about 40,000 um2, in run 38. ``flow/repair.tcl`` groups the loads itself, because ``repair_tie_fanout`` with ``-max_fanout`` still gave each tie one load. Detailed placement keeps no free site beside a cell (``detail_padding`` 0, against one on each side in the base), because in the first try of run 32 the padded cells did not fit at the band ends and 542 were left unplaced. It also searches a window of 1,000 sites by 200 rows for each cell instead of the default 500 by 100 (``legal_displacement``), because after the clock tree went in, 3 cells at the band ends found no site in the default window in run 41.
+
+SRAM places
+~~~~~~~~~~~
+
+The banks keep the arrangement of *Floorplan*, above. There are four rows of two, each bank is flush with the west or east core edge, and every bank's pins face its band. Two banks side by side leave 1,793.76 - 2 x 702.83 = 388.1 um between them. With the east banks on the site grid at x = 1,100.64 um the gap is 387.73 um, and the spine's rows between the 20 um halos are 347.73 um wide, against 598.29 um in the base.
+
+The basis RAM is 416.64 um wide and no longer fits between the north banks. It stands below the north row at the top of the spine, centred on the core, in R0 with its pins down. Its top is one halo under the north banks (21.08 um once its corner is on the row grid), and it overlaps the inner end of each north bank by 14.5 um. The floorplan script places the SRAMs as follows, with the lower left corner in um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 22 10 20
+
+   * - SRAM
+     - compact
+     - base
+     - orientation
+     - pins face
+   * - ``u_bank_s0_b0``, ``u_bank_s0_b1``
+     - (10.08, 1,251.18), (1,100.64, 1,251.18)
+     - (10.08, 1,443.96), (1,351.20, 1,443.96)
+     - R0
+     - down, band N
+   * - ``u_bank_s0_b2``, ``u_bank_s0_b3``
+     - (10.08, 710.64), (1,100.64, 710.64)
+     - (10.08, 808.92), (1,351.20, 808.92)
+     - MX
+     - up, band N
+   * - ``u_bank_s1_b2``, ``u_bank_s1_b3``
+     - (10.08, 551.88), (1,100.64, 551.88)
+     - (10.08, 650.16), (1,351.20, 650.16)
+     - R0
+     - down, band S
+   * - ``u_bank_s1_b0``, ``u_bank_s1_b1``
+     - (10.08, 11.34), (1,100.64, 11.34)
+     - (10.08, 11.34), (1,351.20, 11.34)
+     - MX
+     - up, band S
+   * - ``u_basis``
+     - (698.40, 1,111.32)
+     - (823.68, 1,462.86)
+     - R0
+     - down, spine
+
+Band N runs from 847.61 to 1,251.18 um and band S from 148.31 to 551.88 um, 403.57 um each, against 498.07 and 501.85 um in the base. The centre rows keep their gap of 21.79 um at mid-height, and the spine runs from 732.91 to 1,080.64 um.
+
+The basis RAM's place brings two hazards that the base does not have. First, the last pins of the north banks lie over it. These are ``A_DIN[31]``, ``B_DIN[31]`` and ``B_DOUT[31]`` of ``u_bank_s0_b0`` and ``A_DIN[0]``, ``B_DIN[0]`` and ``B_DOUT[0]`` of ``u_bank_s0_b1``. Their wires must leave sideways through the 21 um gap, and the placement step that moves each read capture register to the row next to its pin puts the two capture registers of those ``B_DOUT`` pins onto the basis RAM. Detailed placement will then move them about 40 um aside. Second, the top of the spine above the basis RAM, about 348 x 140 um between the north banks, is closed by SRAMs on three sides. It reaches band N only through the two gaps of 21 um beside the basis RAM's top corners, each with about 24 Metal3 and 38 Metal5 tracks at the base's routing reserves. Cells placed there would have about 124 tracks to leave by, so the floorplan removes the pocket's 37 rows (48,604 um2), and no cell stands there.
+
+Pins
+~~~~
+
+The pins keep the base's order, edges, layers and pitches (``flow/pins.tcl``), and each edge's group is centred on its band or on the spine as in the base. Every span fits with room at both ends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 10 22 26 22
+
+   * - edge
+     - pins
+     - pitch
+     - span, compact
+     - band or spine, compact
+     - span, base
+   * - west
+     - 83
+     - 2.52 um
+     - 82 x 2.52 = 206.64 um, y = 946.3 to 1,152.9 um
+     - band N, 847.6 to 1,251.2 um, 98 um to spare at each end
+     - y = 1,091.6 to 1,298.2 um
+   * - east
+     - 32
+     - 2.52 um
+     - 31 x 2.52 = 78.12 um, y = 311.2 to 389.3 um
+     - band S, 148.3 to 551.9 um, 163 um to spare at each end
+     - y = 360.4 to 438.5 um
+   * - south
+     - 58
+     - 3.84 um
+     - 57 x 3.84 = 218.88 um, x = 797.3 to 1,016.2 um
+     - spine, 732.9 to 1,080.6 um, 64 um to spare at each end
+     - x = 922.6 to 1,141.4 um
+
+``snap_valid`` is the northernmost west pin, at y = 1,152.9 um. The north edge still has no pins.
+
+Paths across the floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without the neck keep-out, the product engine would sit at mid-spine, which is the centre of the core at (906.96, 701.19) um. The farthest bank pin from it is ``B_DOUT[0]`` of the south-west bank ``u_bank_s1_b0``, 2.32 um from the bank's outer end at (12.40, 148.18) um. The longest read fan-in is therefore 894.56 + 553.01 = 1,447.6 um, 13% shorter than the base's, where the same pin is 1,019.84 + 649.40 = 1,669.2 um from the centre at (1,032.24, 797.58) um. The bank transport keeps its budget of one cycle, registered at both ends (*Timing budgets*, above). At an estimated 1.44 ps per um of buffered wire, which is 2.3 ns for 1.6 mm, the farthest read needs about 2.1 ns of wire, against 2.4 ns in the base. In run 31's hand-off views the transport from the capture registers of ``u_bank_s1_b0``'s read data (``bank_prod_data[128]`` to ``[159]``) into the product engine's ``bank_word`` register meets with at least +1.80 ns at the slow corner. If the engine moves into band N or band S next to the neck instead, as with the neck keep-out that was tried (*Routing demand*, below), the same pin is 894.56 + 699.43 = 1,594.0 um away from the near edge of band N (y = 847.61 um), and band S is the mirror case. The farthest read is then still 5% shorter than the base's and needs about 2.3 ns of wire.
+
+Run 32, without the keep-out, placed at -0.686 ns of worst setup, and its clock tree repair ended at -0.788 ns on the accumulator loop, whose path spread over 770 um of band S. The base's clock tree repair met at +0.002 ns, with that path spread over about 300 um. With the neck keep-out, run 41 placed at -0.028 ns, against -0.534 ns without it in run 40 (worst setup at detailed placement, on placement estimates), but the keep-out was dropped for its routing. These figures are from *Runs 32 to 41*, in the run records.
+
+The ready decision has 7.518 - 4.9 - 0.225 = 2.39 ns from ``snap_valid``, less the ready flop's setup and OCV. In run 31's sign-off timing of the base, the setup of ``sg13g2_sdfrbpq_1`` took 0.37 ns and the ready flop's derated early clock (2.173 ns) came 0.25 ns before the reference arrival (2.421 ns), which left 1.78 ns from the pin to the D pin. The path, an input ``buf_16`` at the pin followed by six gates beside the ready flops, took 1.67 ns and had +0.105 ns. The ready flops stood 397 um east and 15 um north of ``snap_valid``, about 410 um away, between the west pins and the covariance lane in the spine. The spine's west edge is at the same x in both outlines, and the compact's ready flops belong at the same distance, near (400, 1,170) um, which is inside band N below its last rows at 1,231 um. The wire from the pin is then as in the base. With the spare cluster beside the ready logic instead of around it (*Spare cells of the compact*, below), we expect the base's ready decision to return towards release 1.2's +0.487 ns. This is an estimate, because the cluster beside the logic has not been built.
+
+Routing demand
+~~~~~~~~~~~~~~
+
+We measured the base's routing demand by region. Run 31's clock tree database was globally routed again with the layers and reserves of ``flow/grt.tcl``, which gave exactly run 31's totals (Metal2 60.5%, Metal3 51.6%, Metal4 31.8% and Metal5 22.0% of the capacity that the reserves leave). ``scripts/congestion_regions.tcl`` then sums the usage and the capacity of each gcell into regions, and the table below gives the vertical (Metal2 and Metal4) and horizontal (Metal3 and Metal5) usage of each. Signals cross an SRAM row only in the spine, since the macros block Metal1 to Metal4 and Metal5 runs east to west. Nearly every net between band N and band S therefore passes the spine at the centre rows, which we call the neck. A dozen or so use the die's 10 um margin beside the banks.
+
+To scale the base's figures to the compact, we assume that the same nets cross each region. A region then keeps its demand across a cut, and its capacity across a cut scales with its open width for the vertical layers and its open height for the horizontal ones. Inside a band's west and east parts the banks are as wide as in the base, so the wires along the band keep their length and the band is 498 / 404 = 1.23 times shorter. In the spine the width falls by 638 / 388 = 1.65. Over the whole core the wires shrink with the core's side, by about sqrt(0.770) = 0.88, while the capacity shrinks with its area. The mean usage therefore rises by about 14%, to roughly 69% on Metal2. The compact's figures in the table are estimates on these rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 20 16 18
+
+   * - region
+     - base, um
+     - compact, um
+     - base usage, vertical and horizontal
+     - compact, estimated at the base's reserves
+   * - band N, west and east parts
+     - 2 x 703 x 498
+     - 2 x 703 x 404
+     - 35%, 31%
+     - 35%, 39%
+   * - band S, west and east parts
+     - 2 x 703 x 502
+     - 2 x 703 x 404
+     - 34%, 34%
+     - 34%, 42%
+   * - spine at band N
+     - 638 x 498
+     - 388 x 404, of which 119 um of height is the basis RAM
+     - 48%, 47%
+     - 79%, 78%, up to 93%
+   * - spine at the centre rows (neck)
+     - 638 x 296
+     - 388 x 296
+     - 83%, 35%
+     - 137%, 35%
+   * - spine at band S
+     - 638 x 502
+     - 388 x 404
+     - 50%, 45%
+     - 83%, 56%
+   * - spine, south end
+     - 638 x 137
+     - 388 x 137
+     - 24%, 20%
+     - 40%, 20%
+   * - spine, north end
+     - 638 x 140, the basis RAM
+     - 388 x 140, the pocket above the basis RAM, without rows
+     - 3%, 1%
+     - not scaled, no cells
+   * - centre-row ends, the keep-outs of ``flow/place.tcl``
+     - 2 x 120 x 416
+     - 2 x 120 x 416
+     - 67%, 42%
+     - 111%, 42%
+   * - over the bank rows, Metal5
+     - eight banks and halos
+     - the same
+     - 0.4%
+     - 0.4%
+
+The neck is the expected hot spot. In the base, 1,004 wires cross its lower edge, 1,041 its middle and 1,151 its upper edge, and at mid-height Metal2 and Metal4 leave 369 and 908 free tracks of 1,335 each, 1,277 in all. At the base's reserves the compact's neck has 1,277 x 388 / 638 = 776 tracks for the same crossings, or 129% to 148%. The soft keep-outs at the centre-row ends (60 um into the spine and over the bank ends, from 60 um below to 60 um above the centre rows, at x = 652.9 to 772.9 um and 1,040.6 to 1,160.6 um) keep cell pins off the tracks beside the bank ends but cannot widen the neck.
+
+Run 32, the first compact floorplan with cells in the neck, bore this out. Its clock tree database, taken through global routing alone at the base's reserves, left 11,629 overflows, 2,975 on Metal2 and 8,155 on Metal4, nearly all vertical. They were spread over the centre rows across the whole width, because the wires that did not fit through the neck were routed over the SRAMs, where there is no vertical capacity. The compact therefore keeps 0.25 of Metal2 and none of Metal4 in reserve over the whole core, against the base's 0.65 and 0.15, and Metal3 and Metal5 keep the base's 0.5 and 0.10 (``routing_reserve`` in ``flow/configs.tcl``, which ``flow/grt.tcl`` sets as layer adjustments). The table gives the global routes at lower reserves, on run 32's tree database and on run 40's, whose ties are shared, with the neck's tracks at mid-height scaled from the base's by the share of each layer that the reserve leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Metal2 and Metal4 reserves
+     - neck tracks at mid-height, estimated
+     - overflows, run 32's tree database
+     - total wirelength
+   * - 0.65 and 0.15, the base's
+     - 776
+     - 11,629
+     - 6,627,837 um
+   * - 0.50 and 0.10
+     - 905
+     - 6,271
+     -
+   * - 0.35 and 0.05
+     - 1,034
+     - 1,194, mostly over the lower centre row
+     - 6,062,349 um
+   * - 0.30 and 0.05
+     - 1,066
+     - 413 on run 40's, at the outer ends of the lower centre row
+     - 5,671,454 um
+   * - 0.25 and none, the compact's
+     - 1,131
+     - none on run 40's
+     - 5,515,617 um
+
+At 0.30 and 0.05 the neck has (369 x 0.70 / 0.35 + 908 x 0.95 / 0.85) x 388 / 638 = 1,066 tracks, or 94% to 108% of the base's crossings, and at the compact's 0.25 and none (369 x 0.75 / 0.35 + 908 / 0.85) x 388 / 638 = 1,131 tracks, or 89% to 102% of them. On run 32's database the global routes were 5% longer than the base's 5,754,571 um in run 31, where the scaling above took them as 12% shorter, and on run 40's, with the ties shared, 1% to 4% shorter.
+
+The lower Metal2 reserve risks a longer detailed route and more violations, because Metal2 also carries the cells' pin access, and Metal4 with no reserve leaves the detailed router no spare track where the global routes fill it. Two ways of freeing the neck were tried and dropped. Removing the neck's 90 rows left 83% of the remaining rows taken after repair, and the clock tree stage's legalization failed (run 38). A soft placement blockage over the spine between the centre rows for global placement (``neck_keepout`` in ``flow/place.tcl``) improved placed timing by half a nanosecond, but it pushed the engines into the bands and their wires across the whole neck, and run 42 left 6,402 overflows and 7.35 mm of wire. The neck therefore keeps its rows and its cells.
+
+The second hot spot is the top of the spine beside the basis RAM. The basis RAM takes 119 um of band N's 404 um in the spine, and the traffic across the spine at band N passes in the remaining 285 um of open height, with Metal5 also over the basis RAM. In the base, 540 to 810 wires crossed the spine at band N (673 at its middle). At the reserves of Metal3 and Metal5, which are the base's, the compact has about 326 Metal3 and 515 Metal5 tracks below the basis RAM and some 30 Metal5 tracks over it, about 870 in all. The usage comes to about 62% to 93%, and 77% at the middle. The basis RAM's own pins face down into the same area.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is the base's (*Clock tree*, above). ``flow/cts.tcl`` takes the band rows from the floorplan, at y = 356.3 um and 1,046.1 um with the trunk at x = 906.8 um. Each branch still has three segments, since ceil(897 / 400) = 3 as ceil(1,022 / 400) = 3 in the base. The segments are 299 um long instead of 341 um, and the trunk stages 345 to 369 um instead of 393 to 417 um. The path to the far end of a north branch is 1,806 um instead of 2,055 um.
+
+In run 31's routed base, the output of the last north-west branch buffer is reached at 1.29 ns at the slow corner, about 0.18 ns for each ``buf_16`` stage, including the stage's wire (about 0.18 fF per um) and its load. The same seven stages remain, and only the wire part shrinks. At roughly 1 ps per fF, the 249 um less wire (about 45 fF) and the shorter wire delay bring the far end about 0.08 ns earlier. The local trees keep their leaves of eight sinks within 100 um, and at 65% each tap's registers lie closer together, which may gain a few tens of ps more. We therefore estimate an insertion delay of about 2.0 to 2.55 ns at the slow corner (mean about 2.3 ns), against the limit of 2.7 ns and the base's 2.114 to 2.637 ns (mean 2.421 ns). Scaling the whole trunk and branch delay with the branch length (897 / 1,022) would promise 0.16 ns, but the number of stages does not change.
+
+Power and supply
+~~~~~~~~~~~~~~~~
+
+The base draws 38.57 mW on the workload at sign-off in run 31, 8.05 mW in the clock network, 12.13 mW in the registers, 16.29 mW in the logic and buffers and 2.10 mW in the SRAMs (run 25: 7.7, 11.9, 16.3 and 2.1 mW, *Power*, above). From sign-off's activity and extraction of run 31's base, the wires carry 769 pF at the typical corner and take 10.08 mW of switching power, 7.50 mW on data nets and 2.58 mW in the clock network. The pins take 5.85 mW and the cells' internal power is 22.63 mW.
+
+Only the wire part scales with the outline. Wires that follow the core shrink by about 12%, but the wiring along the banks, which are as wide as in the base, keeps its length, and run 32's global routes came out 5% longer than the base's (*Routing demand*, above). We therefore allow for anything from 12% less to 5% more wire power, 1.2 mW less to 0.5 mW more. Fewer and smaller repair buffers (11,574 data buffers with 2.75 mW of internal power in the base) save perhaps another 0.1 to 0.3 mW. The 12 extra spare flops of the grid add about 0.16 mW (*Spare cells of the compact*, below). The estimate is therefore 37.2 to 39.2 mW for the compact, at least 0.8 mW under 40 mW, and rev B adds about 0.04 mW, as in run 31.
+
+The power grid keeps the base's pitches: Metal5 stripes of 2.2 um at 37.8 um, TopMetal1 stripes of 6.0 um at 75.6 um, and Metal5 stripes of 2.2 um at 20 um over each SRAM. On the narrower die there are 23 TopMetal1 stripes on VDD and 24 on VSS, instead of 27 each. With the chip's TopMetal2 straps every 150 um as assumed in :doc:`integration`, the block is fed at 23 x 10 = 230 points on VDD and 24 x 9 = 216 on VSS, against 297 and 270 in the base. The drop grows with the current per feed point on a grid of the same pitch, and the current is about the base's. The base's 0.56 mV (0.047%) then becomes about 0.56 x 297 / 230 = 0.72 mV on VDD and 0.56 x 270 / 216 = 0.70 mV on VSS, or 0.06% of 1.2 V. This is an estimate from the base's analysis, and it is fifty times under the limit of 3%.
+
+Spare cells of the compact
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact keeps the base's masters, counts, clusters and connections (*Spare cells*, above), with a finer grid and the ready cluster beside the ready logic.
+
+*Grid pitch.* A fix through the grid adds up to 2p of wire on a grid of pitch p. Release 1.3's trial fixes measured 0.76 ps per um of detour behind a buffer and up to 2.0 ps per um behind a strength-1 cell (*Runs 26 to 31*, in the run records), so the base's 170 um pitch can cost 2 x 170 x 2.0 = 0.68 ns behind such a cell, more than the grid's bar of 0.5 ns. The compact uses p = 120 um. Behind a strength-1 cell the worst detour is then 2 x 120 x 2.0 = 0.48 ns, and behind a buffer 2 x 120 x 0.76 = 0.18 ns, both within 0.5 ns.
+
+*Scan limit.* The base has 7 x 791 + 789 = 6,326 flops in its eight chains, 50 of them spares, so 6,276 logic flops. Eight chains of at most 800 hold 6,400 flops, which leaves 6,400 - 6,276 - 14 = 110 for the grid once the clusters' 14 are in. Since every other node has a flop, the grid may have about 220 nodes.
+
+*Nodes.* At 120 um the grid has 15 columns from x = 70.08 um, half a pitch inside the core, and 11 lines from y = 71.34 um, 165 points in all. With the compact's SRAM boxes, 65 of them are dropped because their 40 um square reaches into an SRAM's 20 um halo. Three more, columns 6 to 8 of the top line at y = 1,271.34 um, fall in the pocket above the basis RAM and are dropped for want of rows. That leaves 97 nodes, 48 with a scan flop and a ``buf_2`` and 49 with a ``mux2`` and a ``dlygate4sd3_1``, well under the 220 that the chains allow.
+
+*Count and cost.* With 97 nodes the compact has 192 + 70 + 97 x 7 = 941 spares, 62 of them flops, and 47 + 20 + 3 x 48 + 2 x 49 = 309 tie cells. They take 11,855 um2 and the ties 2,243 um2, 14,098 um2 in all, against 11,377 um2 in the base. That is 1.8% of the cells and 0.6 points of utilization. The chains then hold 6,276 + 62 = 6,338 flops, about 792 each. In release 1.3 the spares cost 0.67 mW, of which 0.36 mW was in the clock network to the 50 spare flops, or about 13.4 uW for each spare flop. With 62 spare flops the estimate is 0.83 mW, 0.16 mW more than in the base.
+
+*Ready cluster.* In release 1.3 the ready cluster stood around the ready logic and took half its sites, which cost the base 0.38 ns of its ready decision (+0.487 ns in release 1.2, +0.105 ns in release 1.3). The compact places it beside the logic instead (``spare_ready_side east``), 8 um east of the easternmost ready register and at their mean height, where it leaves the ready logic its sites. This arrangement was not tried in release 1.3. Its 192 cells and 47 ties, each with a free site beside it, make a square of about 72 um, which runs from 8 to 80 um east of that register. Since the cluster no longer surrounds its registers, the compact allows it a reach of 120 um from their mean place instead of the base's 60 um. With the cluster's far edge 80 um east of the easternmost register, that leaves about 40 um for the registers' spread east of their mean. In run 31 they spread 53 um (from x = 397 to 491 um about a mean of 437 um), which would give a reach of 134 um and fail the floorplan check. The ready registers must therefore stand closer together than in the base.
+
+Rev B of the compact pays for the cluster's new place. Rev B takes its release flags and 93 gates from the ready cluster, whose cells stood within 38 um of the ready registers in the base. Beside the logic, the cluster's nearest cells are about 93 um east of the ready flops if the registers stand as in run 31. Rev B's path into the ready flops then gains a leg out to the cluster and one back, about 190 to 260 um of wire. At 0.76 ps per um that costs 0.14 to 0.20 ns. Strength-1 cells drive both legs, the ``xnor2_1`` that compares the parities into the cluster and the last ``a21oi_1`` back, and at 2.0 ps per um they would cost 0.38 to 0.52 ns. In run 31, rev B's worst path into the ready flops, from ``u_snap_in.expected_beat[1]`` through six cluster spares, had +0.278 ns, and its ready decision +0.607 ns from ``snap_valid``. Rev B of the compact would keep only about 0.1 ns on that path at the buffered rate, and it needs a spare ``buf_2`` at the start of each leg to avoid a miss.

@@ -327,3 +327,103 @@ Each row is one run of the flow on the full design at 7.518 ns. Slack is setup a
      - 0
      - 1,041,535 (cells); rev B 1,041,535
      - :doc:`14-spares`
+   * - 32
+     - 59fe9dc, compact derivative (``CONFIG=ebtrack_compact``), the plan's floorplan, base reserves
+     - global route
+     - -0.788 (tree repair)
+     - -343.1
+     - n/a
+     - 11,629
+     - n/a
+     - 1,855,375
+     - :doc:`15-compact`
+   * - 33
+     - 59fe9dc base, the SDC read after the parasitics in every stage
+     - GDS; sign-off ``--only timing``
+     - +0.052 (sign-off); the flow's last report +0.0523
+     - 0
+     - +0.031
+     - 0
+     - n/a
+     - 1,860,069 (design)
+     - :doc:`15-compact`
+   * - 34
+     - af83b3f compact, neck without rows
+     - detailed placement, failed on 10 cells
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`15-compact`
+   * - 35
+     - af83b3f compact, centre rows 200 um apart
+     - detailed placement, failed on 68 cells
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`15-compact`
+   * - 36, 37
+     - bb458bf compact, as 34 and 35 with ``-max_fanout 8`` on the ties
+     - detailed placement, failed on 10 and 48 cells
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`15-compact`
+   * - 38
+     - 94a80ba compact, neck without rows, shared ties
+     - tree stage, legalization failed on 1 cell
+     - -0.594 (placed)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,833,457
+     - :doc:`15-compact`
+   * - 39
+     - 94a80ba compact, centre rows apart, shared ties
+     - detailed placement, failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`15-compact`
+   * - 40
+     - 431232b compact, neck with rows, reserves 0.30 and 0.05
+     - global route
+     - -0.832 (tree repair)
+     - n/a
+     - n/a
+     - 413
+     - n/a
+     - 1,815,662
+     - :doc:`15-compact`
+   * - 41
+     - 431232b compact with the neck keep-out
+     - tree stage, legalization failed on 3 cells
+     - -0.028 (placed)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`15-compact`
+   * - 42
+     - 12b734b compact, neck keep-out, wider legalization window
+     - global route
+     - -0.055 (tree repair)
+     - n/a
+     - n/a
+     - 6,402
+     - n/a
+     - n/a
+     - :doc:`15-compact`

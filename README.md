@@ -1,6 +1,6 @@
 # Alchiba-EBT eigenbeam tracker (`ebtrack`)
 
-The multi-satellite eigenbeam tracker of the gateway beamformer chip. It takes snapshots of a 32-element subarray from the channelizer, keeps an exponentially weighted covariance matrix in two sets of four two-port SRAM banks, and finds the four strongest eigenbeams once per block of 16 snapshots by deflated power iteration. The beams leave on the east edge as 2x12-bit weights, and a register ring slice on the south edge gives software its controls. The block is hardened flat in IHP SG13G2 at 133 MHz with nine SRAMs. Two revisions ship: the base, and rev B, which lets the next snapshot in earlier. The base carries spare cells, and rev B is made from them by a metal-only ECO on the routed base, so a rev B respin changes only the masks from Metal1 to Metal5.
+The multi-satellite eigenbeam tracker of the gateway beamformer chip. It takes snapshots of a 32-element subarray from the channelizer, keeps an exponentially weighted covariance matrix in two sets of four two-port SRAM banks, and finds the four strongest eigenbeams once per block of 16 snapshots by deflated power iteration. The beams leave on the east edge as 2x12-bit weights, and a register ring slice on the south edge gives software its controls. The block is hardened flat in IHP SG13G2 at 133 MHz with nine SRAMs. Two revisions ship: the base, and rev B, which lets the next snapshot in earlier. The base carries spare cells, and rev B is made from them by a metal-only ECO on the routed base, so a rev B respin changes only the masks from Metal1 to Metal5. A compact derivative, `ebtrack_compact`, puts the same netlist into an outline sized for 65% starting utilization, 23% smaller than the base's. The same flow builds it, and it is not signed off (*Release 1.4, in progress*, below).
 
 ![Routed ebtrack, run 31](doc/images/ebtrack_routed.png)
 
@@ -67,12 +67,15 @@ The rev B change reaches exactly these registers, and the netlist proof (`make r
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst` with the ring register map and `ID` for each revision), the integration notes with both revisions and the spare cells, the generated pin tables and the pin timing generated from the release run's views (`doc/integration.rst`, `doc/pin_timing_generated.rst`), the design review table (`doc/design_review.rst`), the reference model, the RTL with all nine SRAMs, frozen at 51afde2, and the top-level testbench with its SRAM port model, coverage and mutants in CI. The flow runs from synthesis to GDS and the hand-off views for both revisions, with scan stitched by placement, a clock trunk up the spine with each local tree stage sized to its load, a power grid fed from TopMetal1, SRAM read capture registers placed at their pins, a buffer on every net that an SRAM row separates from its driver, data buffers with slack stepped down after the tree, repair at global route, two ECO rounds on extracted parasitics, spare cells placed after global placement, and rev B as a metal-only ECO on the routed base that takes its cells from the spares. `make power-breakdown` splits each revision's sign-off power by class and by unit, and `make trial-fix` measures what a fix through the spare grid costs.
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst` with the ring register map and `ID` for each revision), the integration notes with both revisions and the spare cells, the generated pin tables and the pin timing generated from the release run's views (`doc/integration.rst`, `doc/pin_timing_generated.rst`), the design review table (`doc/design_review.rst`), the reference model, the RTL with all nine SRAMs, frozen at 51afde2, and the top-level testbench with its SRAM port model, coverage and mutants in CI. The flow runs from synthesis to GDS and the hand-off views for both revisions, with scan stitched by placement, a clock trunk up the spine with each local tree stage sized to its load, a power grid fed from TopMetal1, SRAM read capture registers placed at their pins, a buffer on every net that an SRAM row separates from its driver, data buffers with slack stepped down after the tree, repair at global route, two ECO rounds on extracted parasitics, spare cells placed after global placement, and rev B as a metal-only ECO on the routed base that takes its cells from the spares. `make power-breakdown` splits each revision's sign-off power by class and by unit, and `make trial-fix` measures what a fix through the spare grid costs. The same stage scripts build the compact derivative from the settings of its configuration, the stages read the SDC as sign-off does, and the flow's last timing report agrees with sign-off's (`make timing-agreement`).
 
 Open, and known weaknesses:
 
-- The base's ready decision has +0.105 ns, down from +0.487 ns in release 1.2, and is the base's worst setup path, since the ready cluster takes half the sites around the ready logic. A cluster beside the ready logic rather than around it was not tried.
-- Hold has +0.006 ns at sign-off (from `scan_in[4]` in mode `shift` at the fast corner), against +0.017 ns in release 1.2. The flow's own timing reads the snapshot and scan ports from the reference register that a session with both corners loaded picks, which is not sign-off's, so it saw this path and the ready decision with more slack than sign-off does (`runs/14-spares.rst`, *The ready decision*). The same holds for the ready decision figures that `flow/timing_revb.tcl` prints for rev B.
+- The compact derivative is not signed off. It routes clean, but its setup misses by more than a nanosecond on the accumulator loop (*Release 1.4, in progress*), and its die-area goal is not stated by the requirements. Both stand in `signoff/pending`. A placement region for the accumulator file (review finding DR37) was not tried.
+- Release 1.4's release run has not been run. Until it is, the base and rev B figures of run 33 are from the flow's last report and sign-off's timing group only.
+- The base's ready decision is its worst setup path: +0.105 ns in release 1.3 and +0.052 ns in run 33, against +0.487 ns in release 1.2, since the ready cluster takes half the sites around the ready logic. The derivative puts the cluster beside the logic, which the base does not.
+- Hold was +0.006 ns at sign-off in release 1.3 (from `scan_in[4]` in mode `shift` at the fast corner). The flow's stages then read the port budgets from another reference register than sign-off's, which the SDC's new place in each stage mends (+0.031 ns in run 33, where the flow's last report and sign-off agree to the picosecond).
+- Review findings on the derivative's plan are open: the neck holds only at reserves that leave detailed routing little room (DR36), the accumulator loop (DR37), a rev B fix's detour to the ready spares beside the logic (DR38), grid nodes up to 213 um from some sites (DR40), grid nodes among the ready registers (DR41) and the power margin (DR42).
 - The clock pins see up to 147.4 ps of slew at the typical corner, 2.6 ps under sign-off's limit, on a `buf_4` leaf whose four flops spread over 400 um. The leaves are sized to 0.20 ns of slew at the slow corner (review finding DR12 in `doc/design_review.rst`).
 - The spares cost 0.67 mW, against the plan's estimate of up to 0.5 mW.
 - The spare mapping knows nothing of arrival times. In run 26 rev B's path into the ready flops, through six strength-1 spares, missed setup by 0.057 ns. Cloning spare gates on it made it worse (-0.229 ns), and it now meets because the base's ready leaves are padded by 0.14 ns.
@@ -86,6 +89,32 @@ Open, and known weaknesses:
 - The workload power comes from an activity run without cell delays, so glitch power is left out, as sign-off notes.
 - OpenROAD's own power recovery (`repair_timing -recover_power`) cost 0.36 to 0.43 ns of setup at global route, and stepping buffers down at global route stopped the repair there with `EST-0104`, so the step-down runs at the tree stage with a 1.0 ns margin (`runs/13-power.rst`).
 - Sign-off takes `--record` and `--release` in separate runs, so run 31 ran `make signoff` twice on one checkout.
+
+## Release 1.4, in progress
+
+Release 1.4 is not made yet, and release 1.3 stays the one to take. Its release run, `make signoff` with `--record` and then `--release` for all three configurations on one fresh clone, has not been run. The checkout holds three changes.
+
+**One flow for two outlines.** `flow/configs.tcl` holds the settings that differ between the base and the compact derivative, and every stage reads them through `flow/settings.tcl`. The base's databases are unchanged by this up to detailed placement (byte for byte run 31's in run 33).
+
+**The flow's port timing as sign-off reads it.** The stages now read the SDC once their parasitics are in, so the port budgets count from the register that sign-off picks, and `flow/timing.tcl` times each mode at each corner in a session of its own. `make timing-agreement` compares it with sign-off. On run 31's database both gave the ready decision +0.1048 ns and the worst hold +0.0064 ns. Run 33 rebuilt the base from the floorplan with the reordered stages, and rev B on it:
+
+| figure, slow corner unless stated | release 1.3 (run 31), base and rev B | run 33, base, flow's last report and sign-off's timing group | run 33, rev B, flow's last report |
+|---|---|---|---|
+| worst setup | +0.105 and +0.107 ns | +0.0523 ns, the ready decision from `snap_valid`, in both | +0.182 ns |
+| ready decision from `snap_valid` | +0.105 and +0.607 ns | +0.0523 ns | +0.619 ns |
+| worst hold | +0.006 and +0.007 ns (shift, fast, `scan_in[4]`) | +0.0314 ns (shift, fast) in both | +0.031 ns |
+| rev B ECO | 0 cells added, removed, moved or resized, 298 nets rerouted | | 0 cells added, removed, moved or resized, 274 nets rerouted |
+
+Hold gained 25 ps because the ECO rounds now see the scan inputs at sign-off's slack and repair them to their margin. The base's ready decision lost 53 ps and is still its worst path. Run 33 had sign-off's timing group only, so its other checks are for the release run.
+
+**The compact derivative.** `ebtrack_compact` has the base's netlist, ports, pin order, clocks, modes, constraints and targets in a die of 1,813.92 x 1,402.38 um (2,543,805 um2, 22.8% less), with a core of 1,793.76 x 1,379.70 um at 64.9% starting utilization (`doc/plan.rst`, *Compact derivative*, and `runs/15-compact.rst`). The basis RAM does not fit between the north banks and stands under the north row, the pocket above it has no rows, the ready spares stand beside the ready logic, and the spare grid has a 120 um pitch. It is **not signed off**:
+
+- The 388 um gap between the centre rows could not take the wires between the bands at the base's routing reserves (11,629 overflows in run 32). With Metal2 and Metal4 at 25% and 0% in reserve and the ties shared by eight loads, run 43 routed with no overflow, no DRC violation and no antenna violation.
+- Its setup is missed. Run 43's routed extraction reads -1.581 ns (TNS -1,024 ns), and the first ECO round left -1.280 ns on 879 endpoints, all on the accumulator loop, whose cells spread over about 770 um of band S since the narrow spine cannot hold the accumulator file beside the other engines.
+- Five floorplans were tried (runs 32 to 43). Taking the rows out of the neck or moving the centre rows apart left too little room to legalize, and keeping global placement out of the neck improved placed timing by half a nanosecond but overflowed global routing by 6,402. Both stand in `signoff/pending` with their best figures, and the derivative has no views, pin timing, loop report or power breakdown yet.
+- The requirements fix the outline at 50% starting utilization, and the derivative's die-area goal sizes it for 65%, so that goal is listed in `signoff/pending` too (review finding DR35).
+
+The review of the derivative's plan found ten faults, four of them serious (DR35 to DR38 in `doc/design_review.rst`), and DR36 to DR42 are open.
 
 ## Release 1.3
 
@@ -105,10 +134,10 @@ Release 1.0 is commit ae554e2, the checkout of run 20, and both revisions were s
 
 ## Building and testing
 
-The test command is `bash .ci/run`. It installs `patch`, `make`, coreutils, Python 3 and Icarus Verilog from the distribution where they are missing (`apt-get`, run as root), checks that the other tools are installed, runs `signoff run signoff/ebtrack.toml --only lock,design,bench,coverage,mutants`, applies the rev B patch and runs the rev B bench (`make revb-rtl`, then `signoff run signoff/ebtrack_revb.toml --only lock,design,bench`), the flow through global placement and chain stitching with its own checks (`make ci-flow`), `signoff run --early` on the placed database (`make early`), shows that the floorplan check refuses a bad floorplan and spares off their plan (`make check-bad-case`), and runs the four-state reset simulation and its bad case (`make check-xstate check-xstate-bad`).
+The test command is `bash .ci/run`. It installs `patch`, `make`, coreutils, Python 3 and Icarus Verilog from the distribution where they are missing (`apt-get`, run as root), checks that the other tools are installed, runs `signoff run signoff/ebtrack.toml --only lock,design,bench,coverage,mutants`, applies the rev B patch and runs the rev B bench (`make revb-rtl`, then `signoff run signoff/ebtrack_revb.toml --only lock,design,bench`), the flow through global placement and chain stitching with its own checks (`make ci-flow`), `signoff run --early` on the placed database (`make early`), shows that the floorplan check refuses a bad floorplan and spares off their plan (`make check-bad-case`), runs the same three steps for the compact derivative (`make CONFIG=ebtrack_compact ci-flow early check-bad-case`: its flow through chain stitching with the floorplan check, `signoff run signoff/ebtrack_compact.toml --early` on its placed database, and the floorplan check's refusal of a bad floorplan of the derivative), and runs the four-state reset simulation and its bad case (`make check-xstate check-xstate-bad`). CI took 9 minutes on 59fe9dc.
 
-The flow is one Tcl script per stage under `flow/`, each saving a database in `build/ebtrack/`: `make synth floorplan scan pdn place spares stitch repair dpl`, then `make cts grt route eco final gds` (`eco` runs two rounds), and `make views` for the hand-off views (GDS, abstract LEF, netlist, a Liberty model and a SPEF for the slow, typical and fast corners, and the SDC of both modes). A stage reruns when the content of one of its sources changes. `flow/spares.tcl` puts the spare cells in after global placement, as `flow/spare_plan.tcl` lists them. Rev B is `make revb-eco`: the patch in `eco/` is applied to a copy of the RTL in `build/revb/`, synthesized, the changed registers' cones are mapped onto the spare masters with a proof (`scripts/revb_spare_map.py`), and `flow/eco_revb.tcl` wires free spares of the base's final database into them and routes the changed nets, writing the assignment to `build/revb/spare_assignment.txt`; `make views-revb` gives its views. `make loop-report` writes the accumulator loop's timing report (`LOOP_BUILD=build/revb` for rev B), `make pin-tables` the pin tables of the integration notes, `make pin-timing` their pin timing, arc check and OpenSTA tables from both revisions' views (`RUN_LABEL` names the run in the file), and `make power-breakdown` the workload power of both revisions by class and by unit from their sign-off reports. `make trial-fix` wires grid spares into 28 register inputs of the final database, one OpenROAD session a site, and reports what each detour to a node costs in setup slack against the plan's estimate.
+The flow is one Tcl script per stage under `flow/`, each saving a database in the configuration's build folder, `build/ebtrack/` for the base: `make synth floorplan scan pdn place spares stitch repair dpl`, then `make cts grt route eco final gds` (`eco` runs two rounds), and `make views` for the hand-off views (GDS, abstract LEF, netlist, a Liberty model and a SPEF for the slow, typical and fast corners, and the SDC of both modes). A stage reruns when the content of one of its sources changes. `CONFIG=ebtrack_compact` builds the compact derivative into `build/compact/` with the same scripts. Its outline, SRAM places, pin pitches, spare grid, placement density and legalization, routing reserves and tie sharing are settings of the configuration in `flow/configs.tcl`, which every stage reads through `flow/settings.tcl` (`tclsh flow/configs.tcl CONFIG NAME` prints one). The derivative takes the base's synthesized netlist. `flow/timing.tcl` is the flow's last timing report, each mode at each corner in a session of its own as sign-off reads them (`BUILD/timing.txt`), and `make timing-agreement` compares it with sign-off's per-endpoint slacks of the same layout, within 10 ps for the ready flops and the worst hold path. `flow/spares.tcl` puts the spare cells in after global placement, as `flow/spare_plan.tcl` lists them. Rev B is `make revb-eco`: the patch in `eco/` is applied to a copy of the RTL in `build/revb/`, synthesized, the changed registers' cones are mapped onto the spare masters with a proof (`scripts/revb_spare_map.py`), and `flow/eco_revb.tcl` wires free spares of the base's final database into them and routes the changed nets, writing the assignment to `build/revb/spare_assignment.txt`; `make views-revb` gives its views. `make loop-report` writes the accumulator loop's timing report (`LOOP_BUILD=build/revb` for rev B), `make pin-tables` the pin tables of the integration notes, `make pin-timing` their pin timing, arc check and OpenSTA tables from both revisions' views (`RUN_LABEL` names the run in the file), and `make power-breakdown` the workload power of both revisions by class and by unit from their sign-off reports. `make trial-fix` wires grid spares into 28 register inputs of the final database, one OpenROAD session a site, and reports what each detour to a node costs in setup slack against the plan's estimate.
 
-`make signoff` builds both revisions to GDS and their views, runs the project's own checks on both (utilization and floorplan, insertion delay, TopMetal2, scan shift through every chain, four-state reset simulation, the views' arc check and the pin tables, each with its bad case, and for rev B the netlist proof that the change stays in the ready logic and the read data bits of `ID`, the proof of the spare mapping, and the layer-by-layer comparison of the two GDS files, which may differ only on Metal1 to Metal5 and their vias), and then `signoff run` on `signoff/ebtrack.toml` and `signoff/ebtrack_revb.toml`. Once both sides are done, it writes the pin timing of both revisions' views into the integration notes, runs its two bad cases, and writes the power breakdown of both revisions. `SIGNOFF_FLAGS` passes `--record` or `--release` to both; the sign-off command takes them in separate runs. The SDC sets no slew limit on clock paths, so there is no own clock-slew script. `make image` redraws the layout picture. Constraints by mode are in `constraints/`, the sign-off configurations in `signoff/`, and the runs in `runs/`.
+`make signoff` builds the base, rev B and the compact derivative to GDS and their views, runs the project's own checks on all three (the four-state reset simulations once, since the derivative shares the base's RTL and netlist) (utilization and floorplan, insertion delay, TopMetal2, scan shift through every chain, four-state reset simulation, the views' arc check and the pin tables, each with its bad case, and for rev B the netlist proof that the change stays in the ready logic and the read data bits of `ID`, the proof of the spare mapping, and the layer-by-layer comparison of the two GDS files, which may differ only on Metal1 to Metal5 and their vias), and then `signoff run` on `signoff/ebtrack.toml`, `signoff/ebtrack_revb.toml` and `signoff/ebtrack_compact.toml`, each followed by the timing agreement and its bad case. Once all three are done, it writes the pin timing of their views into the integration notes, runs its two bad cases, and writes the power breakdown of each. `SIGNOFF_FLAGS` passes `--record` or `--release` to all three; the sign-off command takes them in separate runs. The SDC sets no slew limit on clock paths, so there is no own clock-slew script. `make image` redraws the layout picture (`CONFIG=ebtrack_compact` for the derivative's), and `make power-file` writes a configuration's feed points for sign-off from its power grid. Constraints by mode are in `constraints/`, the sign-off configurations in `signoff/`, and the runs in `runs/`.
 
 Tools the project needs: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, OpenSTA (`sta`) and `tclsh`, Verilator 5, Icarus Verilog, Python 3 with the `klayout` module, GNU make, GNU patch, and the IHP SG13G2 kit with its OpenROAD platform (`$PDK_ROOT`, `$FLOW_HOME`).
