@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked against the requirements before design work, working only from the requirements and the plan. Each finding below came with a failing case. The plan and the specification were fixed as stated, and no requirement was eased. DR9 to DR11 come from a second reading of the plan and the requirements. DR12 to DR21 come from the review of the clock tree sizing and the power budget that the 40 mW limit brought, again from the requirements and the changed plan alone. DR22 to DR34 come from the review of the spare cells that make rev B a metal-only change, on the same terms. DR35 to DR44 come from the review of the compact derivative's plan, from the requirements, the interface and the plan with its new section alone. Their covering runs are in *Runs 32 to 41* of the run records, and the ones that are still open say so.
+The plan was checked against the requirements before design work, working only from the requirements and the plan. Each finding below came with a failing case. The plan and the specification were fixed as stated, and no requirement was eased. DR9 to DR11 come from a second reading of the plan and the requirements. DR12 to DR21 come from the review of the clock tree sizing and the power budget that the 40 mW limit brought, again from the requirements and the changed plan alone. DR22 to DR34 come from the review of the spare cells that make rev B a metal-only change, on the same terms. DR35 to DR44 come from the review of the compact derivative's plan, from the requirements, the interface and the plan with its new section alone. Their covering runs are in *Runs 32 to 43* of the run records, and the ones that are still open say so.
 
 .. list-table::
    :header-rows: 1

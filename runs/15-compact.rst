@@ -1,4 +1,4 @@
-Runs 32 to 41: the compact derivative and the flow's port timing
+Runs 32 to 43: the compact derivative and the flow's port timing
 ================================================================
 
 ``ebtrack_compact`` is the base's netlist in an outline sized for 65% starting utilization, built by the same stage scripts with the configuration ``ebtrack_compact`` of ``flow/configs.tcl`` into ``build/compact/``. The plan's *Compact derivative* section derives the outline, the SRAM places, the pins and the spare grid. These runs judge its floorplan at placement and global route. The base's flow also changed in one place that matters for its results: every stage that times ports now reads the SDC once its parasitics are in.
@@ -139,6 +139,12 @@ Each run is the derivative's flow from the floorplan, judged at detailed placeme
      - -0.055
      - 6,402
      - 7.35
+   * - 43
+     - as 40 with reserves of 0.25 and none, the wider window, no keep-out
+     - -0.534
+     - -0.832
+     - 0
+     - 5.52
 
 Run 32's global route left 11,629 overflows, 11,181 of them vertical, spread over both centre rows across the whole width (``scripts/overflow_map.py`` sums the congestion report in 100 um squares; the rows from y = 500 to 800 um read 30 to 336 in every column). The router had put the wires that found no room in the 388 um neck over the SRAMs, where no vertical track exists. Global routing alone on run 32's tree database gave 6,271 overflows at Metal2 and Metal4 reserves of 0.50 and 0.10, and 1,194 at 0.35 and 0.05, 955 of them over the lower centre row.
 
@@ -187,3 +193,15 @@ The routed wires are 2% shorter than the base's 4,493,721 um. Timing is where th
    [INFO RSZ-0094] Found 1884 endpoints with setup violations.
        final |       0 |     102 |        0 |      0 |    50 |    +0.0% |   -1.280 |     -237.8 |     -639.1 |    879 | u_acc.entry_value\[1106\]$_DFF_P_/D
    [WARNING RSZ-0062] Unable to repair all setup violations.
+
+The second ECO round and the final stage were still running when this record was written, so run 43 has no final database and no sign-off run. Its best figures are the first ECO round's above, and its setup miss stands in ``signoff/pending``.
+
+What limits the derivative
+--------------------------
+
+Every floorplan tried either could not route the wires between the bands through the 388 um neck, could not legalize its cells once the repair had added its buffers, or routed and missed setup by more than a nanosecond on the accumulator loop. The loop is the base's own one-cycle loop (*Accumulator loop* in the integration notes, +0.224 ns in release 1.3), and in the derivative the accumulator file no longer fits in the spine beside the other engines, so its read mux and adder spread along band S. The open ways are those of review findings DR36 and DR37: a placement region for the accumulator file with its select and adder, a region adjustment of the routing reserves over the neck alone, or a lower starting utilization, which the derivative's limits do not allow.
+
+Not checked
+-----------
+
+No compact run reached sign-off, the views, the scan shift simulation, the insertion check on extracted parasitics, the TopMetal2 check or the power and IR analysis. The base and rev B of run 33 had the flow's last report and, for the base, sign-off's timing group only. The trial global routes on runs 32's and 40's tree databases ran the global-route stage alone, outside ``make``, and their figures are the router's.

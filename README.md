@@ -6,34 +6,38 @@ The multi-satellite eigenbeam tracker of the gateway beamformer chip. It takes s
 
 The picture is the base's final database of run 31, with its spare cells: set 0 banks in the north row and upper centre row, set 1 in the lower centre row and the south row, the basis RAM at the north end of the spine, snapshot pins on the west edge and weight pins on the east edge, and the vertical TopMetal1 stripes of the block grid over the routed logic.
 
+![Routed ebtrack_compact, run 43](doc/images/ebtrack_compact_routed.png)
+
+The second picture is the compact derivative's routed database of run 43, before its ECO rounds: the same bank rows in a die 23% smaller, the basis RAM under the north row with the pocket above it left empty, and the 388 um neck between the centre rows through which every wire between the bands passes.
+
 ## Targets and results
 
 Both revisions are **signed off** at release 1.3, and that is the release to take. Run 31, the release run, is `make signoff` on a fresh clone of ef45466 with an empty `build/`: first with `SIGNOFF_FLAGS=--record`, then with `SIGNOFF_FLAGS=--release`, with no change of checkout in between. The `--release` pass ended `SIGNOFF PASS ebtrack` (30 checks passed) and `SIGNOFF PASS ebtrack_revb` (31 passed, the frozen check with `base_layers` and the TopMetal layers included), in modes `func` and `shift` at the slow, typical and fast corners, with the power goal met in both, and `make signoff` exited 0 in both passes. Every one of the project's own checks passed on both. `signoff/pending` is empty. `runs/31-excerpts.txt` holds the verdict lines and the own checks as printed, and `runs/signoff.csv` the figures of the `--record` pass.
 
-Every figure below is from run 31. The RTL (frozen at 51afde2), the testbench, the reference model, the limits and the rev B patch are release 1.2's. The base now carries 766 spare cells, placed after global placement, and rev B is wired from them by a metal-only ECO on the base's routed database. The records are `runs/14-spares.rst` (spares and the metal-only rev B), `runs/10-closure.rst` (base), `runs/11-revb-eco.rst` and `runs/12-revb-id.rst` (rev B) and `runs/13-power.rst` (power).
+Every figure of the base and rev B below is from run 31, and the compact derivative's are from run 43, the flow's own, since it has not been through sign-off. The RTL (frozen at 51afde2), the testbench, the reference model, the limits and the rev B patch are release 1.2's. The base now carries 766 spare cells, placed after global placement, and rev B is wired from them by a metal-only ECO on the base's routed database. The records are `runs/14-spares.rst` (spares and the metal-only rev B), `runs/10-closure.rst` (base), `runs/11-revb-eco.rst` and `runs/12-revb-id.rst` (rev B) and `runs/13-power.rst` (power).
 
-| target | limit | base | rev B | state |
-|---|---|---|---|---|
-| core clock, setup at the slow corner | 7.518 ns | +0.105 ns (func), the ready decision from `snap_valid`; +1.019 ns at typical | +0.107 ns; +1.250 ns at typical | met |
-| hold, every mode and corner | 0 ns | +0.006 ns worst (shift, fast, from `scan_in[4]`) | +0.007 ns | met |
-| recovery and removal | 0 ns | met | met | met |
-| scan shift, both clocks at 40 ns | 0 ns | +4.117 ns of setup in mode `shift` | +3.679 ns | met |
-| power on the workload, typical corner | 40 mW | 38.57 mW, 8.05 mW of it in the clock network | 38.61 mW | met |
-| throughput, `bench_block_cycles` | 8,448 cycles | 8,448 | 8,448 | met |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 26/30 and 14/20 | 12 of 12 runs, 100% lines, 97.5% branches, 29/30 and 20/20 | 12 of 12 runs with `+rev=b`, `ID` read as 0xEB02, 100% lines, 97.6% branches, 29/30 and 20/20 | met |
-| gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 | 24 of 24, `ID` read as 0xEB02 | met |
-| equivalence | final netlist equal to the synthesized one, RTL equal | passed, with the spares in | passed against the rev B RTL and netlist | met |
-| core insertion delay (own check, extracted) | 2.7 ns | 2.114 to 2.637 ns, mean 2.421 ns | 2.114 to 2.637 ns, mean 2.422 ns | met |
-| port registers near the mean arrival | 300 ps | -0.278 to +0.131 ns (own check); sign-off port skew passed | the same | met |
-| clock pin slew at typical | 150 ps | 147.4 ps worst | 147.4 ps | met |
-| slew, capacitance and fanout | Liberty and SDC limits | none over at any corner or mode | none over | met |
-| planned size | 46,077 logic cells (the plan's corrected size), ceiling 66,000 | 46,072 logic cells, 93,499 with ABC buffers | 45,008 logic cells, 91,407 with ABC buffers | met |
-| outline, frozen | die area 3,289,900 to 3,296,500 um2 | die 2,064.48 x 1,595.16 um (3,293,176 um2), core 2,044.32 x 1,572.48 um | the same (frozen) | met |
-| scan | 8 core chains of at most 800 flops, 1 ring chain | 7 of 791 and one of 789, spare flops included, ring chain of 74, all shifted through | the same chains, all shifted through | met |
-| routing | no violation, signals on Metal1 to Metal5 | 0 violations, no signal above Metal5 | the same | met |
-| TopMetal2 | no shape, TM2.bR | no shape (own check on the GDS) | no shape | met |
-| antennas, DRC and LVS | clean, no waiver | no antenna violation, DRC and LVS passed with the kit's decks | the same | met |
-| static IR drop | 3% per rail | 0.047% (0.56 mV) | 0.047% (0.57 mV) | met |
+| target | limit | base | rev B | compact derivative, run 43 (not signed off) | state of the base and rev B |
+|---|---|---|---|---|---|
+| core clock, setup at the slow corner | 7.518 ns | +0.105 ns (func), the ready decision from `snap_valid`; +1.019 ns at typical | +0.107 ns; +1.250 ns at typical | -1.581 ns routed and -1.280 ns after the first ECO round's repair, on the accumulator loop: missed, in `signoff/pending` | met |
+| hold, every mode and corner | 0 ns | +0.006 ns worst (shift, fast, from `scan_in[4]`) | +0.007 ns | +0.009 ns at the fast corner on the routed extraction, before the ECO rounds | met |
+| recovery and removal | 0 ns | met | met | not run | met |
+| scan shift, both clocks at 40 ns | 0 ns | +4.117 ns of setup in mode `shift` | +3.679 ns | not run | met |
+| power on the workload, typical corner | 40 mW | 38.57 mW, 8.05 mW of it in the clock network | 38.61 mW | not run (37.2 to 39.2 mW planned) | met |
+| throughput, `bench_block_cycles` | 8,448 cycles | 8,448 | 8,448 | the base's RTL and netlist | met |
+| bench, coverage, mutants | all runs pass, 90% lines and branches, 26/30 and 14/20 | 12 of 12 runs, 100% lines, 97.5% branches, 29/30 and 20/20 | 12 of 12 runs with `+rev=b`, `ID` read as 0xEB02, 100% lines, 97.6% branches, 29/30 and 20/20 | the base's RTL and netlist | met |
+| gate-level simulation, synthesized and final netlists | all runs pass | 24 of 24 | 24 of 24, `ID` read as 0xEB02 | not run | met |
+| equivalence | final netlist equal to the synthesized one, RTL equal | passed, with the spares in | passed against the rev B RTL and netlist | not run | met |
+| core insertion delay (own check, extracted) | 2.7 ns | 2.114 to 2.637 ns, mean 2.421 ns | 2.114 to 2.637 ns, mean 2.422 ns | 2.199 to 2.557 ns, mean 2.414 ns, at the tree stage on placement estimates; the extracted check not run | met |
+| port registers near the mean arrival | 300 ps | -0.278 to +0.131 ns (own check); sign-off port skew passed | the same | not run | met |
+| clock pin slew at typical | 150 ps | 147.4 ps worst | 147.4 ps | not run | met |
+| slew, capacitance and fanout | Liberty and SDC limits | none over at any corner or mode | none over | not run after the ECO rounds | met |
+| planned size | 46,077 logic cells (the plan's corrected size), ceiling 66,000 | 46,072 logic cells, 93,499 with ABC buffers | 45,008 logic cells, 91,407 with ABC buffers | the base's netlist | met |
+| outline, frozen | die area 3,289,900 to 3,296,500 um2 | die 2,064.48 x 1,595.16 um (3,293,176 um2), core 2,044.32 x 1,572.48 um | the same (frozen) | its own goal of 2,528,000 to 2,546,000 um2: die 1,813.92 x 1,402.38 um (2,543,805 um2), core 1,793.76 x 1,379.70 um, in `signoff/pending` since the requirements state no second outline | met |
+| scan | 8 core chains of at most 800 flops, 1 ring chain | 7 of 791 and one of 789, spare flops included, ring chain of 74, all shifted through | the same chains, all shifted through | 7 of 793 and one of 787, spare flops included, ring chain of 74 (floorplan check); the shift simulation not run | met |
+| routing | no violation, signals on Metal1 to Metal5 | 0 violations, no signal above Metal5 | the same | 0 violations after run 43's detailed routing, no signal above Metal5 | met |
+| TopMetal2 | no shape, TM2.bR | no shape (own check on the GDS) | no shape | not run, no GDS | met |
+| antennas, DRC and LVS | clean, no waiver | no antenna violation, DRC and LVS passed with the kit's decks | the same | no antenna violation in run 43's router; DRC and LVS not run | met |
+| static IR drop | 3% per rail | 0.047% (0.56 mV) | 0.047% (0.57 mV) | not run (about 0.06% planned) | met |
 
 Against release 1.2 (run 25), the margins that the spares touch:
 
@@ -110,8 +114,8 @@ Hold gained 25 ps because the ECO rounds now see the scan inputs at sign-off's s
 **The compact derivative.** `ebtrack_compact` has the base's netlist, ports, pin order, clocks, modes, constraints and targets in a die of 1,813.92 x 1,402.38 um (2,543,805 um2, 22.8% less), with a core of 1,793.76 x 1,379.70 um at 64.9% starting utilization (`doc/plan.rst`, *Compact derivative*, and `runs/15-compact.rst`). The basis RAM does not fit between the north banks and stands under the north row, the pocket above it has no rows, the ready spares stand beside the ready logic, and the spare grid has a 120 um pitch. It is **not signed off**:
 
 - The 388 um gap between the centre rows could not take the wires between the bands at the base's routing reserves (11,629 overflows in run 32). With Metal2 and Metal4 at 25% and 0% in reserve and the ties shared by eight loads, run 43 routed with no overflow, no DRC violation and no antenna violation.
-- Its setup is missed. Run 43's routed extraction reads -1.581 ns (TNS -1,024 ns), and the first ECO round left -1.280 ns on 879 endpoints, all on the accumulator loop, whose cells spread over about 770 um of band S since the narrow spine cannot hold the accumulator file beside the other engines.
-- Five floorplans were tried (runs 32 to 43). Taking the rows out of the neck or moving the centre rows apart left too little room to legalize, and keeping global placement out of the neck improved placed timing by half a nanosecond but overflowed global routing by 6,402. Both stand in `signoff/pending` with their best figures, and the derivative has no views, pin timing, loop report or power breakdown yet.
+- Its setup is missed. Run 43's routed extraction reads -1.581 ns (TNS -1,024 ns), and the first ECO round's repair left -1.280 ns on 879 endpoints, the worst of them into the accumulator file. In run 32 that loop's worst path spread over about 770 um of band S at the tree stage, against about 300 um in the base, since the narrow spine cannot hold the accumulator file beside the other engines.
+- Five floorplans were tried (runs 32 to 43). Taking the rows out of the neck or moving the centre rows apart left too little room to legalize, and keeping global placement out of the neck improved placed timing by half a nanosecond but overflowed global routing by 6,402. The setup miss stands in `signoff/pending` with its best figure. Run 43's second ECO round was still running at this commit, so the derivative has no final database, GDS, views, pin timing, loop report or power breakdown yet, and no sign-off run.
 - The requirements fix the outline at 50% starting utilization, and the derivative's die-area goal sizes it for 65%, so that goal is listed in `signoff/pending` too (review finding DR35).
 
 The review of the derivative's plan found ten faults, four of them serious (DR35 to DR38 in `doc/design_review.rst`), and DR36 to DR42 are open.
@@ -134,7 +138,7 @@ Release 1.0 is commit ae554e2, the checkout of run 20, and both revisions were s
 
 ## Building and testing
 
-The test command is `bash .ci/run`. It installs `patch`, `make`, coreutils, Python 3 and Icarus Verilog from the distribution where they are missing (`apt-get`, run as root), checks that the other tools are installed, runs `signoff run signoff/ebtrack.toml --only lock,design,bench,coverage,mutants`, applies the rev B patch and runs the rev B bench (`make revb-rtl`, then `signoff run signoff/ebtrack_revb.toml --only lock,design,bench`), the flow through global placement and chain stitching with its own checks (`make ci-flow`), `signoff run --early` on the placed database (`make early`), shows that the floorplan check refuses a bad floorplan and spares off their plan (`make check-bad-case`), runs the same three steps for the compact derivative (`make CONFIG=ebtrack_compact ci-flow early check-bad-case`: its flow through chain stitching with the floorplan check, `signoff run signoff/ebtrack_compact.toml --early` on its placed database, and the floorplan check's refusal of a bad floorplan of the derivative), and runs the four-state reset simulation and its bad case (`make check-xstate check-xstate-bad`). CI took 9 minutes on 59fe9dc.
+The test command is `bash .ci/run`. It installs `patch`, `make`, coreutils, Python 3 and Icarus Verilog from the distribution where they are missing (`apt-get`, run as root), checks that the other tools are installed, runs `signoff run signoff/ebtrack.toml --only lock,design,bench,coverage,mutants`, applies the rev B patch and runs the rev B bench (`make revb-rtl`, then `signoff run signoff/ebtrack_revb.toml --only lock,design,bench`), the flow through global placement and chain stitching with its own checks (`make ci-flow`), `signoff run --early` on the placed database (`make early`), shows that the floorplan check refuses a bad floorplan and spares off their plan (`make check-bad-case`), runs the same three steps for the compact derivative (`make CONFIG=ebtrack_compact ci-flow early check-bad-case`: its flow through chain stitching with the floorplan check, `signoff run signoff/ebtrack_compact.toml --early` on its placed database, and the floorplan check's refusal of a bad floorplan of the derivative), and runs the four-state reset simulation and its bad case (`make check-xstate check-xstate-bad`). CI took 12 minutes on 56bb6b4.
 
 The flow is one Tcl script per stage under `flow/`, each saving a database in the configuration's build folder, `build/ebtrack/` for the base: `make synth floorplan scan pdn place spares stitch repair dpl`, then `make cts grt route eco final gds` (`eco` runs two rounds), and `make views` for the hand-off views (GDS, abstract LEF, netlist, a Liberty model and a SPEF for the slow, typical and fast corners, and the SDC of both modes). A stage reruns when the content of one of its sources changes. `CONFIG=ebtrack_compact` builds the compact derivative into `build/compact/` with the same scripts. Its outline, SRAM places, pin pitches, spare grid, placement density and legalization, routing reserves and tie sharing are settings of the configuration in `flow/configs.tcl`, which every stage reads through `flow/settings.tcl` (`tclsh flow/configs.tcl CONFIG NAME` prints one). The derivative takes the base's synthesized netlist. `flow/timing.tcl` is the flow's last timing report, each mode at each corner in a session of its own as sign-off reads them (`BUILD/timing.txt`), and `make timing-agreement` compares it with sign-off's per-endpoint slacks of the same layout, within 10 ps for the ready flops and the worst hold path. `flow/spares.tcl` puts the spare cells in after global placement, as `flow/spare_plan.tcl` lists them. Rev B is `make revb-eco`: the patch in `eco/` is applied to a copy of the RTL in `build/revb/`, synthesized, the changed registers' cones are mapped onto the spare masters with a proof (`scripts/revb_spare_map.py`), and `flow/eco_revb.tcl` wires free spares of the base's final database into them and routes the changed nets, writing the assignment to `build/revb/spare_assignment.txt`; `make views-revb` gives its views. `make loop-report` writes the accumulator loop's timing report (`LOOP_BUILD=build/revb` for rev B), `make pin-tables` the pin tables of the integration notes, `make pin-timing` their pin timing, arc check and OpenSTA tables from both revisions' views (`RUN_LABEL` names the run in the file), and `make power-breakdown` the workload power of both revisions by class and by unit from their sign-off reports. `make trial-fix` wires grid spares into 28 register inputs of the final database, one OpenROAD session a site, and reports what each detour to a node costs in setup slack against the plan's estimate.
 
