@@ -60,6 +60,19 @@ Run 33 built the base from the floorplan on with the reordered stages (the datab
      - +4.151 ns
      -
 
+Rev B, built on run 33's base by the same metal-only ECO (136 gates and 8 flops from the spares, 274 nets rerouted, no cell added, removed, moved or resized), agreed as well. Sign-off's timing group read +0.18207 ns of setup and +0.031442 ns of hold, and the comparison:
+
+.. code-block:: none
+
+   PASS timing_agreement  setup into u_snap_in.ready$_DFF_PN0_/D: flow +0.2837 ns from u_snap_in.expected_beat[1]$_DFF_PN0_/Q, sign-off +0.2837 ns from u_snap_in.expected_beat[1]$_DFF_PN0_/Q, difference +0.0 ps
+   PASS timing_agreement  worst hold: flow +0.0314 ns (shift, fast) at u_norm.product0[10]$_DFF_P_/SCD from u_norm.half_op[1]$_DFF_P_/Q, sign-off +0.0314 ns (shift, fast) at u_norm.product0[10]$_DFF_P_/SCD from u_norm.half_op[1]$_DFF_P_/Q, difference -0.0 ps
+
+The comparison's bad case, with 20 ps added to the ``snap_ready`` flop's slack in the base's report, failed as it must:
+
+.. code-block:: none
+
+   FAIL timing_agreement  setup into snap_ready$_DFF_PN0_/D: flow +0.0723 ns from snap_valid, sign-off +0.0523 ns from snap_valid, difference +20.0 ps
+
 The ready decision came out 53 ps lower than in run 31 and is still the base's worst setup path. The global-route stage's repair now reads its budgets from another register and ends in another place, and the second ECO round saw the path at +0.063 ns and found no move on it, where run 31's had seen it at -0.037 ns and swapped pins to reach +0.080 ns.
 
 The compact derivative's floorplan

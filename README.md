@@ -102,14 +102,14 @@ Release 1.4 is not made yet, and release 1.3 stays the one to take. Its release 
 
 **The flow's port timing as sign-off reads it.** The stages now read the SDC once their parasitics are in, so the port budgets count from the register that sign-off picks, and `flow/timing.tcl` times each mode at each corner in a session of its own. `make timing-agreement` compares it with sign-off. On run 31's database both gave the ready decision +0.1048 ns and the worst hold +0.0064 ns. Run 33 rebuilt the base from the floorplan with the reordered stages, and rev B on it:
 
-| figure, slow corner unless stated | release 1.3 (run 31), base and rev B | run 33, base, flow's last report and sign-off's timing group | run 33, rev B, flow's last report |
+| figure, slow corner unless stated | release 1.3 (run 31), base and rev B | run 33, base, flow's last report and sign-off's timing group | run 33, rev B, the same |
 |---|---|---|---|
 | worst setup | +0.105 and +0.107 ns | +0.0523 ns, the ready decision from `snap_valid`, in both | +0.182 ns |
 | ready decision from `snap_valid` | +0.105 and +0.607 ns | +0.0523 ns | +0.619 ns |
 | worst hold | +0.006 and +0.007 ns (shift, fast, `scan_in[4]`) | +0.0314 ns (shift, fast) in both | +0.031 ns |
 | rev B ECO | 0 cells added, removed, moved or resized, 298 nets rerouted | | 0 cells added, removed, moved or resized, 274 nets rerouted |
 
-Hold gained 25 ps because the ECO rounds now see the scan inputs at sign-off's slack and repair them to their margin. The base's ready decision lost 53 ps and is still its worst path. Run 33 had sign-off's timing group only, so its other checks are for the release run.
+Hold gained 25 ps because the ECO rounds now see the scan inputs at sign-off's slack and repair them to their margin. The base's ready decision lost 53 ps and is still its worst path. In both revisions the flow's last report and sign-off's timing group gave the same slacks to the picosecond, into the ready flops and on the worst hold path. Run 33 had sign-off's timing group only, so its other checks are for the release run.
 
 **The compact derivative.** `ebtrack_compact` has the base's netlist, ports, pin order, clocks, modes, constraints and targets in a die of 1,813.92 x 1,402.38 um (2,543,805 um2, 22.8% less), with a core of 1,793.76 x 1,379.70 um at 64.9% starting utilization (`doc/plan.rst`, *Compact derivative*, and `runs/15-compact.rst`). The basis RAM does not fit between the north banks and stands under the north row, the pocket above it has no rows, the ready spares stand beside the ready logic, and the spare grid has a 120 um pitch. It is **not signed off**:
 
