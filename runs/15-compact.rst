@@ -28,7 +28,7 @@ An SDC that sources the sign-off helper picks its port budgets' reference regist
      - picked on unannotated clock nets
      - -0.023 ns, 0.128 ns off sign-off
 
-Once the parasitics are in, the register that a session with both corners picks is within a few picoseconds of the mean at each corner, and the slack follows the mean, so the flow's repair sessions keep both corners loaded. OpenSTA keeps one reference pin for a port's minimum and maximum delay alike, so a budget cannot count from one register at the slow corner and another at the fast corner in one session. ``read_timing`` in ``flow/checks.tcl`` now reads parasitics, SDC and parasitics again, and the global-route stage reads its SDC after the first estimate of its global routes. The flow's last report, ``flow/timing.tcl``, times each mode at each corner in a session of its own as sign-off does, and ``scripts/timing_agreement.py`` compares it with sign-off's per-endpoint slacks (``make timing-agreement``, which ``make signoff`` runs in every configuration, with a bad case that adds 20 ps to one ready flop).
+Once the parasitics are in, the register that a session with both corners picks is within a few picoseconds of the mean at each corner, and the slack follows the mean, so the flow's repair sessions keep both corners loaded. OpenSTA keeps one reference pin for a port's minimum and maximum delay alike, so a budget cannot count from one register at the slow corner and another at the fast corner in one session. ``read_timing`` in ``flow/checks.tcl`` now reads parasitics, SDC and parasitics again, and the global-route stage reads its SDC after the first estimate of its global routes. The flow's last report, ``flow/timing.tcl``, which replaces ``flow/timing_revb.tcl`` and now serves every configuration, times each mode at each corner in a session of its own as sign-off does, and ``scripts/timing_agreement.py`` compares it with sign-off's per-endpoint slacks (``make timing-agreement``, which ``make signoff`` runs in every configuration, with a bad case that adds 20 ps to one ready flop).
 
 On run 31's final database the last report and sign-off agreed exactly:
 
