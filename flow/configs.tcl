@@ -27,6 +27,7 @@
 # tie_fanout           loads on each tie cell that the repair adds, or 0 for a tie at every load
 # neck_keepout         1 to keep global placement out of the spine between the centre rows
 # legal_displacement   detailed_placement's -max_displacement words, or none for its own window
+# acc_region           a box (x0 y0 x1 y1, um) that holds the accumulator file at placement, or none
 
 set flow_configs [dict create \
   ebtrack {
@@ -50,6 +51,7 @@ set flow_configs [dict create \
     tie_fanout 0
     neck_keepout 0
     legal_displacement {}
+    acc_region {}
   } \
   ebtrack_compact {
     build_dir build/compact
@@ -72,6 +74,7 @@ set flow_configs [dict create \
     tie_fanout 8
     neck_keepout 0
     legal_displacement {-max_displacement {1000 200}}
+    acc_region {}
   }]
 
 proc flow_config_name {} {

@@ -67,6 +67,24 @@ if {$neck_keepout} {
     [expr {double($bottom) / $dbu}] [expr {double($east_inner) / $dbu}] [expr {double($top) / $dbu}]]
 }
 
+# Accumulator region
+# With acc_region set (x0 y0 x1 y1 in um), the accumulator file's cells and the select registers of its
+# one-cycle loop must stand in that box, which other cells may share.
+if {[llength $acc_region] == 4} {
+  set region [odb::dbRegion_create $block acc_region]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $acc_region { expr {round($value * $dbu)} }]
+  set group [odb::dbGroup_create $region acc_group]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match u_acc.* [$inst getName]] || [string match {add_select*} [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "Placement: $members accumulator cells held in \[$acc_region\] um"
+}
+
 # Timing-driven, since the snapshot capture and the accumulator loop need their cells close together.
 global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven
 
