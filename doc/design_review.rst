@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked against the requirements before design work, working only from the requirements and the plan. Each finding below came with a failing case. The plan and the specification were fixed as stated, and no requirement was eased. DR9 to DR11 come from a second reading of the plan and the requirements. DR12 to DR21 come from the review of the clock tree sizing and the power budget that the 40 mW limit brought, again from the requirements and the changed plan alone. DR22 to DR34 come from the review of the spare cells that make rev B a metal-only change, on the same terms. DR35 to DR44 come from the review of the compact derivative's plan, from the requirements, the interface and the plan with its new section alone. Their covering runs are in *Runs 32 to 43* of the run records, and the ones that are still open say so.
+The plan was checked against the requirements before design work, working only from the requirements and the plan. Each finding below came with a failing case. The plan and the specification were fixed as stated, and no requirement was eased. DR9 to DR11 come from a second reading of the plan and the requirements. DR12 to DR21 come from the review of the clock tree sizing and the power budget that the 40 mW limit brought, again from the requirements and the changed plan alone. DR22 to DR34 come from the review of the spare cells that make rev B a metal-only change, on the same terms. DR35 to DR44 come from the review of the compact derivative's plan, from the requirements, the interface and the plan with its new section alone. Their covering runs are in *Runs 32 to 44* of the run records, and the ones that are still open say so.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +195,7 @@ The plan was checked against the requirements before design work, working only f
    * - DR37
      - The base's accumulator loop spans about 300 um at the tree stage (+0.002 ns), but in run 32 the loop spread over 770 um of band S and missed by 0.788 ns after the tree's repair, since the spine at band S cannot hold the file's 1,536 flops beside the other engines.
      - serious
-     - Open. A placement region for the accumulator file, or a share of the neck for the loop, was not tried.
+     - Open. A placement region for the accumulator file (``acc_region``) was tried once in run 44, where global placement stopped with ``GPL-0301`` in the region. A share of the neck for the loop was not tried.
      - ``make loop-report`` in the derivative's sign-off, which no compact run has reached
    * - DR38
      - With the ready cluster beside the ready logic, a rev B fix's two legs add 190 to 260 um of wire, and the outgoing leg starts at an ``xnor2_1`` of the logic. At 2.0 and 0.76 ps per um that leaves +0.02 to -0.08 ns of run 31's +0.278 ns before any buffer delay.

@@ -257,7 +257,7 @@ At the snapshot pins only the paths into the ready flops change. Read from the h
 Compact derivative
 ------------------
 
-``ebtrack_compact`` is the base's netlist in a smaller outline, built by the same flow (``make CONFIG=ebtrack_compact``) into ``build/compact/``. It has the base's ports, pin order on each edge, pin layers and pitches, clocks, modes, constraints and cell name, so a chip takes it in place of the base and nowhere beside it. It is not signed off yet, and the figures below are the floorplan's and the plan's, as the run records give them (*Runs 32 to 43*), until its release run.
+``ebtrack_compact`` is the base's netlist in a smaller outline, built by the same flow (``make CONFIG=ebtrack_compact``) into ``build/compact/``. It has the base's ports, pin order on each edge, pin layers and pitches, clocks, modes, constraints and cell name, so a chip takes it in place of the base and nowhere beside it. It is not signed off yet, and the figures below are the floorplan's and the plan's, as the run records give them (*Runs 32 to 44*), until its release run.
 
 .. list-table::
    :header-rows: 1

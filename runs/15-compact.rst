@@ -1,4 +1,4 @@
-Runs 32 to 43: the compact derivative and the flow's port timing
+Runs 32 to 44: the compact derivative and the flow's port timing
 ================================================================
 
 ``ebtrack_compact`` is the base's netlist in an outline sized for 65% starting utilization, built by the same stage scripts with the configuration ``ebtrack_compact`` of ``flow/configs.tcl`` into ``build/compact/``. The plan's *Compact derivative* section derives the outline, the SRAM places, the pins and the spare grid. These runs judge its floorplan at placement and global route. The base's flow also changed in one place that matters for its results: every stage that times ports now reads the SDC once its parasitics are in.
@@ -212,7 +212,14 @@ The second ECO round and the final stage were still running when this record was
 What limits the derivative
 --------------------------
 
-Every floorplan tried either could not route the wires between the bands through the 388 um neck, could not legalize its cells once the repair had added its buffers, or routed and missed setup by more than a nanosecond on the accumulator loop. The loop is the base's own one-cycle loop (*Accumulator loop* in the integration notes, +0.224 ns in release 1.3), and in the derivative the accumulator file no longer fits in the spine beside the other engines, so its read mux and adder spread along band S. The open ways are those of review findings DR36 and DR37: a placement region for the accumulator file with its select and adder, a region adjustment of the routing reserves over the neck alone, or a lower starting utilization, which the derivative's limits do not allow.
+Every floorplan tried either could not route the wires between the bands through the 388 um neck, could not legalize its cells once the repair had added its buffers, or routed and missed setup by more than a nanosecond on the accumulator loop. The loop is the base's own one-cycle loop (*Accumulator loop* in the integration notes, +0.224 ns in release 1.3), and in the derivative the accumulator file no longer fits in the spine beside the other engines, so its read mux and adder spread along band S. The open ways are those of review findings DR36 and DR37: a placement region for the accumulator file with its select and adder, a region adjustment of the routing reserves over the neck alone, or a lower starting utilization, which the derivative's limits do not allow. Run 44 tried the first once, with ``acc_region`` set to 1,080 to 1,510 um by 190 to 510 um in band S beside the spine (1,600 cells of ``u_acc`` and ``add_select``), and global placement stopped at once:
+
+.. code-block:: none
+
+   Placement: 1600 accumulator cells held in [1080 190 1510 510] um
+   [ERROR GPL-0301] Utilization 261.502 % exceeds 100%.
+
+The members' flops take about 97,500 um2 of the region's 137,600 um2, so why the placer counted 261.5% was not found, and the trial was not followed further.
 
 Not checked
 -----------

@@ -437,3 +437,13 @@ Each row is one run of the flow on the full design at 7.518 ns. Slack is setup a
      - 0
      - 1,825,450 (design)
      - :doc:`15-compact`
+   * - 44
+     - bd77593 compact as 43 with ``acc_region`` 1080 190 1510 510
+     - global placement, stopped (``GPL-0301``, 261.5% in the region)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`15-compact`

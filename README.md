@@ -75,7 +75,7 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst` with the ring reg
 
 Open, and known weaknesses:
 
-- The compact derivative is not signed off. It routes clean, but its setup misses by more than a nanosecond on the accumulator loop (*Release 1.4, in progress*), and its die-area goal is not stated by the requirements. Both stand in `signoff/pending`. A placement region for the accumulator file (review finding DR37) was not tried.
+- The compact derivative is not signed off. It routes clean, but its setup misses by more than a nanosecond on the accumulator loop (*Release 1.4, in progress*), and its die-area goal is not stated by the requirements. Both stand in `signoff/pending`. A placement region for the accumulator file (review finding DR37) was tried once (run 44), and global placement stopped in the region.
 - Release 1.4's release run has not been run. Until it is, the base and rev B figures of run 33 are from the flow's last report and sign-off's timing group only.
 - The base's ready decision is its worst setup path: +0.105 ns in release 1.3 and +0.052 ns in run 33, against +0.487 ns in release 1.2, since the ready cluster takes half the sites around the ready logic. The derivative puts the cluster beside the logic, which the base does not.
 - Hold was +0.006 ns at sign-off in release 1.3 (from `scan_in[4]` in mode `shift` at the fast corner). The flow's stages then read the port budgets from another reference register than sign-off's, which the SDC's new place in each stage mends (+0.031 ns in run 33, where the flow's last report and sign-off agree to the picosecond).
