@@ -207,7 +207,7 @@ The routed wires are 2% shorter than the base's 4,493,721 um. Timing is where th
        final |       0 |     102 |        0 |      0 |    50 |    +0.0% |   -1.280 |     -237.8 |     -639.1 |    879 | u_acc.entry_value\[1106\]$_DFF_P_/D
    [WARNING RSZ-0062] Unable to repair all setup violations.
 
-The second ECO round and the final stage were still running when this record was written, so run 43 has no final database and no sign-off run. Its best figures are the first ECO round's above, and its setup miss stands in ``signoff/pending``.
+The first ECO round's detailed routing, the second round and the final stage were still running when this record was written, so run 43 has no final database and no sign-off run. Its best figures are the first ECO round's above, and its setup miss stands in ``signoff/pending``.
 
 What limits the derivative
 --------------------------

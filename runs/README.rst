@@ -429,7 +429,7 @@ Each row is one run of the flow on the full design at 7.518 ns. Slack is setup a
      - :doc:`15-compact`
    * - 43
      - 696c563 compact, neck with rows, reserves 0.25 and none, shared ties, wider legalization window
-     - first ECO round; the second still running
+     - first ECO round's repair; its routing still running
      - -1.280 (first ECO round's repair); -1.581 routed
      - -1,023.6 (routed)
      - +0.009 (routed, fast)

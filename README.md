@@ -115,7 +115,7 @@ Hold gained 25 ps because the ECO rounds now see the scan inputs at sign-off's s
 
 - The 388 um gap between the centre rows could not take the wires between the bands at the base's routing reserves (11,629 overflows in run 32). With Metal2 and Metal4 at 25% and 0% in reserve and the ties shared by eight loads, run 43 routed with no overflow, no DRC violation and no antenna violation.
 - Its setup is missed. Run 43's routed extraction reads -1.581 ns (TNS -1,024 ns), and the first ECO round's repair left -1.280 ns on 879 endpoints, the worst of them into the accumulator file. In run 32 that loop's worst path spread over about 770 um of band S at the tree stage, against about 300 um in the base, since the narrow spine cannot hold the accumulator file beside the other engines.
-- Five floorplans were tried (runs 32 to 43). Taking the rows out of the neck or moving the centre rows apart left too little room to legalize, and keeping global placement out of the neck improved placed timing by half a nanosecond but overflowed global routing by 6,402. The setup miss stands in `signoff/pending` with its best figure. Run 43's second ECO round was still running at this commit, so the derivative has no final database, GDS, views, pin timing, loop report or power breakdown yet, and no sign-off run.
+- Five floorplans were tried (runs 32 to 43). Taking the rows out of the neck or moving the centre rows apart left too little room to legalize, and keeping global placement out of the neck improved placed timing by half a nanosecond but overflowed global routing by 6,402, and a placement region for the accumulator file stopped global placement (run 44). The setup miss stands in `signoff/pending` with its best figure. Run 43's ECO rounds were still routing at this commit, so the derivative has no final database, GDS, views, pin timing, loop report or power breakdown yet, and no sign-off run.
 - The requirements fix the outline at 50% starting utilization, and the derivative's die-area goal sizes it for 65%, so that goal is listed in `signoff/pending` too (review finding DR35).
 
 The review of the derivative's plan found ten faults, four of them serious (DR35 to DR38 in `doc/design_review.rst`), and DR36 to DR42 are open.
