@@ -460,7 +460,7 @@ Rev B's ECO maps the changed and new registers' cones onto the spare masters, as
 Compact derivative
 ------------------
 
-``ebtrack_compact`` is the tracker in a smaller outline. It has the base's RTL and netlist, function, ports, pin order on each edge, clocks, modes, constraints and targets, and the same flow builds it with the configuration ``ebtrack_compact`` of ``flow/configs.tcl``. The outline is sized for 65% starting utilization instead of 50%, which moves the basis RAM, narrows the spine and shortens the bands, so the floorplan, the paths across it, the clock tree, the power grid and the spare cells are worked out again below. Runs 32 to 44 placed the compact and built its clock tree, and run 32's clock tree database was also routed globally (*Runs 32 to 44*, in the run records). The figures that these runs measured are given as such. Every other figure for the compact is either arithmetic on its outline or an estimate from the base's release run (run 31, release 1.3), and the text says which.
+``ebtrack_compact`` is the tracker in a smaller outline. It has the base's RTL and netlist, function, ports, pin order on each edge, clocks, modes, constraints and targets, and the same flow builds it with the configuration ``ebtrack_compact`` of ``flow/configs.tcl``. The outline is sized for 65% starting utilization instead of 50%, which moves the basis RAM, narrows the spine and shortens the bands, so the floorplan, the paths across it, the clock tree, the power grid and the spare cells are worked out again below. Runs 32 to 44 placed the compact, and run 43 routed it with no overflow and no violation but missed setup on the accumulator loop (*Runs 32 to 44*, in the run records). The figures that these runs measured are given as such. Every other figure for the compact is either arithmetic on its outline or an estimate from the base's release run (run 31, release 1.3), and the text says which.
 
 Outline
 ~~~~~~~
@@ -556,7 +556,7 @@ The pins keep the base's order, edges, layers and pitches (``flow/pins.tcl``), a
 Paths across the floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Without the neck keep-out, the product engine would sit at mid-spine, which is the centre of the core at (906.96, 701.19) um. The farthest bank pin from it is ``B_DOUT[0]`` of the south-west bank ``u_bank_s1_b0``, 2.32 um from the bank's outer end at (12.40, 148.18) um. The longest read fan-in is therefore 894.56 + 553.01 = 1,447.6 um, 13% shorter than the base's, where the same pin is 1,019.84 + 649.40 = 1,669.2 um from the centre at (1,032.24, 797.58) um. The bank transport keeps its budget of one cycle, registered at both ends (*Timing budgets*, above). At an estimated 1.44 ps per um of buffered wire, which is 2.3 ns for 1.6 mm, the farthest read needs about 2.1 ns of wire, against 2.4 ns in the base. In run 31's hand-off views the transport from the capture registers of ``u_bank_s1_b0``'s read data (``bank_prod_data[128]`` to ``[159]``) into the product engine's ``bank_word`` register meets with at least +1.80 ns at the slow corner. If the engine moves into band N or band S next to the neck instead, as with the neck keep-out that was tried (*Routing demand*, below), the same pin is 894.56 + 699.43 = 1,594.0 um away from the near edge of band N (y = 847.61 um), and band S is the mirror case. The farthest read is then still 5% shorter than the base's and needs about 2.3 ns of wire.
+The product engine sits at mid-spine, which is the centre of the core at (906.96, 701.19) um. The farthest bank pin from it is ``B_DOUT[0]`` of the south-west bank ``u_bank_s1_b0``, 2.32 um from the bank's outer end at (12.40, 148.18) um. The longest read fan-in is therefore 894.56 + 553.01 = 1,447.6 um, 13% shorter than the base's, where the same pin is 1,019.84 + 649.40 = 1,669.2 um from the centre at (1,032.24, 797.58) um. The bank transport keeps its budget of one cycle, registered at both ends (*Timing budgets*, above). At an estimated 1.44 ps per um of buffered wire, which is 2.3 ns for 1.6 mm, the farthest read needs about 2.1 ns of wire, against 2.4 ns in the base. In run 31's hand-off views the transport from the capture registers of ``u_bank_s1_b0``'s read data (``bank_prod_data[128]`` to ``[159]``) into the product engine's ``bank_word`` register meets with at least +1.80 ns at the slow corner. If the engine moves into band N or band S next to the neck instead, as with the neck keep-out that was tried (*Routing demand*, below), the same pin is 894.56 + 699.43 = 1,594.0 um away from the near edge of band N (y = 847.61 um), and band S is the mirror case. The farthest read is then still 5% shorter than the base's and needs about 2.3 ns of wire.
 
 Run 32, without the keep-out, placed at -0.686 ns of worst setup, and its clock tree repair ended at -0.788 ns on the accumulator loop, whose path spread over 770 um of band S. The base's clock tree repair met at +0.002 ns, with that path spread over about 300 um. With the neck keep-out, run 41 placed at -0.028 ns, against -0.534 ns without it in run 40 (worst setup at detailed placement, on placement estimates), but the keep-out was dropped for its routing. These figures are from *Runs 32 to 44*, in the run records.
 
