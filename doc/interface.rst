@@ -83,7 +83,7 @@ Ports
      - 2
      - south
      -
-     - core clock 133 MHz (7.518 ns), ring clock 25 MHz (40 ns), asynchronous to each other
+     - core clock 133 MHz (7.518 ns), ring clock 25 MHz (40 ns), asynchronous to each other. ``ring_clk`` may stop while no ring access is in flight, and the core runs on without it.
    * - ``rst_n``, ``ring_rst_n``
      - in
      - 2
@@ -103,14 +103,16 @@ Ports
      -
      - chains 0 to 7 on clk, chain 8 on ring_clk
 
-Outputs that carry no transfer are driven low: ``wgt_beam``, ``wgt_elem`` and ``wgt_data`` are 0 in every cycle where ``wgt_valid`` is low, and ``ring_out_data`` is 0 where ``ring_out_valid`` is low. ``scan_out`` is low in functional mode.
+Outputs that carry no transfer are driven low: ``wgt_beam``, ``wgt_elem`` and ``wgt_data`` are 0 in every cycle where ``wgt_valid`` is low, and ``ring_out_data`` is 0 where ``ring_out_valid`` is low, except in the first cycles of a ring reset (see *Resets*). ``scan_out`` is low in functional mode.
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer in its own clock domain. Take the core as an example. If ``rst_n`` is high at rising edges E1 and E2 of ``clk`` and was low before E1, the core leaves reset at E2, and cycle 0 of the core is the cycle that starts at E2. The ring side behaves the same way on ``ring_clk``.
+Each reset is released through a two-stage synchronizer in its own clock domain. Take the core as an example. If ``rst_n`` is high at rising edges E1 and E2 of ``clk`` and was low before E1, the core leaves reset at E2, and cycle 0 of the core is the cycle that starts at E2. The ring side leaves reset the same way on ``ring_clk``.
 
-Each reset must be held low for at least 120 ns, three ring clock periods. That is longer than any synchronizer chain that the reset clears, including the ones of the ring crossing described below.
+The core reset is asserted asynchronously: the core is in reset as soon as ``rst_n`` falls. The ring reset and the two sides of the ring crossing are asserted through the same kind of synchronizer, so that every register that they clear changes just after an edge of its own clock. If ``ring_rst_n`` is low at rising edges E1 and E2 of ``ring_clk`` and was high before E1, the ring side is in reset from E2. Until then the slice goes on as before, except that ``ring_out_valid`` drops as soon as ``ring_rst_n`` falls. ``ring_out_data`` can still show a word in those cycles and is 0 from E2.
+
+Each reset must be held low for at least 120 ns, three ring clock periods, and ``ring_rst_n`` must see three rising edges of ``ring_clk`` while it is low. That is longer than any synchronizer chain that the reset clears, including the ones of the ring crossing described below.
 
 A core reset alone (``rst_n`` low, ``ring_rst_n`` high):
 
@@ -118,9 +120,9 @@ A core reset alone (``rst_n`` low, ``ring_rst_n`` high):
 - drops ``snap_ready`` at once and keeps it low until core cycle 1, so no beat is taken while the core is in reset or in cycle 0,
 - drops ``wgt_valid`` at once and abandons any sweep in progress,
 - keeps the SRAM contents but marks them unused. The first snapshot after the reset starts from a zero matrix, and every beam starts from its seed vector,
-- makes the ring slice answer every access with the error flag until the core is out of reset (see *Ring accesses during a reset*).
+- makes the ring slice answer every access with the error flag until the ring side of the crossing leaves reset (see *Answers*).
 
-A ring reset alone (``ring_rst_n`` low, ``rst_n`` high) clears the ring slice and the ring side of the crossing, drops ``ring_out_valid`` at once, and ignores every word at ``ring_in`` until the ring side is out of reset. The core keeps running and keeps its registers, but the core side of the crossing is reset too, so that no request can be half taken.
+A ring reset alone (``ring_rst_n`` low, ``rst_n`` high) clears the ring slice and the ring side of the crossing and ignores every word at ``ring_in`` until the ring side is out of reset. The core keeps running and keeps its registers, but the core side of the crossing is reset too, so that no request can be half taken.
 
 Snapshot port
 -------------
@@ -191,7 +193,7 @@ The throughput figure of the workload test is the number of cycles between the f
 Register ring
 -------------
 
-The ring runs on ``ring_clk``. A packet is two words in consecutive cycles, a header and then a data word. ``ring_in_valid`` high marks the header. The word in the cycle after a header is taken as its data word whatever ``ring_in_valid`` shows. Each slice sends the packet on with ``ring_out_valid`` high on both words.
+The ring runs on ``ring_clk``. A packet is two words in consecutive cycles, a header and then a data word. ``ring_in_valid`` high marks the header. The word in the cycle after a header is taken as its data word. A read's data word carries nothing, so it is taken whatever ``ring_in_valid`` shows, but the data word of a write or of an answer must arrive with ``ring_in_valid`` high. Each slice sends the packet on with ``ring_out_valid`` high on both words, unless a reset has cut it (see *Ring accesses during a reset*).
 
 .. list-table:: Header word
    :header-rows: 1
@@ -227,16 +229,18 @@ A header with ``done`` clear and ``hops`` equal to 0 is for this slice. The slic
 - the request passes two ``clk`` flip-flops, and the core carries out the access in the first core cycle c in which the second one shows the new value. A read returns the register's value in cycle c, a write takes effect from cycle c+1, and the core toggles its acknowledge flag at the end of cycle c,
 - the acknowledge passes two ``ring_clk`` flip-flops. The slice waits from cycle r+3, and in the first ring cycle a in which the second one shows the new value, it loads its output register, so the header goes out in cycle a+1 and the data word in a+2.
 
-With the clocks of this design the acknowledge is always seen in cycle a = r+5, so the header goes out 6 ring cycles after it arrived. While a slice waits for an access and sends its answer, from cycle r+2 to the cycle in which the answer's data word goes out, it ignores every word at ``ring_in``, so the ring master must leave at least 10 ring cycles between packets. The immediate answer of the next section takes the forwarding path and ignores nothing.
+With the clocks of this design the acknowledge is always seen in cycle a = r+5, so the header goes out 6 ring cycles after it arrived. While a slice waits for an access and sends its answer, from cycle r+2 to the cycle in which the answer's data word goes out, it ignores every word at ``ring_in``, so the ring master must send its headers at least 10 ring cycles apart, counted from one header to the next. The immediate answer of the next section takes the forwarding path and ignores nothing.
 
 Ring accesses during a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The crossing's two sides have a reset of their own, taken from ``rst_n`` AND ``ring_rst_n`` and released through a synchronizer on each side, so a reset of either domain clears both sides at once and leaves the request and acknowledge flags equal. The holding registers are not reset and stay stable during an access, so a core register is never written with a mixed value.
+The crossing's two sides have a reset of their own, taken from ``rst_n`` AND ``ring_rst_n`` through a synchronizer on each side, so a reset of either domain resets both sides. The request and acknowledge flags themselves are never cleared by it. While the core side is in reset, it carries out no access, but its acknowledge flag still follows the request, so the two flags agree whenever both sides are out of reset. The holding registers are not reset and stay stable during an access, so a core register is never written with a mixed value.
 
 - If the ring side of the crossing is in reset in cycle r+1, the slice starts no request and answers at once, with the header in r+2 and the data word in r+3, ``done`` and ``error`` set and the data word as received.
 - If the ring side of the crossing is in reset in a cycle w from r+2 on, before the acknowledge has been seen, the slice stops waiting and sends the header in w+1 and the data word in w+2, with ``done`` and ``error`` set and the data word as received. This takes precedence over an acknowledge seen in the same cycle. A write that was in flight has then either taken effect in full or not at all. The order of the reset and the write is free.
-- During a ring reset no word is taken, and a packet that the slice held is lost.
+- While the ring side is in reset no word is taken, and a packet that the slice held is lost.
+- In the first ring cycle out of reset, a header that arrived in the last cycle of the reset is dropped, and the word after it is taken as its data word, not as a header.
+- A packet that a ring reset cuts after its header has gone out leaves its data word with ``ring_out_valid`` low. A slice that receives a write or an answer whose data word has ``ring_in_valid`` low takes it as cut. It carries out no cut write, and it passes a cut packet on with its data word still marked by ``ring_out_valid`` low and 0. The ring master takes an answer whose data word has ``ring_out_valid`` low as no answer.
 
 Register map
 ------------
@@ -401,7 +405,7 @@ Unless a reset intervenes, every access that reaches the slice while its crossin
 
 Addresses 0x06, 0x07 and 0x0C to 0xFF are unused.
 
-A header that arrives while the core is in reset is answered at once, in r+2 with the data word in r+3. Both ``done`` and ``error`` are set, the data word is the one received (for a read too), and nothing is read or written. The slice answers this way as long as the ring side of the crossing is in reset in cycle r+1. That side is reset while ``rst_n`` or ``ring_rst_n`` is low, and it leaves reset at the second rising edge of ``ring_clk`` after both are high, so the core is already out of reset by then. *Ring accesses during a reset* gives the cases in which a reset arrives while an access is in flight.
+A header that arrives while the core is in reset is answered at once, in r+2 with the data word in r+3. Both ``done`` and ``error`` are set, the data word is the one received (for a read too), and nothing is read or written. The slice answers this way as long as the ring side of the crossing is in reset in cycle r+1. That side enters reset at the second rising edge of ``ring_clk`` at which ``rst_n`` or ``ring_rst_n`` is low, and it leaves reset at the second rising edge after both are high, so the core is already out of reset by then. *Ring accesses during a reset* gives the cases in which a reset arrives while an access is in flight.
 
 Some examples, with the request header and data word followed by the answer:
 

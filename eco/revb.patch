@@ -72,7 +72,7 @@
  
 --- a/rtl/ebt_regs.sv
 +++ b/rtl/ebt_regs.sv
-@@ -155,7 +155,7 @@
+@@ -156,7 +156,7 @@
    logic [15:0] read_value;
  
    assign status = {4'd0, snap_count, 2'd0, sweep_busy, acc_set, basis_valid};

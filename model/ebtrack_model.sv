@@ -108,10 +108,12 @@ module ebtrack_model (
 
   logic [1:0] core_reset_sync;
   logic [1:0] ring_reset_sync;
+  logic [1:0] ring_out_sync;
   logic [1:0] core_cross_sync;
   logic [1:0] ring_cross_sync;
   logic       core_rst_n;
   logic       ring_side_rst_n;
+  logic       ring_out_rst_n;
   logic       core_cross_rst_n;
 
   // The ring slice also reads the crossing reset as data, so that it answers
@@ -128,26 +130,26 @@ module ebtrack_model (
     else
       core_reset_sync <= {core_reset_sync[0], 1'b1};
 
+  // The ring side and both sides of the crossing enter reset at the second edge too.
+  // Only ring_out_valid drops at once.
+  always @(posedge ring_clk)
+    ring_reset_sync <= {ring_reset_sync[0], ring_rst_n};
+
   always @(posedge ring_clk or negedge ring_rst_n)
     if (!ring_rst_n)
-      ring_reset_sync <= 2'b00;
+      ring_out_sync <= 2'b00;
     else
-      ring_reset_sync <= {ring_reset_sync[0], 1'b1};
+      ring_out_sync <= {ring_out_sync[0], 1'b1};
 
-  always @(posedge clk or negedge cross_reset_in)
-    if (!cross_reset_in)
-      core_cross_sync <= 2'b00;
-    else
-      core_cross_sync <= {core_cross_sync[0], 1'b1};
+  always @(posedge clk)
+    core_cross_sync <= {core_cross_sync[0], cross_reset_in};
 
-  always @(posedge ring_clk or negedge cross_reset_in)
-    if (!cross_reset_in)
-      ring_cross_sync <= 2'b00;
-    else
-      ring_cross_sync <= {ring_cross_sync[0], 1'b1};
+  always @(posedge ring_clk)
+    ring_cross_sync <= {ring_cross_sync[0], cross_reset_in};
 
   assign core_rst_n = core_reset_sync[1];
   assign ring_side_rst_n = ring_reset_sync[1];
+  assign ring_out_rst_n = ring_out_sync[1];
   assign core_cross_rst_n = core_cross_sync[1];
   assign ring_cross_rst_n = ring_cross_sync[1];
 
@@ -201,7 +203,7 @@ module ebtrack_model (
   logic [7:0]  hold_address;
   logic [15:0] hold_data;
   logic [15:0] hold_read_data;
-  wire         core_access = request_sync[1] != acknowledge_flag;
+  wire         core_access = request_sync[1] != acknowledge_flag && core_cross_rst_n;
 
   // Register read
 
@@ -552,40 +554,44 @@ module ebtrack_model (
 
   // Crossing, core side
 
-  always @(posedge clk or negedge core_cross_rst_n) begin
-    if (!core_cross_rst_n) begin
-      request_sync <= 2'b00;
-      acknowledge_flag <= 1'b0;
-    end else begin
-      request_sync <= {request_sync[0], request_flag};
-      if (core_access) begin
-        hold_read_data <= register_value(hold_address);
-        acknowledge_flag <= request_sync[1];
-      end
-    end
+  // While the core side is in reset a request is acknowledged without an access.
+  always @(posedge clk) begin
+    request_sync <= {request_sync[0], request_flag};
+    acknowledge_flag <= request_sync[1];
+    if (core_access)
+      hold_read_data <= register_value(hold_address);
   end
 
   // Crossing, ring side
 
   // A header is taken in cycle r when valid is high, the previous word was not a header, and the
-  // slice is not holding a packet. Outputs are kept in a schedule indexed by ring cycle.
+  // slice is not holding a packet. In the first cycle out of reset the previous word counts as a
+  // header when its valid was high. Outputs are kept in a schedule indexed by ring cycle.
   longint      ring_cycle;
   logic        ring_sched_valid [longint];
   logic [15:0] ring_sched_word [longint];
   logic        previous_header;
+  logic        first_cycle;
+  logic        valid_last;
   logic [15:0] ring_header;
   logic [15:0] ring_data;
+  logic        ring_data_valid;
   logic        holding;
   logic        launching;
   logic        waiting;
   longint      hold_last;
   wire         header_done = ring_header[14];
   wire  [2:0]  header_hops = ring_header[12:10];
-  wire         taking_header = ring_in_valid && !previous_header && !holding;
-  wire         launch = launching && ring_cross_rst_n;
+  wire         framed_before = first_cycle ? valid_last : previous_header;
+  wire         taking_header = ring_in_valid && !framed_before && !holding;
+  wire         cut_write = ring_header[15] && !ring_data_valid;
+  wire         launch = launching && ring_cross_rst_n && !cut_write;
 
-  always @(posedge ring_clk or negedge ring_cross_rst_n) begin
-    if (!ring_cross_rst_n) begin
+  always @(posedge ring_clk)
+    valid_last <= ring_in_valid;
+
+  always @(posedge ring_clk or negedge ring_side_rst_n) begin
+    if (!ring_side_rst_n) begin
       request_flag <= 1'b0;
       acknowledge_sync <= 2'b00;
     end else begin
@@ -599,9 +605,9 @@ module ebtrack_model (
     end
   end
 
-  task automatic ring_send(input longint cycle, input logic [15:0] word);
-    ring_sched_valid[cycle] = 1'b1;
-    ring_sched_word[cycle] = word;
+  task automatic ring_send(input longint cycle, input logic [15:0] word, input logic valid = 1'b1);
+    ring_sched_valid[cycle] = valid;
+    ring_sched_word[cycle] = valid ? word : 16'd0;
   endtask
 
   always @(posedge ring_clk or negedge ring_side_rst_n) begin
@@ -610,21 +616,24 @@ module ebtrack_model (
       ring_sched_valid.delete();
       ring_sched_word.delete();
       previous_header <= 1'b0;
+      first_cycle <= 1'b1;
       holding <= 1'b0;
       launching <= 1'b0;
       waiting <= 1'b0;
       hold_last <= -1;
     end else begin
       // Data word of the header taken in the previous cycle
+      // The data word of a write or of an answer passes with the valid it came with.
       if (previous_header) begin
         ring_data <= ring_in_data;
+        ring_data_valid <= ring_in_valid;
         if (header_done || header_hops != 3'd0) begin
           ring_send(ring_cycle + 1, header_done ? ring_header
                                                 : {ring_header[15:13], header_hops - 3'd1, ring_header[9:0]});
-          ring_send(ring_cycle + 2, ring_in_data);
+          ring_send(ring_cycle + 2, ring_in_data, ring_in_valid || !(ring_header[15] || ring_header[14]));
         end else if (!ring_cross_rst_n) begin
           ring_send(ring_cycle + 1, {ring_header[15], 2'b11, ring_header[12:0]});
-          ring_send(ring_cycle + 2, ring_in_data);
+          ring_send(ring_cycle + 2, ring_in_data, ring_in_valid || !(ring_header[15] || ring_header[14]));
         end else begin
           holding <= 1'b1;
           launching <= 1'b1;
@@ -632,8 +641,12 @@ module ebtrack_model (
         end
       end
 
-      // Waiting for the acknowledge, or stopped by the crossing reset
-      if (launching || waiting) begin
+      // Waiting for the acknowledge, or stopped by the crossing reset. A write whose data word
+      // came with valid low was cut upstream and is dropped.
+      if (launching && cut_write) begin
+        launching <= 1'b0;
+        holding <= 1'b0;
+      end else if (launching || waiting) begin
         launching <= 1'b0;
         if (!ring_cross_rst_n) begin
           ring_send(ring_cycle + 1, {ring_header[15], 2'b11, ring_header[12:0]});
@@ -655,6 +668,7 @@ module ebtrack_model (
       end
 
       previous_header <= taking_header;
+      first_cycle <= 1'b0;
       if (taking_header) begin
         ring_header <= ring_in_data;
       end
@@ -669,7 +683,7 @@ module ebtrack_model (
     ring_out_valid = 1'b0;
     ring_out_data = 16'd0;
     if (ring_side_rst_n && ring_sched_valid.exists(ring_cycle)) begin
-      ring_out_valid = ring_sched_valid[ring_cycle];
+      ring_out_valid = ring_sched_valid[ring_cycle] && ring_out_rst_n;
       ring_out_data = ring_sched_word[ring_cycle];
     end
   end

@@ -1,7 +1,8 @@
 // Control and status registers of the tracker in the clk domain, and the core side of the ring crossing.
 // A ring access arrives as a toggle on req_toggle with the write flag, address and data held still by the ring slice.
 // We carry it out in the first cycle in which the synchronized request differs from ack_toggle, capture the read
-// data and error for the ring slice, and toggle ack_toggle at the end of that cycle.
+// data and error for the ring slice, and toggle ack_toggle at the end of that cycle. While the crossing reset is
+// asserted, a toggle is acknowledged without an access, and that reset changes only just after an edge of clk.
 
 module ebt_regs (
   input  logic        clk,
@@ -37,7 +38,9 @@ module ebt_regs (
 
   assign handshake_rst_in_n = rst_pin_n & ring_rst_pin_n;
 
-  ebt_reset_sync u_handshake_reset (
+  ebt_reset_sync #(
+    .ASSERT_AT_EDGE (1'b1)
+  ) u_handshake_reset (
     .clk       (clk),
     .rst_in_n  (handshake_rst_in_n),
     .scan_mode (scan_mode),
@@ -45,24 +48,22 @@ module ebt_regs (
   );
 
   // Request and acknowledge
+  // Neither flag has a reset. ack_toggle follows the request in every cycle, so a side that left reset
+  // never sees a stale toggle.
   logic req_seen;
   logic access;
 
   ebt_sync u_req_sync (
     .clk   (clk),
-    .rst_n (handshake_rst_n),
+    .rst_n (1'b1),
     .d     (req_toggle),
     .q     (req_seen)
   );
 
-  assign access = req_seen ^ ack_toggle;
+  assign access = (req_seen ^ ack_toggle) & handshake_rst_n;
 
-  always_ff @(posedge clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
-      ack_toggle <= 1'b0;
-    end else begin
-      ack_toggle <= req_seen;
-    end
+  always_ff @(posedge clk) begin
+    ack_toggle <= req_seen;
   end
 
   // Address decode
@@ -166,6 +167,8 @@ module ebt_regs (
                     | ({16{select_level[2]}} & level[2])
                     | ({16{select_level[3]}} & level[3]);
 
+  // A core reset in the cycle of a read can leave a mixed value here. The ring side sees that reset no later
+  // than the acknowledge and then answers with the error flag, so the value is never sent.
   always_ff @(posedge clk) begin
     if (access) begin
       ack_data <= read_value;

@@ -2,10 +2,13 @@
 // Packets for other slices pass through the input and output registers with two cycles of latency.
 // A packet for this slice is held, handed to the core by a toggle request, and answered once the
 // acknowledge comes back through a synchronizer, or at once with an error while the crossing is in reset.
+// Both the ring reset and the crossing reset reach this logic only at an edge of ring_clk, except at the
+// ring_out_valid flop, which drops at once.
 
 module ebt_ring_slice (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        ring_rst_async_n,
   input  logic        rst_pin_n,
   input  logic        ring_rst_pin_n,
   input  logic        scan_mode,
@@ -30,7 +33,9 @@ module ebt_ring_slice (
 
   assign handshake_rst_in_n = rst_pin_n & ring_rst_pin_n;
 
-  ebt_reset_sync u_handshake_reset (
+  ebt_reset_sync #(
+    .ASSERT_AT_EDGE (1'b1)
+  ) u_handshake_reset (
     .clk       (ring_clk),
     .rst_in_n  (handshake_rst_in_n),
     .scan_mode (scan_mode),
@@ -38,21 +43,34 @@ module ebt_ring_slice (
   );
 
   // Input register
-  logic        in_header;
+  // ring_in is sampled by one flop a bit, so that a word that changes near the edge is seen as one value.
+  logic        in_valid;
   logic [15:0] in_data;
+  logic        header_slot;
+  logic        first_cycle;
+  logic        framed_header;
+  logic        in_header;
   logic        busy;
   logic        start;
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
-      in_header <= 1'b0;
-    end else begin
-      in_header <= ring_in_valid & !in_header & !busy;
-    end
+  always_ff @(posedge ring_clk) begin
+    in_valid <= ring_in_valid;
+    in_data <= ring_in_data;
   end
 
-  always_ff @(posedge ring_clk) begin
-    in_data <= ring_in_data;
+  // The framing runs through the first cycle out of reset, so that a header taken during the reset
+  // still marks the word after it as its data word, but that header itself is dropped.
+  assign framed_header = in_valid & header_slot;
+  assign in_header = framed_header & !first_cycle;
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      header_slot <= 1'b1;
+      first_cycle <= 1'b1;
+    end else begin
+      header_slot <= !framed_header & !busy;
+      first_cycle <= 1'b0;
+    end
   end
 
   // Header decode
@@ -80,7 +98,7 @@ module ebt_ring_slice (
   logic [1:0] hold_reserved;
 
   // We load the header fields on every header for this slice, including one that is answered at once,
-  // so that the asynchronous crossing reset never reaches their enable and a held header stays whole.
+  // so that their enable does not depend on the crossing reset.
   always_ff @(posedge ring_clk) begin
     if (header_for_slice) begin
       req_write <= in_data[15];
@@ -95,20 +113,27 @@ module ebt_ring_slice (
     end
   end
 
+  // A write whose data word came with ring_in_valid low was cut by a reset upstream, so we drop it.
+  logic launch;
+
+  assign launch = start & (in_valid | !req_write);
+
   // Request and acknowledge
+  // The crossing reset clears neither flag. The core side keeps its acknowledge equal to the request
+  // while it is in reset, so the flags agree whenever both sides are out of reset.
   logic ack_seen;
 
-  always_ff @(posedge ring_clk or negedge handshake_rst_n) begin
-    if (!handshake_rst_n) begin
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
       req_toggle <= 1'b0;
-    end else if (start) begin
+    end else if (launch) begin
       req_toggle <= !req_toggle;
     end
   end
 
   ebt_sync u_ack_sync (
     .clk   (ring_clk),
-    .rst_n (handshake_rst_n),
+    .rst_n (ring_rst_n),
     .d     (ack_toggle),
     .q     (ack_seen)
   );
@@ -124,9 +149,8 @@ module ebt_ring_slice (
   logic answer;
   logic answer_error;
 
-  // The crossing reset is read as a level here. It clears both flags, which then look equal,
-  // so we let the abort take priority over the acknowledge.
-  assign abort = (start | waiting) & !handshake_rst_n;
+  // The core side acknowledges without an access while it is in reset, so the abort takes priority.
+  assign abort = (launch | waiting) & !handshake_rst_n;
   assign acknowledged = waiting & (ack_seen == req_toggle);
   assign answer = abort | acknowledged;
   assign answer_error = abort | ack_error;
@@ -143,7 +167,7 @@ module ebt_ring_slice (
     end else begin
       pass_data <= pass_header;
       start <= take_packet;
-      waiting <= (start | waiting) & !answer;
+      waiting <= (launch | waiting) & !answer;
       answer_read <= answer & !abort & !req_write;
       answer_hold <= answer & (abort | req_write);
       tail <= answer_read | answer_hold;
@@ -151,24 +175,40 @@ module ebt_ring_slice (
   end
 
   // Output register
+  // The data word of a write or of an answer passes with the valid it came with, so a packet that
+  // was cut upstream stays marked as cut. A read's data word carries nothing and always goes out valid.
   logic [15:0] answer_word;
+  logic        pass_strict;
+  logic        pass_valid;
   logic        out_valid_next;
   logic [15:0] out_data_next;
 
   assign answer_word = {req_write, 1'b1, answer_error, 3'b000, hold_reserved, req_address};
-  assign out_valid_next = pass_header | pass_data | answer | answer_read | answer_hold;
+  assign pass_valid = pass_data & (in_valid | !pass_strict);
+
+  always_ff @(posedge ring_clk) begin
+    pass_strict <= in_data[15] | in_data[14];
+  end
+  assign out_valid_next = pass_header | pass_valid | answer | answer_read | answer_hold;
   assign out_data_next = ({16{pass_header}} & pass_word)
-                       | ({16{pass_data}} & in_data)
+                       | ({16{pass_valid}} & in_data)
                        | ({16{answer}} & answer_word)
                        | ({16{answer_read}} & ack_data)
                        | ({16{answer_hold}} & req_data);
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
+  // ring_out_valid drops as soon as ring_rst_n falls, while the data word changes only at an edge.
+  always_ff @(posedge ring_clk or negedge ring_rst_async_n) begin
+    if (!ring_rst_async_n) begin
       ring_out_valid <= 1'b0;
-      ring_out_data <= 16'd0;
     end else begin
       ring_out_valid <= out_valid_next;
+    end
+  end
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_out_data <= 16'd0;
+    end else begin
       ring_out_data <= out_data_next;
     end
   end

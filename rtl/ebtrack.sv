@@ -34,6 +34,7 @@ module ebtrack #(
   // Resets
   logic core_rst_n;
   logic ring_side_rst_n;
+  logic ring_out_rst_n;
 
   ebt_reset_sync u_core_reset (
     .clk       (clk),
@@ -42,11 +43,22 @@ module ebtrack #(
     .rst_out_n (core_rst_n)
   );
 
-  ebt_reset_sync u_ring_reset (
+  // The ring side takes its reset at an edge of ring_clk, so that the holding registers and the request
+  // stay whole while the core reads them. Only ring_out_valid drops at once.
+  ebt_reset_sync #(
+    .ASSERT_AT_EDGE (1'b1)
+  ) u_ring_reset (
     .clk       (ring_clk),
     .rst_in_n  (ring_rst_n),
     .scan_mode (scan_mode),
     .rst_out_n (ring_side_rst_n)
+  );
+
+  ebt_reset_sync u_ring_out_reset (
+    .clk       (ring_clk),
+    .rst_in_n  (ring_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (ring_out_rst_n)
   );
 
   // Snapshot interface and covariance lane
@@ -470,6 +482,7 @@ module ebtrack #(
   ebt_ring_slice u_ring (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_side_rst_n),
+    .ring_rst_async_n (ring_out_rst_n),
     .rst_pin_n      (rst_n),
     .ring_rst_pin_n (ring_rst_n),
     .scan_mode      (scan_mode),
