@@ -56,9 +56,10 @@ set_false_path -hold -from [get_ports {scan_in[*]}]
 # scan_out needs no bound here, since scan_mode holds it low in functional mode.
 
 # Resets
-# Both resets are asynchronous and only their release is timed, to the synchronizers' flops. We bound it to one core period.
+# Both resets are asynchronous inputs that reach only the first stages of the reset synchronizers, at the clear pin
+# where a reset is asserted at once and at D where it is asserted at an edge. We bound that path to one core period.
 set_max_delay 7.518 -from [get_ports {rst_n ring_rst_n}]
-# Removal against an asynchronous input is not checked.
+# Hold and removal against an asynchronous input are not checked.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Ring to core crossing
