@@ -221,7 +221,8 @@ check-scan-bad: $(BUILD)/final.odb scripts/scan_flush.py scripts/scan_flush_tb.s
 # Sign-off
 # The command and the project's own checks run on the final layout. Every check runs, and any failure fails the target.
 OWN_CHECKS := check-floorplan check-bad-case check-insertion-final check-insertion-bad check-tm2 check-tm2-bad \
-  check-scan check-scan-bad check-xstate check-xstate-gate check-xstate-bad views-check-bad pin-tables-bad
+  check-scan check-scan-bad check-xstate check-xstate-gate check-xstate-bad check-reset-edges check-reset-edges-bad \
+  views-check-bad pin-tables-bad
 
 # SIGNOFF_FLAGS passes --release and --record to every configuration. The base's checks, the rev B ECO with
 # its checks and the compact derivative's flow and checks run side by side once the base's netlist is there,
@@ -302,6 +303,23 @@ check-xstate-bad: tb/ebtrack_xcheck_tb.sv scripts/reset_xcheck.sh $(RTL_FILES)
 	  echo "reset_xcheck passed the bad case"; exit 1; \
 	fi
 	@grep "^ring_out_valid unknown" $(XCHECK_BUILD)/check_xstate_bad.log
+
+# Reset edges
+# The resets that the ring slice and the register block read must change only at an edge of their clock.
+.PHONY: check-reset-edges check-reset-edges-bad
+
+RESET_EDGES_BUILD := /var/cache/ebtrack-reset-edges
+
+check-reset-edges: tb/ebtrack_reset_edge_tb.sv scripts/reset_edges.sh $(RTL_FILES)
+	bash scripts/reset_edges.sh rtl
+
+# The check must refuse the RTL with every reset synchronizer asserted at once.
+check-reset-edges-bad: tb/ebtrack_reset_edge_tb.sv scripts/reset_edges.sh $(RTL_FILES)
+	@mkdir -p $(RESET_EDGES_BUILD)
+	@if RESET_EDGES_BUILD=$(RESET_EDGES_BUILD) bash scripts/reset_edges.sh bad > $(RESET_EDGES_BUILD)/check_reset_edges_bad.log 2>&1; then \
+	  echo "reset_edges passed the bad case"; exit 1; \
+	fi
+	@grep "^RESET EDGES FAIL: [1-9][0-9]* of [0-9]* transitions away from an edge" $(RESET_EDGES_BUILD)/check_reset_edges_bad.log
 
 # Hand-off views and the rev B ECO
 include mk/handoff.mk mk/revb.mk
