@@ -60,7 +60,7 @@ The figures below come from ``make views``, with each corner in a session of its
 Resets and test controls
 ------------------------
 
-``rst_n`` and ``ring_rst_n`` assert asynchronously and are released through a synchronizer in their own clock domain. Each must be held low for at least 120 ns. ``scan_mode`` and ``scan_en`` are low in functional operation. In test mode the clock gates are open, the reset synchronizers are bypassed and the SRAM enables are held low. The nine scan chains shift at up to 25 MHz, eight on ``clk`` and one on ``ring_clk``, and each ``scan_out`` stays low while ``scan_mode`` is low.
+``rst_n`` asserts the core's reset at once, and ``ring_rst_n`` the ring slice's at the second rising edge of ``ring_clk`` at which it is low, except for ``ring_out_valid``, which drops at once. Both are released through a synchronizer in their own clock domain. Each must be held low for at least 120 ns, and ``ring_rst_n`` for at least three rising edges of ``ring_clk``. ``ring_clk`` may stop while no ring access is in flight. The ring master must send the data word of every write with ``ring_in_valid`` high, and must take an answer whose data word comes with ``ring_out_valid`` low as lost, since a reset of a slice on the way cut it (:doc:`interface`, *Ring accesses during a reset*). ``scan_mode`` and ``scan_en`` are low in functional operation. In test mode the clock gates are open, the reset synchronizers are bypassed and the SRAM enables are held low. The nine scan chains shift at up to 25 MHz, eight on ``clk`` and one on ``ring_clk``, and each ``scan_out`` stays low while ``scan_mode`` is low.
 
 Hand-off views
 --------------

@@ -103,7 +103,7 @@ The product y = R v uses each stored entry twice, directly and conjugated. For e
            y_j = sat_24(y_j + rnd(conj(R_ij) * v_i, 9))
    y_i = sat_24(y_i + sat_24(s))
 
-Every y starts at 0. Products are exact complex products, (a + jb)(c + jd) = (ac - bd) + j(ad + bc). The order matters only where saturation is reached, and it is the order above: y_j gets its conjugate terms from rows 0 to j-1 in row order, then row j's own sum. With \|R\| <= 16,384 and \|v\| <= 2^15 every y_i stays below about 5.93 x 10^6, under 2^23, so the product never reaches saturation. The saturation is kept because the projection's result has no such bound by the same argument, although no input has been found that saturates it.
+Every y starts at 0. Products are exact complex products, (a + jb)(c + jd) = (ac - bd) + j(ad + bc). The order matters only where saturation is reached, and it is the order above: y_j gets its conjugate terms from rows 0 to j-1 in row order, then row j's own sum. With \|R\| <= 16,384 and \|v\| <= 2^15 every y_i stays below about 5.93 x 10^6, under 2^23, so the product never reaches saturation. The saturation is kept because the projection's result has no such bound by the same argument.
 
 Projection
 ~~~~~~~~~~
@@ -262,7 +262,13 @@ Scan is full, with eight core chains of at most 800 flops and one ring chain, ea
 The ring crossing
 ~~~~~~~~~~~~~~~~~
 
-A ring access crosses by toggle handshake. The request and acknowledge flags each pass a two-flop ``ebt_sync``, and the write flag, address, write data and read data are held in unreset registers that are stable while they are read on the other side. Both ends of the handshake are reset by ``rst_n`` AND ``ring_rst_n``, through an ``ebt_reset_sync`` on each side, so that a reset of either domain leaves both flags equal and no request is replayed.
+A ring access crosses by toggle handshake. The request and acknowledge flags each pass a two-flop ``ebt_sync``, and the write flag, address, write data and read data are held in unreset registers that are stable while they are read on the other side.
+
+Each side of the handshake has a reset of its own, ``rst_n`` AND ``ring_rst_n`` taken through an ``ebt_reset_sync`` of that side's clock. That reset is asserted at an edge (``ASSERT_AT_EDGE``), like the ring side's own reset, so every register that reads it sees it change just after the same edge. Asserted at once, it would reach the logic in front of registers that it does not clear, such as ``waiting`` and ``ring_out_valid`` in the slice or ``CTRL`` in the core, and a reset within the setup window of an edge could split their next state.
+
+The reset clears neither flag. While the core side is in reset it carries out no access, but its acknowledge still follows the request, so the flags agree whenever both sides are out of reset, even when ``ring_clk`` had stopped and the ring side never saw the reset. An acknowledge that the core sends during a reset changes at least a clock-to-output delay after the pins fell, so a ``ring_clk`` edge that samples the new acknowledge also samples the reset, and the slice aborts in that cycle at the latest. This covers ``ack_data`` too, which can take a mixed value when the core reset falls in the cycle of a read and which the slice then never sends. The core's own reset stays asynchronous, and the core treats every register and SRAM word that it does not clear as unused until it is written again.
+
+The ring pins are sampled by one flop each, and the slice decides on a header only from those flops, so a word that changes near an edge, as the previous slice's ``ring_out_valid`` does when its ring reset falls, is seen as one value. Only that flop of the slice is cleared at once by the ring reset, because the interface keeps ``ring_out_valid`` low for the whole of a reset. ``ring_out_data`` changes only at edges.
 
 Timing budgets
 --------------
