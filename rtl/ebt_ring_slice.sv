@@ -114,9 +114,12 @@ module ebt_ring_slice (
   end
 
   // A write whose data word came with ring_in_valid low was cut by a reset upstream, so we drop it.
+  // No request is started while the crossing is in reset, since the core could leave reset in time to take it.
+  logic data_whole;
   logic launch;
 
-  assign launch = start & (in_valid | !req_write);
+  assign data_whole = start & (in_valid | !req_write);
+  assign launch = data_whole & handshake_rst_n;
 
   // Request and acknowledge
   // The crossing reset clears neither flag. The core side keeps its acknowledge equal to the request
@@ -150,7 +153,7 @@ module ebt_ring_slice (
   logic answer_error;
 
   // The core side acknowledges without an access while it is in reset, so the abort takes priority.
-  assign abort = (launch | waiting) & !handshake_rst_n;
+  assign abort = (data_whole | waiting) & !handshake_rst_n;
   assign acknowledged = waiting & (ack_seen == req_toggle);
   assign answer = abort | acknowledged;
   assign answer_error = abort | ack_error;
