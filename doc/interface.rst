@@ -110,9 +110,9 @@ Resets
 
 Each reset is released through a two-stage synchronizer in its own clock domain. Take the core as an example. If ``rst_n`` is high at rising edges E1 and E2 of ``clk`` and was low before E1, the core leaves reset at E2, and cycle 0 of the core is the cycle that starts at E2. The ring side leaves reset the same way on ``ring_clk``.
 
-The core reset is asserted asynchronously: the core is in reset as soon as ``rst_n`` falls. The ring reset and the two sides of the ring crossing are asserted through the same kind of synchronizer, so that every register that they clear changes just after an edge of its own clock. If ``ring_rst_n`` is low at rising edges E1 and E2 of ``ring_clk`` and was high before E1, the ring side is in reset from E2. Until then the slice goes on as before, except that ``ring_out_valid`` drops as soon as ``ring_rst_n`` falls. ``ring_out_data`` can still show a word in those cycles and is 0 from E2.
+The core reset is asserted asynchronously: the core is in reset as soon as ``rst_n`` falls. The ring side and the two sides of the ring crossing take their resets through the same kind of synchronizer for both edges, so every register that they clear changes just after an edge of its own clock. Such a side is in reset in the cycle that starts at a rising edge E exactly when its reset was low at the rising edge before E. The ring side's reset is ``ring_rst_n``, and the crossing's is ``rst_n`` AND ``ring_rst_n``. Until the ring side is in reset the slice goes on as before, except that ``ring_out_valid`` drops as soon as ``ring_rst_n`` falls, and ``ring_out_data`` can still show a word in those cycles.
 
-Each reset must be held low for at least 120 ns, three ring clock periods, and ``ring_rst_n`` must see three rising edges of ``ring_clk`` while it is low. That is longer than any synchronizer chain that the reset clears, including the ones of the ring crossing described below.
+Each reset must be held low for at least 120 ns, three ring clock periods, and ``ring_rst_n`` for at least three rising edges of ``ring_clk``. ``clk`` must run while ``rst_n`` is low. At power-up both resets must be low while both clocks run, for at least three rising edges of each, since the crossing's flags and synchronizers are set by clock edges only. That is longer than any synchronizer chain that a reset clears, including the ones of the ring crossing described below.
 
 A core reset alone (``rst_n`` low, ``ring_rst_n`` high):
 
@@ -234,13 +234,13 @@ With the clocks of this design the acknowledge is always seen in cycle a = r+5, 
 Ring accesses during a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The crossing's two sides have a reset of their own, taken from ``rst_n`` AND ``ring_rst_n`` through a synchronizer on each side, so a reset of either domain resets both sides. The request and acknowledge flags themselves are never cleared by it. While the core side is in reset, it carries out no access, but its acknowledge flag still follows the request, so the two flags agree whenever both sides are out of reset. The holding registers are not reset and stay stable during an access, so a core register is never written with a mixed value.
+The crossing's two sides have a reset of their own, taken from ``rst_n`` AND ``ring_rst_n`` through a synchronizer on each side, so a reset of either domain resets both sides. It clears neither flag. The ring reset clears the request flag, and the acknowledge flag has no reset. While the core side is in reset, it carries out no access, but its acknowledge flag still follows the request, so the two flags agree whenever both sides are out of reset. The holding registers are not reset and stay stable during an access, so a core register is never written with a mixed value.
 
 - If the ring side of the crossing is in reset in cycle r+1, the slice starts no request and answers at once, with the header in r+2 and the data word in r+3, ``done`` and ``error`` set and the data word as received.
-- If the ring side of the crossing is in reset in a cycle w from r+2 on, before the acknowledge has been seen, the slice stops waiting and sends the header in w+1 and the data word in w+2, with ``done`` and ``error`` set and the data word as received. This takes precedence over an acknowledge seen in the same cycle. A write that was in flight has then either taken effect in full or not at all. The order of the reset and the write is free.
+- If the ring side of the crossing is in reset in a cycle w from r+2 on, before the acknowledge has been seen, the slice stops and sends the header in w+1 and the data word in w+2, with ``done`` and ``error`` set and the data word as received. This takes precedence over an acknowledge seen in the same cycle. For w = r+2 the slice has started no request. For a later w, a write in flight has either taken effect in full before the core side entered reset or not at all, and the order of the reset and the write is free.
 - While the ring side is in reset no word is taken, and a packet that the slice held is lost.
 - In the first ring cycle out of reset, a header that arrived in the last cycle of the reset is dropped, and the word after it is taken as its data word, not as a header.
-- A packet that a ring reset cuts after its header has gone out leaves its data word with ``ring_out_valid`` low. A slice that receives a write or an answer whose data word has ``ring_in_valid`` low takes it as cut. It carries out no cut write, and it passes a cut packet on with its data word still marked by ``ring_out_valid`` low and 0. The ring master takes an answer whose data word has ``ring_out_valid`` low as no answer.
+- A packet that a ring reset cuts after its header has gone out leaves its data word with ``ring_out_valid`` low and 0. A slice takes a write or an answer whose data word comes with ``ring_in_valid`` low as cut. It passes a cut packet for another slice on in the usual cycles, with its data word still marked by ``ring_out_valid`` low and 0. It drops a cut write for itself and sends nothing for it, unless the ring side of its crossing is in reset in r+1, where the immediate answer goes out with its data word marked the same way. The ring master takes an answer whose data word has ``ring_out_valid`` low as no answer.
 
 Register map
 ------------
@@ -405,7 +405,7 @@ Unless a reset intervenes, every access that reaches the slice while its crossin
 
 Addresses 0x06, 0x07 and 0x0C to 0xFF are unused.
 
-A header that arrives while the core is in reset is answered at once, in r+2 with the data word in r+3. Both ``done`` and ``error`` are set, the data word is the one received (for a read too), and nothing is read or written. The slice answers this way as long as the ring side of the crossing is in reset in cycle r+1. That side enters reset at the second rising edge of ``ring_clk`` at which ``rst_n`` or ``ring_rst_n`` is low, and it leaves reset at the second rising edge after both are high, so the core is already out of reset by then. *Ring accesses during a reset* gives the cases in which a reset arrives while an access is in flight.
+A header that arrives while the ring side of the crossing is in reset is answered at once, in r+2 with the data word in r+3. Both ``done`` and ``error`` are set, the data word is the one received (for a read too), and nothing is read or written. The slice answers this way whenever that side is in reset in cycle r+1. It enters reset one or two ring cycles after ``rst_n`` falls (see *Resets*), and a header in those cycles is handled as in *Ring accesses during a reset*. It leaves reset at the second rising edge of ``ring_clk`` after both resets are high, so the core is already out of reset by then. *Ring accesses during a reset* gives the cases in which a reset arrives while an access is in flight.
 
 Some examples, with the request header and data word followed by the answer:
 
@@ -463,9 +463,9 @@ The core carries out one ring access in a cycle at most, so a ring access can on
    * - a write to ``CTRL`` in the cycle in which a field is sampled
      - the sample takes the old value
    * - a ring access during a core reset
-     - answered at once with ``error``, nothing read or written
+     - answered with ``error``, nothing read or written: at once once the ring side of the crossing is in reset, and as below for a header in the one or two ring cycles before that
    * - a core reset after the request was sent but before the slice has seen the acknowledge
-     - answered with ``error``. A write has taken effect in full or not at all, and the reset then clears the register anyway
+     - answered with ``error``. A write has taken effect in full before the core side entered reset or not at all, and the reset then clears the register anyway
    * - a core reset after the slice has seen the acknowledge
      - the normal answer, without ``error``
    * - a ring reset while the slice holds a packet

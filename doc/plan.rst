@@ -266,7 +266,7 @@ A ring access crosses by toggle handshake. The request and acknowledge flags eac
 
 Each side of the handshake has a reset of its own, ``rst_n`` AND ``ring_rst_n`` taken through an ``ebt_reset_sync`` of that side's clock. That reset is asserted at an edge (``ASSERT_AT_EDGE``), like the ring side's own reset, so every register that reads it sees it change just after the same edge. Asserted at once, it would reach the logic in front of registers that it does not clear, such as ``waiting`` and ``ring_out_valid`` in the slice or ``CTRL`` in the core, and a reset within the setup window of an edge could split their next state.
 
-The reset clears neither flag. While the core side is in reset it carries out no access, but its acknowledge still follows the request, so the flags agree whenever both sides are out of reset, even when ``ring_clk`` had stopped and the ring side never saw the reset. An acknowledge that the core sends during a reset changes at least a clock-to-output delay after the pins fell, so a ``ring_clk`` edge that samples the new acknowledge also samples the reset, and the slice aborts in that cycle at the latest. This covers ``ack_data`` too, which can take a mixed value when the core reset falls in the cycle of a read and which the slice then never sends. The core's own reset stays asynchronous, and the core treats every register and SRAM word that it does not clear as unused until it is written again.
+The crossing reset clears neither flag. The ring reset clears the request flag, and the acknowledge flag has no reset. While the core side is in reset it carries out no access, but its acknowledge still follows the request, so the flags agree whenever both sides are out of reset, even when ``ring_clk`` had stopped and the ring side never saw the reset. The slice starts a request only while the ring side of the crossing is out of reset, so the last request before a reset is toggled at most two ring edges (80 ns) after the pins fell and reaches the core side within three core cycles, well inside the core side's reset of at least 120 ns. An acknowledge that the core sends during a reset changes at least a clock-to-output delay after the pins fell, so a ``ring_clk`` edge that samples the new acknowledge also samples the reset, and the slice aborts in that cycle at the latest. This covers ``ack_data`` too, which can take a mixed value when the core reset falls in the cycle of a read and which the slice then never sends. The core's own reset stays asynchronous, and the core treats every register and SRAM word that it does not clear as unused until it is written again.
 
 The ring pins are sampled by one flop each, and the slice decides on a header only from those flops, so a word that changes near an edge, as the previous slice's ``ring_out_valid`` does when its ring reset falls, is seen as one value. Only that flop of the slice is cleared at once by the ring reset, because the interface keeps ``ring_out_valid`` low for the whole of a reset. ``ring_out_data`` changes only at edges.
 
