@@ -245,3 +245,5 @@ Gate level and test
 ``scripts/scan_flush.py`` writes a netlist from a database, builds it in Verilator with cell models read from the kit's Liberty, and shifts a random pattern through all nine chains at once with ``scan_mode`` and ``scan_en`` high. After as many shifts as the chain has flops, every flop must hold the bit that its place in the stitch stage's chain list predicts, and ``scan_out`` must return the pattern that many shifts late. On run 17's final database all nine chains passed (seven of 785 flops, one of 781 and the ring chain of 74), in 40 s. The same script refuses a netlist in which two flops of chain 0 trade places, and one in which a link of chain 0 is cut. It simulates without delays, so it says nothing about shift timing, which the shift mode's sign-off covers.
 
 ``scripts/reset_xcheck.sh`` runs a four-state simulation in Icarus Verilog. Every input starts unknown, both resets are held low for 120 ns, and then each reset is also applied alone in traffic. ``snap_ready``, ``wgt_valid``, ``ring_out_valid`` and every ``scan_out`` must be known in every cycle after release. It passes on the RTL and on the synthesized netlist with the kit's cell models, and it refuses a copy of the RTL in which the ring slice's ``waiting`` flag has lost its reset. The RTL run and the refusal are part of CI. The bench's concurrent assertions are not evaluated by Icarus, and no scan-mode case is run.
+
+A zero-delay run clears every register at the instant of an asynchronous reset, so it cannot show a reset that reaches the logic in front of registers that it does not clear and splits their next state across an edge. ``scripts/reset_edges.sh`` runs ``tb/ebtrack_reset_edge_tb.sv`` in Icarus Verilog for that. It applies 900 resets (``rst_n`` alone, ``ring_rst_n`` alone and both, each held 121 to 321 ns) with their falls spread over every phase of both clocks, including 1 to 100 ps before and after an edge, while ring packets and snapshot beats arrive. Every change of the crossing resets of the ring slice and of the register block, of the ring side's reset in the slice and of the synchronizer resets must fall in the time step of a rising edge of that module's clock. The script also fails if the two modules contain a reset net that it does not list, if the resets changed too few times, or if the falls missed some tenth of either clock's period. Left out are ``ring_out_valid``'s clear, which the interface lets drop at once, and the core's own reset in the register block, which is asserted at once by design and clears the registers that it guards. The run passes on the RTL with 6,000 transitions in about 17 s, and refuses a copy of the RTL with every synchronizer asserted at once (3,000 of 6,000 transitions away from an edge). Both are in CI and in ``make signoff``.
