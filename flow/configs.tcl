@@ -47,7 +47,7 @@ set flow_configs [dict create \
     detail_padding 1
     centre_gap 20.0
     neck_rows keep
-    routing_reserve {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.10}
+    routing_reserve {Metal2 0.60 Metal3 0.5 Metal4 0.10 Metal5 0.10}
     tie_fanout 0
     neck_keepout 0
     legal_displacement {}

@@ -13,6 +13,10 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 # Metal5 is the one layer that crosses the SRAMs, and in run 8 its only two overflows lay where it leaves
 # the centre row beside the spine, at 24% average usage. So we keep less of it in reserve. The reserves are
 # settings of the configuration (routing_reserve).
+# Wires that pass round the west end of the centre rows have only the 10 um die margin, where no cell needs
+# the reserve. With 0.65 of Metal2 and 0.15 of Metal4 kept free, run 45 overflowed there by one track in 38
+# gcells, so the base keeps 0.60 and 0.10. A region adjustment does not give the margin its tracks back: in
+# a trial it cut the vertical layers there further and left Metal3 and Metal5 with more tracks than exist.
 dict for {layer reserve} $routing_reserve {
   set_global_routing_layer_adjustment $layer $reserve
 }
