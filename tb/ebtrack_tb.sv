@@ -283,24 +283,38 @@ module ebtrack_tb;
     ebt_tb_reset::core_reset_n = rst_n;
 
   // Reset synchronizer shadows
+  // The core reset and ring_out_valid are asserted at once and released at the second rising edge of their
+  // clock at which the pin is high: core_sync and ring_sync count those edges up to 2. The ring side and the
+  // two sides of the crossing enter reset at an edge too (interface, Resets): ring_low counts the rising edges
+  // of ring_clk at which ring_rst_n was low since it fell, and the ring side is in reset from the second one
+  // until ring_sync reaches 2 again. The crossing shadows are the two stages of their synchronizers, fed with
+  // rst_n AND ring_rst_n, so each side of the crossing is out of reset while its second stage (bit 1) is high.
   int core_sync = 0;
   int ring_sync = 0;
-  int cross_core_sync = 0;
-  int cross_ring_sync = 0;
+  int ring_low = 2;
+  logic [1:0] cross_core_stages = 2'b00;
+  logic [1:0] cross_ring_stages = 2'b00;
   int core_epoch = 0;
   int ring_epoch = 0;
 
+  // Ring pins and the ring side of the crossing in the last RING_LOG ring cycles. The pins are taken where the
+  // monitor samples them, just before the edge that ends the cycle, and cross_ready_log holds whether the ring
+  // side of the crossing was out of reset during the cycle.
+  localparam int RING_LOG = 64;
+  logic        ring_in_valid_log [RING_LOG];
+  logic [15:0] ring_in_data_log [RING_LOG];
+  logic        ring_out_valid_log [RING_LOG];
+  logic [15:0] ring_out_data_log [RING_LOG];
+  bit          cross_ready_log [RING_LOG];
+
   always @(negedge rst_n) begin
     core_sync = 0;
-    cross_core_sync = 0;
-    cross_ring_sync = 0;
     core_epoch++;
   end
 
   always @(negedge ring_rst_n) begin
     ring_sync = 0;
-    cross_core_sync = 0;
-    cross_ring_sync = 0;
+    ring_low = 0;
     ring_epoch++;
   end
 
@@ -311,12 +325,7 @@ module ebtrack_tb;
     end else begin
       core_sync = 0;
     end
-    if (rst_n === 1'b1 && ring_rst_n === 1'b1) begin
-      if (cross_core_sync < 2)
-        cross_core_sync++;
-    end else begin
-      cross_core_sync = 0;
-    end
+    cross_core_stages = {cross_core_stages[0], rst_n === 1'b1 && ring_rst_n === 1'b1};
   endtask
 
   task automatic ring_edge();
@@ -325,14 +334,18 @@ module ebtrack_tb;
         ring_sync++;
     end else begin
       ring_sync = 0;
+      ring_low++;
     end
-    if (rst_n === 1'b1 && ring_rst_n === 1'b1) begin
-      if (cross_ring_sync < 2)
-        cross_ring_sync++;
-    end else begin
-      cross_ring_sync = 0;
-    end
+    cross_ring_stages = {cross_ring_stages[0], rst_n === 1'b1 && ring_rst_n === 1'b1};
+    // the cycle that starts at this edge
+    cross_ready_log[(ring_cycle + 1) % RING_LOG] = cross_ring_stages[1];
   endtask
+
+  // From the fall of ring_rst_n until the second edge at which it is low, the slice goes on with ring_out_valid
+  // held low.
+  function automatic bit ring_reset_window();
+    return ring_rst_n !== 1'b1 && ring_low < 2;
+  endfunction
 
   // Output comparison
   task automatic compare(input string name, input logic [31:0] expected, input logic [31:0] seen);
@@ -861,27 +874,65 @@ module ebtrack_tb;
   endtask
 
   // Ring monitor
+  // A packet whose data word went out with ring_out_valid low is kept with cut set. The ring master takes it
+  // as no answer.
   typedef struct {
     logic [15:0] header;
     logic [15:0] data;
     int          cycle;
+    bit          cut;
   } packet_t;
 
   packet_t ring_rx [$];
+
+  function automatic string cut_note(input bit cut);
+    if (cut)
+      return " cut";
+    return "";
+  endfunction
   bit      rx_open = 1'b0;
   logic [15:0] rx_header;
   int      rx_cycle;
   bit      ring_junk_ok = 1'b0;
 
+  // Header that a slice sends on for a header taken two cycles before: hops decremented unless done is set,
+  // and a header for this slice that meets the crossing in reset marked done and error.
+  function automatic logic [15:0] pass_header_word(input logic [15:0] header);
+    logic [15:0] word;
+    word = header;
+    if (!header[14] && header[12:10] != 3'd0)
+      word[12:10] = header[12:10] - 3'd1;
+    if (!header[14] && header[12:10] == 3'd0)
+      word[14:13] = 2'b11;
+    return word;
+  endfunction
+
+  // A data word may go out with ring_out_valid low only as part of a packet that was cut upstream: the header
+  // out in cycle t passes on the one taken in t - 2, that packet is a write or an answer, and its data word came
+  // in cycle t - 1 with ring_in_valid low.
+  function automatic bit cut_upstream(input logic [15:0] header, input int t);
+    logic [15:0] in_header;
+    if (t < 2)
+      return 1'b0;
+    in_header = ring_in_data_log[(t - 2) % RING_LOG];
+    return ring_in_valid_log[(t - 2) % RING_LOG] === 1'b1 && ring_in_valid_log[(t - 1) % RING_LOG] === 1'b0
+        && (in_header[15] || in_header[14]) && header === pass_header_word(in_header);
+  endfunction
+
   task automatic sample_ring();
     packet_t packet;
+    ring_in_valid_log[ring_cycle % RING_LOG] = ring_in_valid;
+    ring_in_data_log[ring_cycle % RING_LOG] = ring_in_data;
+    ring_out_valid_log[ring_cycle % RING_LOG] = ring_out_valid;
+    ring_out_data_log[ring_cycle % RING_LOG] = ring_out_data;
     if (ring_checking) begin
       compare("ring_out_valid", 32'(model_ring_out_valid), 32'(ring_out_valid));
       compare("ring_out_data", 32'(model_ring_out_data), 32'(ring_out_data));
       compare("scan_out[8]", 32'(model_scan_out[8]), 32'(scan_out[8]));
       if (scan_out[8] !== 1'b0)
         report("scan_out[8] not low in functional mode");
-      if (ring_out_valid !== 1'b1 && ring_out_data !== 16'b0)
+      // from the fall of ring_rst_n until the ring side is in reset, ring_out_data may still show a word
+      if (ring_out_valid !== 1'b1 && ring_out_data !== 16'b0 && !ring_reset_window())
         report($sformatf("ring_out_data %0h with ring_out_valid low", ring_out_data));
       if ((ring_rst_n !== 1'b1 || ring_sync < 2) && ring_out_valid !== 1'b0)
         report("ring_out_valid high while the ring side is in reset");
@@ -892,13 +943,15 @@ module ebtrack_tb;
     end
     if (rx_open) begin
       rx_open = 1'b0;
-      if (ring_out_valid !== 1'b1) begin
+      packet.header = rx_header;
+      packet.data = ring_out_data;
+      packet.cycle = rx_cycle;
+      packet.cut = ring_out_valid !== 1'b1;
+      if (packet.cut && !cut_upstream(rx_header, rx_cycle)) begin
         if (ring_checking)
-          report("ring data word sent with ring_out_valid low");
+          report($sformatf("ring data word sent with ring_out_valid low after header %0h in ring cycle %0d",
+                           rx_header, rx_cycle));
       end else begin
-        packet.header = rx_header;
-        packet.data = ring_out_data;
-        packet.cycle = rx_cycle;
         ring_rx.push_back(packet);
       end
     end else if (ring_out_valid === 1'b1) begin
@@ -944,7 +997,8 @@ module ebtrack_tb;
   task automatic ring_drop_stale(input int up_to);
     while (ring_rx.size() > 0 && ring_rx[0].cycle <= up_to) begin
       if (!ring_junk_ok)
-        report($sformatf("unexpected ring packet %0h %0h in ring cycle %0d", ring_rx[0].header, ring_rx[0].data, ring_rx[0].cycle));
+        report($sformatf("unexpected ring packet %0h %0h%s in ring cycle %0d", ring_rx[0].header, ring_rx[0].data,
+                         cut_note(ring_rx[0].cut), ring_rx[0].cycle));
       void'(ring_rx.pop_front());
     end
   endtask
@@ -989,10 +1043,12 @@ module ebtrack_tb;
     end
     start_core_epoch = core_epoch;
     start_ring_epoch = ring_epoch;
-    core_ready = rst_n === 1'b1 && cross_ring_sync == 2 && core_sync == 2;
     header = {write, 2'b00, 3'd0, 2'b00, addr};
-    ring_send(header, wdata, rand32() % 2 == 1, at, r);
+    // A read's data word is taken whatever ring_in_valid shows, a write's must come with it high.
+    ring_send(header, wdata, rand32() % 2 == 1 || write, at, r);
     last_send = r;
+    // the slice starts a request only if the ring side of the crossing is out of reset in cycle r + 1
+    core_ready = cross_ready_log[(r + 1) % RING_LOG] && rst_n === 1'b1 && core_sync == 2;
     c = request_cycle(r);
     last_c = c;
     if (core_ready) begin
@@ -1004,6 +1060,8 @@ module ebtrack_tb;
       acc_ring_epoch.push_back(start_ring_epoch);
     end
     ring_wait_packet(r + 1, r + 16, found, packet);
+    if (found && packet.cut)
+      found = 1'b0;
     last_answered = found;
     last_error = found ? packet.header[13] : 1'b0;
     last_data = found ? packet.data : 16'h0;
@@ -1063,11 +1121,31 @@ module ebtrack_tb;
     if (ring)
       ring_rst_n = 1'b0;
     #(length_ns);
+    // the interface asks for three rising edges of ring_clk in a ring reset, so a shorter one is a bench fault
+    if (ring && ring_low < 3)
+      report($sformatf("bench: a ring reset of %0.1f ns saw %0d rising edges of ring_clk, at least 3 are needed",
+                       length_ns, ring_low));
     if (core)
       rst_n = 1'b1;
     if (ring)
       ring_rst_n = 1'b1;
   endtask
+
+  // The safe start nearest to t for a reset of length_ns (see time_is_safe)
+  function automatic real safe_time(input real t, input real length_ns);
+    for (int n = 0; n < 200; n++) begin
+      if (time_is_safe(t + 0.1 * n) && time_is_safe(t + 0.1 * n + length_ns))
+        return t + 0.1 * n;
+      if (time_is_safe(t - 0.1 * n) && time_is_safe(t - 0.1 * n + length_ns))
+        return t - 0.1 * n;
+    end
+    return t;
+  endfunction
+
+  // Index of the first rising edge of ring_clk after t
+  function automatic int ring_edge_after(input real t);
+    return int'($floor((t - ring_first_rise) / ring_period_ns)) + 1;
+  endfunction
 
   task automatic initial_reset();
     #1.0;
@@ -1420,6 +1498,169 @@ module ebtrack_tb;
     shadow_ok = 1'b1;
   endtask
 
+  // A header in the last cycle of a ring reset. ring_rst_n rises in ring cycle y, so that y + 2 is the first
+  // cycle out of reset. The answer header 4005 in y + 1 is dropped in y + 2, and the word in y + 2, valid high,
+  // is taken as its data word: with 8001 not as a write of CTRL, with 0001 not as a read of CTRL. A read of
+  // SCRATCH in y + 7, with its data word low in y + 8, is then answered in y + 13 and y + 14, and nothing else
+  // goes out.
+  task automatic header_at_ring_release(input logic [15:0] second);
+    int y;
+    int r;
+    real fall;
+    bit found;
+    packet_t packet;
+    ring_write(8'h01, 16'h0034);
+    ring_write(8'h05, 16'h3c5a);
+    wait (!ring_busy);
+    ring_busy = 1'b1;
+    y = ring_cycle + 12;
+    fall = safe_time(ring_edge_time(y) - 12.0 - 260.0, 260.0);
+    #(fall - $realtime);
+    pulse_reset(1'b0, 1'b1, 260.0);
+    if (ring_cycle != y || ring_clk !== 1'b0)
+      report($sformatf("bench: ring_rst_n rose in ring cycle %0d, the test needs the low phase of %0d", ring_cycle, y));
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = 16'h4005;
+    if (ring_sync != 1)
+      report($sformatf("bench: ring cycle y + 1 is %0d edges after the release, expected 1", ring_sync));
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = second;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = 16'h0000;
+    ring_send({1'b0, 2'b00, 3'd0, 2'b00, 8'h05}, 16'h0000, 1'b0, y + 7, r);
+    last_send = r;
+    if (r != y + 7)
+      report($sformatf("bench: read sent in ring cycle %0d, expected %0d", r, y + 7));
+    ring_wait_packet(y + 1, y + 20, found, packet);
+    if (!found || packet.cut || packet.header !== 16'h4005 || packet.data !== 16'h3c5a || packet.cycle != y + 13)
+      report($sformatf("header 4005 in the last cycle of a ring reset, %0h after it, read in y + 7: first packet %0b %0h %0h%s in y + %0d, expected 4005 3c5a in y + 13",
+                       second, found, packet.header, packet.data, cut_note(packet.cut), packet.cycle - y));
+    ring_busy = 1'b0;
+    wait_ring_cycles(8);
+    ring_drop_stale(ring_cycle);
+    expect_read(8'h01, 16'h0034, $sformatf("CTRL after %0h followed a header in the last cycle of a ring reset", second));
+    expect_read(8'h05, 16'h3c5a, "SCRATCH after 4005 arrived in the last cycle of a ring reset");
+  endtask
+
+  // A core reset alone in mid-traffic, and a read of SCRATCH whose header arrives in ring cycle r. The ring side
+  // of the crossing leaves reset at the second rising edge E2 of ring_clk after rst_n rises, so the cycle that
+  // starts at E2 is its first out of reset. The slice answers at once with the error flag if r + 1 is still in
+  // reset, and otherwise carries the read out, 6 cycles on.
+  task automatic read_at_crossing_release(input bit late);
+    int e2;
+    int r;
+    bit found;
+    packet_t packet;
+    logic [15:0] expected_header;
+    logic [15:0] expected_data;
+    int expected_cycle;
+    string where;
+    where = "last ring cycle of the crossing's reset";
+    if (late)
+      where = "first ring cycle out of the crossing's reset";
+    wait (!ring_busy);
+    ring_busy = 1'b1;
+    wait_ring_cycles(10);
+    pulse_reset(1'b1, 1'b0, 200.0);
+    // E2 ends ring cycle e2, so r + 1 is out of reset when r >= e2
+    e2 = ring_edge_after($realtime) + 1;
+    ring_send({1'b0, 2'b00, 3'd0, 2'b00, 8'h05}, 16'h6d6d, 1'b1, late ? e2 : e2 - 1, r);
+    last_send = r;
+    if (r != (late ? e2 : e2 - 1) || cross_ready_log[(r + 1) % RING_LOG] != late)
+      report($sformatf("bench: read sent in ring cycle %0d for E2 at the end of %0d, crossing shadow %0b in r + 1",
+                       r, e2, cross_ready_log[(r + 1) % RING_LOG]));
+    expected_header = late ? 16'h4005 : 16'h6005;
+    expected_data = late ? 16'h0000 : 16'h6d6d;
+    expected_cycle = late ? r + 6 : r + 2;
+    ring_wait_packet(r + 1, r + 16, found, packet);
+    if (!found || packet.cut || packet.header !== expected_header || packet.data !== expected_data
+        || packet.cycle != expected_cycle)
+      report($sformatf("read with its data word in the %s after a core reset: found %0b %0h %0h%s in r + %0d, expected %0h %0h in r + %0d",
+                       where, found, packet.header, packet.data, cut_note(packet.cut), packet.cycle - r,
+                       expected_header, expected_data, expected_cycle - r));
+    ring_busy = 1'b0;
+  endtask
+
+  // A write of SCRATCH whose header arrives in ring cycle r, with a core reset alone of exactly 120 ns that
+  // falls offset_ns after the edge that starts r, moved later until both of its edges keep clear of the clocks.
+  // The ring side of the crossing is then out of reset in r + 1 and in reset in r + 2, so the slice starts no
+  // request and answers e005 in r + 3 with the data word in r + 4, and SCRATCH still reads 0 after the reset.
+  // A request toggled at the end of r + 2 would be carried out if rst_n rose before the next clk edge, so those
+  // trials are counted as exposed.
+  int short_reset_trials = 0;
+  int short_reset_exposed = 0;
+  real short_reset_earliest = 40.0;
+  real short_reset_latest = 0.0;
+
+  task automatic write_in_short_core_reset(input real offset_ns, input logic [15:0] value);
+    int r;
+    int sent;
+    int start_ring_epoch;
+    real fall;
+    real fell_at;
+    real offset;
+    real rise;
+    real toggle;
+    longint next_clk;
+    bit found;
+    packet_t packet;
+    string trial;
+    wait (!ring_busy);
+    ring_busy = 1'b1;
+    r = last_send + 10;
+    if (r < ring_cycle + 3)
+      r = ring_cycle + 3;
+    fall = ring_edge_time(r - 1) + offset_ns;
+    while (!time_is_safe(fall) || !time_is_safe(fall + 120.0))
+      fall += 0.1;
+    start_ring_epoch = ring_epoch;
+    fork
+      ring_send({1'b1, 2'b00, 3'd0, 2'b00, 8'h05}, value, 1'b1, r, sent);
+      begin
+        #(fall - $realtime);
+        pulse_reset(1'b1, 1'b0, 120.0);
+        fell_at = $realtime - 120.0;
+      end
+    join
+    last_send = r;
+    offset = fell_at - ring_edge_time(r - 1);
+    trial = $sformatf("write of %0h to SCRATCH in ring cycle r, rst_n low for 120 ns from %0.1f ns after the edge that starts r",
+                      value, offset);
+
+    // timing of the trial
+    if (sent != r || ring_edge_after(fell_at) != r || offset > 10.0)
+      report($sformatf("bench: %s: header sent in %0d for r = %0d, first ring edge after the fall ends %0d",
+                       trial, sent, r, ring_edge_after(fell_at)));
+    if (!cross_ready_log[(r + 1) % RING_LOG] || cross_ready_log[(r + 2) % RING_LOG] || ring_epoch != start_ring_epoch)
+      report($sformatf("bench: %s: ring side of the crossing ready %0b in r + 1 and %0b in r + 2, expected 1 and 0",
+                       trial, cross_ready_log[(r + 1) % RING_LOG], cross_ready_log[(r + 2) % RING_LOG]));
+
+    // exposure of a request toggled at the end of r + 2
+    rise = fell_at + 120.0;
+    toggle = ring_edge_time(r + 2);
+    next_clk = longint'($floor((toggle - core_first_rise) / period_ns)) + 1;
+    short_reset_trials++;
+    if (rise < core_edge_time(next_clk))
+      short_reset_exposed++;
+    if (offset < short_reset_earliest)
+      short_reset_earliest = offset;
+    if (offset > short_reset_latest)
+      short_reset_latest = offset;
+
+    // answer with the error flag, started no request
+    ring_wait_packet(r + 1, r + 16, found, packet);
+    if (!found || packet.cut || packet.header !== 16'he005 || packet.data !== value || packet.cycle != r + 3)
+      report($sformatf("%s: answer %0b %0h %0h%s in r + %0d, expected e005 %0h in r + 3",
+                       trial, found, packet.header, packet.data, cut_note(packet.cut), packet.cycle - r, value));
+    ring_busy = 1'b0;
+
+    wait (core_sync == 2 && cross_ring_stages[1] === 1'b1);
+    expect_read(8'h05, 16'h0000, $sformatf("SCRATCH after a %s", trial));
+  endtask
+
   task automatic test_resets();
     logic [15:0] data;
     int release_cycle;
@@ -1452,6 +1693,8 @@ module ebtrack_tb;
     ring_drop_stale(ring_cycle);
     ring_junk_ok = 1'b0;
     expect_read(8'h01, 16'h0034, "CTRL after the first reset");
+    header_at_ring_release(16'h8001);
+    header_at_ring_release(16'h0001);
 
     // traffic, then a core reset during a weight burst, once in each of four consecutive
     // cycles, so that the resets meet the lane's writes to every bank of the second set
@@ -1479,6 +1722,19 @@ module ebtrack_tb;
       expect_read(8'h01, 16'h0034, "CTRL after a core reset");
       expect_read(8'h03, 16'h0000, "BLOCKS after a core reset");
     end
+
+    // core reset alone in mid-traffic, a read in the last ring cycle of the crossing's reset and one in its
+    // first cycle out of reset
+    read_at_crossing_release(1'b0);
+    read_at_crossing_release(1'b1);
+
+    // a write as a 120 ns core reset falls, swept over more than a core period
+    for (int step = 1; step <= 45; step++)
+      write_in_short_core_reset(0.2 * step, 16'h5c00 + 16'(step));
+    $display("write as a 120 ns core reset falls: %0d trials from %0.1f to %0.1f ns after the edge, %0d exposed",
+             short_reset_trials, short_reset_earliest, short_reset_latest, short_reset_exposed);
+    if (short_reset_exposed == 0)
+      report("bench: no write as a 120 ns core reset falls was exposed to a late request");
 
     // ring reset alone while a read waits, then a packet in ring cycle 0
     ring_write(8'h05, 16'ha5c3);
@@ -1567,9 +1823,12 @@ module ebtrack_tb;
   endtask
 
   // Register ring
+  // A write or an answer whose data word comes with ring_in_valid low was cut upstream. It goes on with its
+  // data word still marked, ring_out_valid low and 0, while a read's data word goes on whole.
   task automatic forward_check(input logic [15:0] header, input logic [15:0] data, input bit valid_on_data);
     int r;
     bit found;
+    bit cut;
     packet_t packet;
     logic [15:0] expected;
     wait (!ring_busy);
@@ -1580,11 +1839,50 @@ module ebtrack_tb;
     expected = header;
     if (!header[14])
       expected[12:10] = header[12:10] - 3'd1;
+    cut = !valid_on_data && (header[15] || header[14]);
     if (!found)
       report($sformatf("forwarded packet %0h not seen", header));
-    else if (packet.header !== expected || packet.data !== data || packet.cycle != r + 2)
-      report($sformatf("forwarded %0h %0h in ring cycle %0d: seen %0h %0h in cycle %0d, expected %0h in cycle %0d",
-                       header, data, r, packet.header, packet.data, packet.cycle, expected, r + 2));
+    else if (packet.header !== expected || packet.cut != cut || packet.data !== (cut ? 16'h0 : data)
+             || packet.cycle != r + 2)
+      report($sformatf("forwarded %0h %0h (data valid %0b) in ring cycle %0d: seen %0h %0h%s in cycle %0d, expected %0h %0h%s in cycle %0d",
+                       header, data, valid_on_data, r, packet.header, packet.data, cut_note(packet.cut), packet.cycle,
+                       expected, cut ? 16'h0 : data, cut_note(cut), r + 2));
+    ring_busy = 1'b0;
+  endtask
+
+  // A write for this slice whose data word comes with ring_in_valid low was cut upstream: the slice carries
+  // it out nowhere and sends nothing back, so the register keeps its value.
+  task automatic cut_write_check(input logic [7:0] addr, input logic [15:0] data, input logic [15:0] held);
+    int r;
+    bit found;
+    packet_t packet;
+    wait (!ring_busy);
+    ring_busy = 1'b1;
+    ring_send({1'b1, 2'b00, 3'd0, 2'b00, addr}, data, 1'b0, last_send + 10, r);
+    last_send = r;
+    ring_wait_packet(r + 1, r + 16, found, packet);
+    if (found)
+      report($sformatf("cut write of %0h to %0h in ring cycle %0d: packet %0h %0h%s in cycle %0d, expected none",
+                       data, addr, r, packet.header, packet.data, cut_note(packet.cut), packet.cycle));
+    ring_busy = 1'b0;
+    expect_read(addr, held, "register after a write whose data word came with ring_in_valid low");
+  endtask
+
+  // A read for this slice whose data word comes with ring_in_valid low is answered as any read, 6 cycles on
+  task automatic low_data_read_check(input logic [7:0] addr, input logic [15:0] expected);
+    int r;
+    bit found;
+    packet_t packet;
+    wait (!ring_busy);
+    ring_busy = 1'b1;
+    ring_send({1'b0, 2'b00, 3'd0, 2'b00, addr}, 16'h9a5e, 1'b0, last_send + 10, r);
+    last_send = r;
+    ring_wait_packet(r + 1, r + 16, found, packet);
+    if (!found || packet.cut || packet.header !== {1'b0, 2'b10, 3'd0, 2'b00, addr} || packet.data !== expected
+        || packet.cycle != r + 6)
+      report($sformatf("read of %0h with its data word low in ring cycle %0d: found %0b %0h %0h%s in cycle %0d, expected %0h %0h in cycle %0d",
+                       addr, r + 1, found, packet.header, packet.data, cut_note(packet.cut), packet.cycle,
+                       {1'b0, 2'b10, 3'd0, 2'b00, addr}, expected, r + 6));
     ring_busy = 1'b0;
   endtask
 
@@ -1653,6 +1951,19 @@ module ebtrack_tb;
     end
     expect_read(8'h05, patterns[patterns.size() - 1], "SCRATCH after forwarded writes");
 
+    // cut packets: a write for this slice is not carried out, one for another slice and an answer go on cut,
+    // and a read goes on or is answered whole
+    cut_write_check(8'h05, 16'h6e21, patterns[patterns.size() - 1]);
+    cut_write_check(8'h01, 16'h0003, 16'h0034);
+    low_data_read_check(8'h05, patterns[patterns.size() - 1]);
+    low_data_read_check(8'h01, 16'h0034);
+    for (int hops = 1; hops < 8; hops += 3) begin
+      forward_check({1'b1, 2'b00, 3'(hops), 2'b00, 8'h05}, 16'h6e21, 1'b0);
+      forward_check({1'b0, 2'b00, 3'(hops), 2'b00, 8'h05}, 16'h9a5e, 1'b0);
+    end
+    forward_check({1'b1, 2'b10, 3'd0, 2'b00, 8'h05}, 16'h4d4d, 1'b0);
+    forward_check({1'b0, 2'b11, 3'd0, 2'b00, 8'h06}, 16'h7e57, 1'b0);
+
     // back-to-back forwarded packets
     wait (!ring_busy);
     ring_busy = 1'b1;
@@ -1677,15 +1988,20 @@ module ebtrack_tb;
       end
       ring_in_valid = 1'b0;
       ring_in_data = 16'h0;
+      // the odd packets are writes or answers whose data word came with ring_in_valid low, so they go on cut
       for (int n = 0; n < 6; n++) begin
         logic [15:0] expected;
+        bit cut;
         ring_wait_packet(start, start + 20, found, packet);
         expected = headers[n];
         if (!headers[n][14])
           expected[12:10] = headers[n][12:10] - 3'd1;
-        if (!found || packet.header !== expected || packet.data !== words[n] || packet.cycle != start + 2 * n + 2)
-          report($sformatf("back-to-back packet %0d: found %0b header %0h data %0h cycle %0d, expected %0h %0h cycle %0d",
-                           n, found, packet.header, packet.data, packet.cycle, expected, words[n], start + 2 * n + 2));
+        cut = n % 2 == 1 && (headers[n][15] || headers[n][14]);
+        if (!found || packet.header !== expected || packet.cut != cut || packet.data !== (cut ? 16'h0 : words[n])
+            || packet.cycle != start + 2 * n + 2)
+          report($sformatf("back-to-back packet %0d: found %0b header %0h data %0h%s cycle %0d, expected %0h %0h%s cycle %0d",
+                           n, found, packet.header, packet.data, cut_note(packet.cut), packet.cycle, expected,
+                           cut ? 16'h0 : words[n], cut_note(cut), start + 2 * n + 2));
       end
       last_send = ring_cycle;
     end
@@ -2267,11 +2583,151 @@ module ebtrack_tb;
     end
   endtask
 
+  // A packet cut by a ring reset of the block. The block is slice A and passes on a write of x to SCRATCH of the
+  // next slice B, header 8405 in ring cycle r, so 8005 goes out in r + 2 and x in r + 3. ring_rst_n falls at
+  // offset_ns from the edge that ends cycle r. We record both words at ring_out, and once the block is out of
+  // reset we feed them back to it as slice B, whose SCRATCH holds 155b.
+  //
+  // With E1 the first rising edge of ring_clk after the fall, the ring side is in reset from E1's successor E2.
+  // ring_out_valid is low from the fall, ring_out_data may still show the word until E2 and is 0 from E2. The
+  // packet then leaves whole, cut after its header (data word with ring_out_valid low), or with no valid word,
+  // and B carries out the write only if it is whole.
+  int cut_seen [3] = '{0, 0, 0};
+
+  // Word at ring_out in ring cycle k, which ends at edge k, for a word w that the slice would send there and
+  // a ring reset whose first edge is e1: valid w while ring_rst_n is high at the edge, w or 0 with valid low
+  // from the fall until the cycle that starts at E2 = e1 + 1, and 0 from then on.
+  function automatic bit word_as_allowed(input int k, input int e1, input logic [15:0] w, input logic valid,
+                                         input logic [15:0] data);
+    if (e1 > k)
+      return valid === 1'b1 && data === w;
+    if (k <= e1 + 1)
+      return valid === 1'b0 && (data === w || data === 16'h0000);
+    return valid === 1'b0 && data === 16'h0000;
+  endfunction
+  real cut_offsets [21] = '{-39.5, -20.5, -0.5, 0.5, 13.0, 26.0, 39.5, 40.5, 53.0, 66.0, 79.5, 80.5, 93.0, 106.0,
+                          119.5, 120.5, 133.0, 146.0, 159.5, 160.5, 180.0};
+
+  task automatic cut_by_reset_trial(input real offset_ns, input logic [15:0] x);
+    int r;
+    int e1;
+    int s;
+    real fall;
+    bit found;
+    packet_t packet;
+    logic header_valid;
+    logic [15:0] header_word;
+    logic data_valid;
+    logic [15:0] data_word;
+    bit whole;
+    logic [15:0] data;
+    string kind;
+    string expected_answer;
+    ring_write(8'h05, 16'h155b);
+    scratch_known = 1'b0;
+    wait (!ring_busy);
+    ring_busy = 1'b1;
+    r = last_send + 10;
+    fall = safe_time(ring_edge_time(r) + offset_ns, 130.0);
+    fork
+      begin
+        int sent;
+        ring_send({1'b1, 2'b00, 3'd1, 2'b00, 8'h05}, x, 1'b1, r, sent);
+      end
+      begin
+        #(fall - $realtime);
+        pulse_reset(1'b0, 1'b1, 130.0);
+      end
+    join
+    while (ring_cycle <= r + 3)
+      @(negedge ring_clk);
+    header_valid = ring_out_valid_log[(r + 2) % RING_LOG];
+    header_word = ring_out_data_log[(r + 2) % RING_LOG];
+    data_valid = ring_out_valid_log[(r + 3) % RING_LOG];
+    data_word = ring_out_data_log[(r + 3) % RING_LOG];
+
+    // what A sends, from the fall time
+    e1 = ring_edge_after(fall);
+    if (!word_as_allowed(r + 2, e1, 16'h8005, header_valid, header_word)
+        || !word_as_allowed(r + 3, e1, x, data_valid, data_word))
+      report($sformatf("ring reset %0.1f ns after the header's edge (E1 ends r + %0d): A sent %0b %0h, %0b %0h for 8005, %0h",
+                       fall - ring_edge_time(r), e1 - r, header_valid, header_word, data_valid, data_word, x));
+    whole = header_valid === 1'b1 && data_valid === 1'b1;
+    if (whole && (header_word !== 16'h8005 || data_word !== x))
+      report($sformatf("ring reset %0.1f ns after the header's edge: A sent %0h %0h whole, expected 8005 %0h",
+                       fall - ring_edge_time(r), header_word, data_word, x));
+    if (header_valid === 1'b1 && data_valid !== 1'b1 && data_word !== 16'h0000 && data_word !== x)
+      report($sformatf("ring reset %0.1f ns after the header's edge: cut packet carries %0h, neither 0 nor %0h",
+                       fall - ring_edge_time(r), data_word, x));
+    if (header_valid !== 1'b1 && data_valid !== 1'b0)
+      report($sformatf("ring reset %0.1f ns after the header's edge: data word valid without its header",
+                       fall - ring_edge_time(r)));
+    cut_seen[whole ? 2 : header_valid === 1'b1 ? 1 : 0]++;
+    kind = "lost";
+    if (header_valid === 1'b1)
+      kind = "cut";
+    expected_answer = "no answer";
+    if (whole) begin
+      kind = "whole";
+      expected_answer = "c005 in s + 6";
+    end
+    // the monitor keeps the packet only if it went out whole
+    ring_drop_stale(r + 1);
+    found = ring_rx.size() > 0 && ring_rx[0].cycle <= r + 3;
+    if (found)
+      packet = ring_rx.pop_front();
+    if (found != whole
+        || (found && (packet.cut || packet.header !== 16'h8005 || packet.data !== x || packet.cycle != r + 2)))
+      report($sformatf("ring reset %0.1f ns after the header's edge: monitor found %0b %0h %0h in cycle %0d",
+                       fall - ring_edge_time(r), found, packet.header, packet.data, packet.cycle));
+
+    // the same two words into the block as slice B
+    wait (ring_sync == 2);
+    s = ring_cycle + 1;
+    while (ring_cycle < s)
+      @(negedge ring_clk);
+    ring_in_valid = header_valid;
+    ring_in_data = header_word;
+    @(negedge ring_clk);
+    ring_in_valid = data_valid;
+    ring_in_data = data_word;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = 16'h0000;
+    last_send = s;
+    ring_wait_packet(s + 1, s + 16, found, packet);
+    if (found && (packet.cut || packet.data !== x))
+      report($sformatf("ring reset %0.1f ns after the header's edge: B answered %0h %0h%s, a word nobody sent",
+                       fall - ring_edge_time(r), packet.header, packet.data, cut_note(packet.cut)));
+    if (found != whole || (found && (packet.header !== 16'hc005 || packet.cycle != s + 6)))
+      report($sformatf("ring reset %0.1f ns after the header's edge: B answered %0b %0h in s + %0d to %0b %0h, %0b %0h, expected %0s",
+                       fall - ring_edge_time(r), found, packet.header, packet.cycle - s, header_valid, header_word,
+                       data_valid, data_word, expected_answer));
+    ring_busy = 1'b0;
+    ring_read(8'h05, data);
+    if (data !== 16'h155b && data !== x)
+      report($sformatf("ring reset %0.1f ns after the header's edge: B's SCRATCH %0h, neither 155b nor %0h",
+                       fall - ring_edge_time(r), data, x));
+    else if (data !== (whole ? x : 16'h155b))
+      report($sformatf("ring reset %0.1f ns after the header's edge: B's SCRATCH %0h after a %0s packet",
+                       fall - ring_edge_time(r), data, kind));
+    scratch_reg = data;
+    scratch_known = 1'b1;
+  endtask
+
   task automatic test_crossing();
     logic [15:0] data;
     set_scene_workload();
     initial_reset();
     feeder_on = 1'b1;
+
+    // a packet for the next slice cut by a ring reset in each ring cycle of it, and near each edge
+    foreach (cut_offsets[i])
+      cut_by_reset_trial(cut_offsets[i], 16'h2000 + 16'(i * 16'h0457));
+    $display("cut by a ring reset: %0d packets with no valid word, %0d cut after the header, %0d whole",
+             cut_seen[0], cut_seen[1], cut_seen[2]);
+    if (cut_seen[0] == 0 || cut_seen[1] == 0 || cut_seen[2] == 0)
+      report("ring resets in a passing packet did not reach every outcome");
     ring_junk_ok = 1'b1;
 
     // ring reset alone while a write crosses, swept over the handshake
