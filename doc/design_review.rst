@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked against the requirements before design work, working only from the requirements and the plan. Each finding below came with a failing case. The plan and the specification were fixed as stated, and no requirement was eased. DR9 to DR11 come from a second reading of the plan and the requirements. DR12 to DR21 come from the review of the clock tree sizing and the power budget that the 40 mW limit brought, again from the requirements and the changed plan alone. DR22 to DR34 come from the review of the spare cells that make rev B a metal-only change, on the same terms. DR35 to DR44 come from the review of the compact derivative's plan, from the requirements, the interface and the plan with its new section alone. Their covering runs are in *Runs 32 to 44* of the run records, and the ones that are still open say so.
+The plan was checked against the requirements before design work, working only from the requirements and the plan. Each finding below came with a failing case. The plan and the specification were fixed as stated, and no requirement was eased. DR9 to DR11 come from a second reading of the plan and the requirements. DR12 to DR21 come from the review of the clock tree sizing and the power budget that the 40 mW limit brought, again from the requirements and the changed plan alone. DR22 to DR34 come from the review of the spare cells that make rev B a metal-only change, on the same terms. DR35 to DR44 come from the review of the compact derivative's plan, from the requirements, the interface and the plan with its new section alone. Their covering runs are in *Runs 32 to 44* of the run records, and the ones that are still open say so. DR45 to DR48 are faults of the ring's resets found in simulation of both revisions and in the crossing's structure, and DR49 to DR53 come from the review of the repaired reset rules, from the requirements, the interface and the plan's reset sections alone.
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +232,48 @@ The plan was checked against the requirements before design work, working only f
      - rejected
      - The tree keeps its seven stages over shorter wires. Run 32 measured 2.199 to 2.560 ns at the slow corner at the tree stage.
      - the insertion check on the derivative's final layout, not yet run
+   * - DR45
+     - ``CTRL`` holds 0x0034, and ``ring_rst_n`` is released so that ring cycle y+2 is the slice's first out of reset. In y+1 an answer header 0x4005 passes, and in y+2 its data word 0x8001 arrives with ``ring_in_valid`` high. The slice took 0x8001 as a write of address 0x01 with data 0x0000, wrote ``CTRL``, and ignored a read sent in y+7.
+     - serious
+     - The framing runs through the reset: ``ring_in`` is sampled every cycle, a header that arrived in the last reset cycle marks the next word as its data word, and that header is dropped.
+     - bench run ``resets`` (a header in the last reset cycle with a write and with a read as its data word, ``CTRL`` checked, and the read of y+7 answered in y+13 and y+14)
+   * - DR46
+     - Slice A passes a write to ``SCRATCH`` of slice B (header 0x8005) and its ring reset falls while the data word is on ``ring_out``. B took the header with 0x0000 as its data word, wrote 0x0000 and answered it, and a packet for a slice further on went on with the same word.
+     - serious
+     - A write or an answer must carry ``ring_in_valid`` high on its data word. A slice takes one without it as cut, never carries out a cut write and passes a cut packet on still marked. The pins are sampled by one flop each, and ``ring_out_data`` changes only at edges, so the next slice sees a dropping ``ring_out_valid`` as one value.
+     - bench run ``crossing`` (the device's own output, cut by its ring reset at phases over the packet and near edges, fed back into it as slice B, ``SCRATCH`` checked for the old value or X) and run ``ring`` (cut writes for this slice and for another, and reads with a low data valid)
+   * - DR47
+     - A core reset alone falls within the setup window of a ``ring_clk`` edge while the slice waits for a write's acknowledge. The asynchronous crossing reset reached ``waiting``, ``answer_hold`` and ``ring_out_valid`` through logic of different depth, so at that edge ``answer_hold`` rose while no answer header went out, and the write data 0x8001 left as a header.
+     - serious
+     - The ring side's reset and its crossing reset are asserted at an edge of ``ring_clk``, and the crossing reset clears no flag. Only ``ring_out_valid`` is still cleared at once.
+     - ``make check-reset-edges`` (900 resets at every phase of both clocks; each reset level that the slice reads must change at a ``ring_clk`` edge), with its bad case, in CI
+   * - DR48
+     - A ring reset alone falls within the setup window of the ``clk`` edge of a ``CTRL`` write of 0x0013 over 0x0034. The core side's crossing reset cleared the request synchronizer and ``ack_toggle`` at once, so each ``CTRL`` flop could take the old or the new bit (0x0017 or 0x0030), and two clears at different times could repeat the last write.
+     - serious
+     - The core side's crossing reset is asserted at an edge of ``clk`` and only blocks accesses, while the acknowledge keeps following the request.
+     - ``make check-reset-edges`` (the register block's crossing reset must change at a ``clk`` edge), with its bad case, in CI
+   * - DR49
+     - A core reset of exactly 120 ns, with a write header in the cycle that ends at the first ``ring_clk`` edge after ``rst_n`` fell. The ring side of the crossing entered reset at the next edge, the slice still toggled the request at the end of r+2 and answered with ``error``, and the core could leave reset just as the request arrived and write.
+     - serious
+     - The slice starts no request while the ring side of the crossing is in reset, so the last request comes at most two ring edges after the pins fall, well inside the core side's reset.
+     - bench run ``resets`` (a write whose header arrives as a 120 ns core reset falls, at 45 phases of the fall, each answered with the error flag and ``SCRATCH`` read back at its reset value). A copy of the RTL that starts the request during the crossing's reset fails it in the 14 phases where ``rst_n`` rises before the request reaches the core
+   * - DR50
+     - The interface promised an immediate answer to every header that arrives during a core reset, but the ring side of the crossing enters reset one or two ring cycles after ``rst_n`` falls.
+     - minor
+     - The immediate answer is stated for the ring side of the crossing in reset, and a header in the cycles before is handled as an access in flight.
+     - bench runs ``resets`` and ``crossing`` against the model
+   * - DR51
+     - With ``clk`` starting after ``rst_n`` rises at power-up, the core side of the crossing never sees a reset, and a request flag of 1 against an acknowledge of 0 writes ``CTRL`` in core cycle 0.
+     - minor
+     - The interface requires both resets low at power-up while both clocks run, for three rising edges of each, and ``clk`` running while ``rst_n`` is low.
+     - the four-state reset simulation, whose clocks run through the power-up reset
+   * - DR52
+     - The plan said that no reset clears the flags, so in a four-state simulation the request would stay unknown and an access in ring cycle 0 would never be answered.
+     - rejected
+     - The ring reset clears the request flag, which the documents did not say. They now do.
+     - the four-state reset simulation (``ring_out_valid`` known after release) and the bench runs from random starts at gate level
+   * - DR53
+     - The interface did not say what a cut write for the slice itself gives.
+     - minor
+     - It is dropped and nothing is sent for it, unless the ring side of the crossing is in reset in r+1, where the immediate answer goes out with its data word marked as cut.
+     - bench run ``ring`` (cut writes for this slice)

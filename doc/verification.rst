@@ -17,9 +17,9 @@ Runs
    * - ``gaps``
      - random gaps in ``snap_valid``, discarded beats and early ``snap_sos`` at every beat, ``SOS_ERRORS`` read and cleared
    * - ``resets``
-     - each reset alone in mid-traffic with an access in the first cycle after it, four core resets in a row during a weight burst, both resets at the minimum 120 ns, and a reset in each ring cycle of a ring transfer
+     - each reset alone in mid-traffic with an access in the first cycle after it, four core resets in a row during a weight burst, both resets at the minimum 120 ns, a reset in each ring cycle of a ring transfer, a header in the last cycle of a ring reset whose data word must not be taken as a header, a read in the last ring cycle of the crossing's reset and one in its first cycle out of it, and a write whose header arrives as a 120 ns core reset falls, at 45 phases of the fall
    * - ``ring``
-     - every register, unmapped addresses, forwarding with hops 1 to 7 and with ``done`` set, back-to-back packets, a packet arriving while the slice holds one
+     - every register, unmapped addresses, forwarding with hops 1 to 7 and with ``done`` set, back-to-back packets, a packet arriving while the slice holds one, and packets cut upstream (writes and answers with ``ring_in_valid`` low on the data word, for this slice and for others, and reads with it low)
    * - ``fullscale``
      - full-scale elements, covariance at its bound, and the product at its largest value, about 5.93 x 10^6, which stays below the accumulator's saturation
    * - ``threshold``
@@ -33,7 +33,7 @@ Runs
    * - ``realign``
      - a tracker reset after beat 2 and a source restart at beat 4
    * - ``crossing``
-     - one-sided resets during a ring access
+     - one-sided resets during a ring access, and a packet for the next slice cut by a ring reset of the block at 21 phases over the packet, its two words then fed back into the block as the next slice, which must write and answer it only if it went out whole
    * - ``deadband``
      - a block of input on two elements, then zero input until the entries stop in the dead band, at the reset value k = 4 and at k = 7
 
