@@ -112,10 +112,15 @@ dict for {master insts} $free {
   puts "ECO: [llength $insts] free spares of $master"
 }
 
-proc take_spare {master x y} {
+proc take_spare {master x y {prefix ""}} {
   if {![dict exists $::free $master]} { error "ECO: no spare $master left" }
+  set candidates [dict get $::free $master]
+  if {$prefix ne ""} {
+    set own [lmap inst $candidates { expr {[string match $prefix* [$inst getName]] ? $inst : [continue]} }]
+    if {[llength $own] > 0} { set candidates $own }
+  }
   set best ""
-  foreach inst [dict get $::free $master] {
+  foreach inst $candidates {
     lassign [centre $inst] spare_x spare_y
     set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -229,18 +234,47 @@ for {set round 0} {$round < 40} {incr round} {
 }
 
 # Assignment
-# Gates go in order of their distance from the ready registers, each to the free spare of its master nearest
-# its target.
+# Gates go in order of their logic depth from the registers, then of their distance from the ready registers,
+# each to the free spare of its master nearest its target. A gate whose target lies within cluster_pull of the
+# ready registers keeps to the ready cluster while it has a spare of that master. Targets are pulled toward
+# the snapshot pins' buffers on the west edge, and a grid node there put cone gates 100 to 290 um from the
+# ready flops, on paths that start and end in the cluster. The gates next to the registers lie on every path
+# of their cone, so they choose first.
+set cluster_pull [expr {250 * $dbu}]
+set driver_of [dict create]
+dict for {index entry} $gate_pins {
+  foreach {pin data} [lindex $entry 1] {
+    if {$pin in {X Y} && [lindex $data 0] eq "net"} { dict set driver_of [lindex $data 1] $index }
+  }
+}
+set depth [dict create]
+set level_gates [lmap net [dict keys $register_points] { expr {[dict exists $driver_of $net] ? [dict get $driver_of $net] : [continue]} }]
+for {set level 0} {[llength $level_gates] > 0} {incr level} {
+  set next {}
+  foreach index $level_gates {
+    if {[dict exists $depth $index]} continue
+    dict set depth $index $level
+    foreach {pin data} [lindex [dict get $gate_pins $index] 1] {
+      if {$pin ni {X Y} && [lindex $data 0] eq "net" && [dict exists $driver_of [lindex $data 1]]} {
+        lappend next [dict get $driver_of [lindex $data 1]]
+      }
+    }
+  }
+  set level_gates $next
+}
 set assigned [dict create]
-set order [lsort -real -index 0 [lmap index [dict keys $gate_pins] {
+set order [lsort -integer -index 0 [lsort -real -index 1 [lmap index [dict keys $gate_pins] {
   lassign [dict get $target $index] x y
-  list [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}] $index
-}]]
+  if {![dict exists $depth $index]} { error "ECO: cone gate $index reaches no register" }
+  list [dict get $depth $index] [expr {abs($x - $anchor_x) + abs($y - $anchor_y)}] $index
+}]]]
 foreach item $order {
-  set index [lindex $item 1]
+  set index [lindex $item 2]
   lassign [dict get $target $index] x y
   set master [lindex [dict get $gate_pins $index] 0]
-  set inst [take_spare $master $x $y]
+  set prefix ""
+  if {abs($x - $anchor_x) + abs($y - $anchor_y) <= $cluster_pull} { set prefix spare_ready_ }
+  set inst [take_spare $master $x $y $prefix]
   dict set assigned $index $inst
   lassign [centre $inst] spare_x spare_y
   puts $report [format "%-48s %-22s %-30s %8.1f" "gate $index" $master [$inst getName] \
@@ -348,6 +382,53 @@ foreach entry $registers {
   lassign [centre $inst] x y
   if {$kind eq "new" && $data eq {const 0}} continue
   attach [$inst findITerm D] [resolve $data $x $y]
+}
+
+# Late inputs of the cut points
+# Where the cones stop at an unchanged register's next value, they read the base's net there. If the gate that
+# drives it takes an input from a gate that the base placed farther than copy_reach from the ready registers,
+# that input makes a round trip across the die before the cone starts. A spare of the same master beside the
+# driver then computes it again from the same nets, and the driver takes the copy.
+set copy_reach [expr {300 * $dbu}]
+set copy_masters {sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1}
+set cut_registers {}
+foreach entry $revb_gates {
+  foreach {pin data} [lindex $entry 2] {
+    if {[lindex $data 0] eq "d"} { lappend cut_registers [lindex $data 1] }
+  }
+}
+foreach entry $revb_registers {
+  if {[lindex $entry 3 0] eq "d"} { lappend cut_registers [lindex $entry 3 1] }
+}
+foreach name [lsort -unique $cut_registers] {
+  set driver [[source_net [[[find_inst $name] findITerm D] getNet]] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set driver [$driver getInst]
+  lassign [centre $driver] x y
+  foreach iterm [$driver getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set far [[source_net [$iterm getNet]] getFirstOutput]
+    if {$far eq "NULL"} continue
+    set far [$far getInst]
+    set master [[$far getMaster] getName]
+    lassign [centre $far] far_x far_y
+    if {$master ni $copy_masters || abs($far_x - $anchor_x) + abs($far_y - $anchor_y) <= $copy_reach} continue
+    set copy [take_spare $master $x $y]
+    foreach far_iterm [$far getITerms] {
+      if {[$far_iterm isInputSignal]} {
+        attach [$copy findITerm [[$far_iterm getMTerm] getName]] [with_free_load [source_net [$far_iterm getNet]] $x $y]
+      } elseif {[$far_iterm isOutputSignal]} {
+        set net [odb::dbNet_create $block revb_copy_[$far getName]]
+        dict set new_nets [$net getName] $net
+        [$copy findITerm [[$far_iterm getMTerm] getName]] connect $net
+      }
+    }
+    attach $iterm $net
+    lassign [centre $copy] copy_x copy_y
+    puts $report [format "%-48s %-22s %-30s %8.1f" "copy of [$far getName]" $master [$copy getName] \
+      [expr {(abs($copy_x - $x) + abs($copy_y - $y)) / double($dbu)}]]
+    puts "ECO: [$far getName] ($master) copied into [$copy getName] for [$driver getName]/[[$iterm getMTerm] getName]"
+  }
 }
 
 foreach inst $held { $inst setDoNotTouch 1 }
