@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-This page tells the chip team what the tracker expects from its surroundings: the outline, the supply, the clocks, the resets and the test controls, and what the hand-off views contain. Ports and their timing at the pins are in :doc:`interface`, and the floorplan and clocking behind them in :doc:`plan`. Each table and figure names the run it comes from. Run 31 is the release run of both revisions (release 1.3), in which the base carries spare cells and rev B is a metal-only change on it.
+This page tells the chip team what the tracker expects from its surroundings: the outline, the supply, the clocks, the resets and the test controls, and what the hand-off views contain. Ports and their timing at the pins are in :doc:`interface`, and the floorplan and clocking behind them in :doc:`plan`. Each table and figure names the run it comes from. Run 47 is the release run of both revisions (release 1.4), in which the base carries spare cells and rev B is a metal-only change on it.
 
 Outline and pins
 ----------------
@@ -19,12 +19,12 @@ The block's supply pins are its vertical TopMetal1 stripes, 6 um wide, 27 for VD
 
 We assume that the chip's TopMetal2 straps run east to west over the block, one VDD and one VSS strap in every 150 um, with the first VDD strap 37.5 um and the first VSS strap 112.5 um above the die's lower edge. The static drop is measured with the block fed only where those straps cross a TopMetal1 stripe of the same net, which gives 297 points on VDD and 270 on VSS. ``scripts/power_sources.tcl`` writes them for sign-off. A coarser chip grid raises the drop inside the block, whose limit is 3% of the supply on each rail.
 
-On the sustained workload at the typical corner (1.20 V, 25 C) the block draws 38.6 mW in the base and 38.6 mW in rev B (run 31: 38.57 and 38.61 mW), against the specification's 40 mW. In the base the clock network takes 8.0 mW of it, the registers 12.1 mW, the logic and its buffers 16.3 mW and the SRAMs 2.1 mW. At that power the static drop is 0.047% (0.56 mV) on each rail. The workload is the testbench's run that offers snapshots back to back and sweeps four beams a block, and its activity comes from a simulation without cell delays, so glitch power is not counted. ``make power-breakdown`` splits each revision's figure by class and by unit.
+On the sustained workload at the typical corner (1.20 V, 25 C) the block draws 38.5 mW in the base and 38.5 mW in rev B (run 47: 38.46 and 38.48 mW), against the specification's 40 mW. In the base the clock network takes 8.3 mW of it, the registers 12.1 mW, the logic and its buffers 16.0 mW and the SRAMs 2.1 mW. At that power the base's static drop is 0.055% (0.66 mV) on VSS and 0.048% (0.58 mV) on VDD. The workload is the testbench's run that offers snapshots back to back and sweeps four beams a block, and its activity comes from a simulation without cell delays, so glitch power is not counted. ``make power-breakdown`` splits each revision's figure by class and by unit.
 
 Clocks
 ------
 
-``clk`` (7.518 ns) enters at the south end of the spine, and ``ring_clk`` (40 ns) has a small tree of its own beside it. The port budgets in :doc:`interface` count from the mean clock arrival at the block's registers, so the chip's clock to the channelizer and the weight memory should be balanced to the ``clk`` pin plus that mean insertion delay. The SRAMs are clocked about 0.8 ns ahead of the registers at the slow corner, so that their inputs meet hold. Below the trunk and its taps, each stage of the local trees is sized to its load (:doc:`plan`, *Clock tree*), so the clock pins see up to 147.4 ps of slew at the typical corner in run 31, against sign-off's limit of 150 ps.
+``clk`` (7.518 ns) enters at the south end of the spine, and ``ring_clk`` (40 ns) has a small tree of its own beside it. The port budgets in :doc:`interface` count from the mean clock arrival at the block's registers, so the chip's clock to the channelizer and the weight memory should be balanced to the ``clk`` pin plus that mean insertion delay. The SRAMs are clocked about 0.8 ns ahead of the registers at the slow corner, so that their inputs meet hold. Below the trunk and its taps, each stage of the local trees is sized to its load (:doc:`plan`, *Clock tree*), so the clock pins see up to 137.6 ps of slew at the typical corner in run 47, against sign-off's limit of 150 ps.
 
 The figures below come from ``make views``, with each corner in a session of its own and the SDC's drivers at the clock pins, as sign-off measures them. The mean arrival is the mean over the registers of the midpoint between early and late arrival, which is what the SDC's port budgets use. Insertion is the late arrival of the rising edge at each register, derates included.
 
@@ -32,30 +32,30 @@ The figures below come from ``make views``, with each corner in a session of its
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - figure, run 31
+   * - figure, run 47
      - slow
      - typ
      - fast
    * - ``clk`` mean arrival
-     - 2.306 ns
-     - 1.447 ns
-     - 0.960 ns
+     - 2.315 ns
+     - 1.460 ns
+     - 0.976 ns
    * - ``clk`` insertion, 6,326 registers
-     - 2.114 to 2.637 ns
-     - 1.336 to 1.656 ns
-     - 0.895 to 1.099 ns
+     - 2.090 to 2.700 ns
+     - 1.326 to 1.699 ns
+     - 0.887 to 1.148 ns
    * - ``clk`` at the 17 SRAM clock pins
-     - 1.422 to 1.530 ns
-     - 0.910 to 0.995 ns
-     - 0.625 to 0.695 ns
+     - 1.395 to 1.597 ns
+     - 0.890 to 1.051 ns
+     - 0.609 to 0.737 ns
    * - ``ring_clk`` mean arrival
-     - 0.393 ns
-     - 0.243 ns
-     - 0.159 ns
-   * - ``ring_clk`` insertion, 74 registers
-     - 0.374 to 0.444 ns
-     - 0.229 to 0.273 ns
-     - 0.149 to 0.178 ns
+     - 0.379 ns
+     - 0.235 ns
+     - 0.155 ns
+   * - ``ring_clk`` insertion, 79 registers
+     - 0.365 to 0.417 ns
+     - 0.228 to 0.260 ns
+     - 0.152 to 0.171 ns
 
 Resets and test controls
 ------------------------
@@ -102,35 +102,35 @@ Timing at the pins
 Accumulator loop
 ~~~~~~~~~~~~~~~~
 
-The accumulator loop (the registered one-hot select, the AND-OR read, the 24-bit add, the saturation and the write-back into ``u_acc.entry_value``) must close in one cycle with no added register. ``make loop-report`` reports it from a final database with one corner a session, and ``LOOP_BUILD=build/revb`` points it at rev B. In run 31, for both revisions, the worst setup path into the entries runs from ``add_select[7]`` into ``u_acc.entry_value[1533]`` with +0.224 ns at the slow corner, the path from an entry round the loop back into the entries has +0.549 ns, and the worst hold path into the entries has +0.468 ns at the fast corner. The block's worst setup path is elsewhere (+0.105 ns in the base, the ready decision from ``snap_valid``, and +0.107 ns in rev B, into ``shared_product``).
+The accumulator loop (the registered one-hot select, the AND-OR read, the 24-bit add, the saturation and the write-back into ``u_acc.entry_value``) must close in one cycle with no added register. ``make loop-report`` reports it from a final database with one corner a session, and ``LOOP_BUILD=build/revb`` points it at rev B. In run 47 the worst setup path into the entries runs from ``add_select[13]`` into ``u_acc.entry_value[1004]`` with +0.256 ns at the slow corner in both revisions, and the path from an entry round the loop back into the entries has +0.525 ns in the base and +0.524 ns in rev B. At the fast corner the worst hold slack into the entries is +0.388 ns, at ``u_acc.entry_value[407]``, and the worst hold path round the loop has +0.458 ns, in both revisions. The block's worst setup path is elsewhere (+0.204 ns in the base, into ``shared_product[189]``, and +0.105 ns in rev B, from ``u_snap_in.expected_beat[1]`` into the ready flop ``u_snap_in.ready``).
 
 Revisions
 ---------
 
-Two revisions ship, the base and rev B, which is made by an ECO on the routed base. Both keep the cell name ``ebtrack``, so a chip reads the views of one of them only. ``ID`` reads 0xEB01 in the base and 0xEB02 in rev B, and software reads ``ID`` over the ring to tell which revision a chip carries. The rev B section gives that revision's own facts. The figures below are from run 31.
+Two revisions ship, the base and rev B, which is made by an ECO on the routed base. Both keep the cell name ``ebtrack``, so a chip reads the views of one of them only. ``ID`` reads 0xEB01 in the base and 0xEB02 in rev B, and software reads ``ID`` over the ring to tell which revision a chip carries. The rev B section gives that revision's own facts. The figures below are from run 47.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - figure, run 31
+   * - figure, run 47
      - base
      - rev B
    * - ``clk`` mean arrival, slow
-     - 2.306 ns
-     - 2.307 ns
+     - 2.315 ns
+     - 2.315 ns
    * - ``clk`` insertion, slow, 6,326 registers
-     - 2.114 to 2.637 ns
-     - 2.114 to 2.637 ns
+     - 2.090 to 2.700 ns
+     - 2.090 to 2.700 ns
    * - loop setup slack into the entries, slow
-     - +0.224 ns
-     - +0.224 ns
+     - +0.256 ns
+     - +0.256 ns
    * - loop hold slack into the entries, fast
-     - +0.468 ns
-     - +0.468 ns
+     - +0.388 ns
+     - +0.388 ns
    * - power on the workload, typical
-     - 38.57 mW
-     - 38.61 mW
+     - 38.46 mW
+     - 38.48 mW
    * - slot b of the next snapshot may be written from lane entry
      - 527 for every slot
      - 121, 227, 317, 391, 449, 491, 517, 527 (the *Ready* table in :doc:`interface`)
@@ -181,9 +181,9 @@ In both revisions the lane issues entry 0 of L+1 in the cycle after entry 527 of
 
 Rev B awaits the channelizer owner's approval of this overlapped handshake, so both revisions are built and signed off, and a chip takes one of them. They have the same cell name, ports, pin shapes and order, outline and clock tree, since sign-off's frozen check holds rev B to the base's database in each of these. The chip's floorplan, supply, pin connections and clock balancing are therefore the same for both, and a chip selects rev B by taking its GDS (``build/revb/final.gds``), netlist and timing views (``make views-revb``) in place of the base's. Over the ring, software tells them apart by ``ID`` alone.
 
-Rev B is a metal-only change on the base's routed database. The base carries spare cells (:doc:`plan`, *Spare cells*), and rev B takes its 136 gates, three buffers for nets that had their 8 loads, and its eight release flags, ``u_snap_in.u_ready.slot_free[0]`` to ``[7]`` in its RTL, from them. No cell is added, removed, moved or resized, and the filler cells are the base's. Only wires and vias from Metal1 to Metal5 change, so a rev B respin changes only the masks of those layers, as sign-off's frozen check holds every cell and the TopVia1, TopMetal1, TopVia2 and TopMetal2 layers to the base. In run 31 the two GDS files differ on the drawn shapes of Metal1 to Metal5 and Via1 to Via4 only (``make revb-mask-diff``), so a respin of rev B changes those nine masks and keeps every other.
+Rev B is a metal-only change on the base's routed database. The base carries spare cells (:doc:`plan`, *Spare cells*), and rev B takes its 124 gates and its eight release flags, ``u_snap_in.u_ready.slot_free[0]`` to ``[7]`` in its RTL, from them. It takes one more ``nor2_1`` of the ready cluster, ``spare_ready_nor2_1_144``, for a copy of the base's ``_151740_``, which is placed at about (461, 518) um. The copy computes the same function of the same signals and, in place of the base's gate, drives the xnor ``_157246_`` near the ready registers that gives ``u_snap_in.lane_parity`` its next value. No cell is added, removed, moved or resized, and the filler cells are the base's. Only wires and vias from Metal1 to Metal5 change, so a rev B respin changes only the masks of those layers, as sign-off's frozen check holds every cell and the TopVia1, TopMetal1, TopVia2 and TopMetal2 layers to the base. In run 47 the two GDS files differ on the drawn shapes of Metal1 to Metal5 and Via1 to Via4 only (``make revb-mask-diff``), so a respin of rev B changes those nine masks and keeps every other.
 
-The spares of run 31's base, with what rev B takes of them:
+The spares of run 47's base, with what rev B takes of them:
 
 .. list-table::
    :header-rows: 1
@@ -193,22 +193,22 @@ The spares of run 31's base, with what rev B takes of them:
      - masters and counts
      - cells
      - rev B takes
-   * - ready cluster, about (443, 1316) um, within 38 um of the seven ready registers of ``u_snap_in``
+   * - ready cluster, about (497, 1099) um, within 39 um of the seven ready registers of ``u_snap_in``
      - ``inv_1`` 32, ``nand2_1`` 48, ``nor2_1`` 28, ``a21oi_1`` 26, ``o21ai_1`` 20, ``mux2_1`` 4, ``xor2_1`` 6, ``buf_2`` 8, ``dlygate4sd3_1`` 8, ``sdfrbpq_1`` 12
      - 192
-     - 93 gates and 8 flops
-   * - register block cluster, about (1164, 67) um, by ``ack_data[0]`` and ``ack_data[1]``
+     - 89 gates, one of them the copy of ``_151740_``, and 8 flops
+   * - register block cluster, about (1043, 70) um, by ``ack_data[0]`` and ``ack_data[1]``
      - ``inv_1`` 6, ``nand2_1`` 28, ``nor2_1`` 6, ``a21oi_1`` 12, ``o21ai_1`` 4, ``mux2_1`` 2, ``xor2_1`` 2, ``buf_2`` 4, ``dlygate4sd3_1`` 4, ``sdfrbpq_1`` 2
      - 70
-     - 29 gates and 1 buffer
+     - 29 gates
    * - grid of 72 nodes at a 170 um pitch, 20 um clear of every SRAM halo
      - at each node ``inv_1``, ``nand2_1``, ``nor2_1``, ``a21oi_1`` and ``o21ai_1``, and either ``sdfrbpq_1`` and ``buf_2`` or ``mux2_1`` and ``dlygate4sd3_1`` (36 nodes each)
      - 504
-     - 14 gates and 2 buffers
+     - 7 gates
 
 All masters are of the ``sg13g2_`` library. The 766 spares take 9,584 um2 and their 247 tie cells 1,793 um2. The gates' inputs are tied low and their outputs are open. The spare flops have their data inputs tied low, are clocked from leaves of the tree and are stitched into the scan chains. Those of the ready cluster take the ready registers' reset, so that the release flags need no new reset branch, and the others have their resets tied high. A later fix takes spares that rev B leaves free. A ``nand2_1`` used as an inverter needs a tie-high, which only the nodes with a spare flop have, so a ``nor2_1`` with one input left tied low serves better there. Trial fixes on the grid (``make trial-fix``) showed that a detour to a node costs about 0.8 ps per um where a buffer drives the net, and up to 2 ps per um behind a strength-1 cell, so a fix on a path with less than about 0.8 ns of slack behind such a cell should take a spare buffer at the driver or a nearer cluster.
 
-The release flags are spare flops of the ready cluster, which the base's ready leaves already clock and whose places in the scan chains the base already has. In run 31 they are these (``build/revb/spare_assignment.txt``):
+The release flags are spare flops of the ready cluster, which the base's ready leaves already clock and whose places in the scan chains the base already has. In run 47 they are these (``build/revb/spare_assignment.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -217,23 +217,23 @@ The release flags are spare flops of the ready cluster, which the base's ready l
    * - rev B register
      - layout instance
    * - ``u_snap_in.u_ready.slot_free[0]``
-     - ``spare_ready_sdfrbpq_1_29``
-   * - ``slot_free[1]``
-     - ``spare_ready_sdfrbpq_1_19``
-   * - ``slot_free[2]``
-     - ``spare_ready_sdfrbpq_1_65``
-   * - ``slot_free[3]``
-     - ``spare_ready_sdfrbpq_1_57``
-   * - ``slot_free[4]``
      - ``spare_ready_sdfrbpq_1_73``
+   * - ``slot_free[1]``
+     - ``spare_ready_sdfrbpq_1_57``
+   * - ``slot_free[2]``
+     - ``spare_ready_sdfrbpq_1_97``
+   * - ``slot_free[3]``
+     - ``spare_ready_sdfrbpq_1_85``
+   * - ``slot_free[4]``
+     - ``spare_ready_sdfrbpq_1_19``
    * - ``slot_free[5]``
-     - ``spare_ready_sdfrbpq_1_48``
+     - ``spare_ready_sdfrbpq_1_29``
    * - ``slot_free[6]``
-     - ``spare_ready_sdfrbpq_1_9``
+     - ``spare_ready_sdfrbpq_1_39``
    * - ``slot_free[7]``
-     - ``spare_ready_sdfrbpq_1_79``
+     - ``spare_ready_sdfrbpq_1_65``
 
-The scan chains are the same in both revisions, spare flops included, so one test program serves both. In run 31 they were:
+The scan chains are the same in both revisions, spare flops included, so one test program serves both. In run 47 they are:
 
 .. list-table::
    :header-rows: 1
@@ -249,10 +249,10 @@ The scan chains are the same in both revisions, spare flops included, so one tes
      - 789 flops
      - 789 flops
    * - 8 (``ring_clk``)
-     - 74 flops
-     - 74 flops
+     - 79 flops
+     - 79 flops
 
-At the snapshot pins only the paths into the ready flops change. Read from the hand-off views in OpenSTA at the slow corner, as sign-off times them, the ready decision in run 31 has +0.105 ns from ``snap_valid`` in the base and +0.607 ns in rev B, and +0.208 ns and +0.529 ns from ``snap_sos``. In release 1.2 (run 25) the same reading gave +0.487 and +1.038 ns, and +0.550 and +0.846 ns. The base lost margin there because the ready cluster's spares take half the sites around the ready logic, whose wires came out about twice as long, and its path from ``snap_valid`` is now the base's worst setup path. ``snap_ready`` comes from the same pin flop in both.
+At the snapshot pins only the paths into the ready flops change. At the slow corner the ready decision in run 47 has +0.461 ns from ``snap_valid`` in the base and +0.861 ns in rev B, and +0.605 ns and +0.746 ns from ``snap_sos``. They come from the flow's last timing report, whose setup slacks into both ready flops equal sign-off's in both revisions. In release 1.2 (run 25) the hand-off views read in OpenSTA gave +0.487 and +1.038 ns, and +0.550 and +0.846 ns. ``snap_ready`` comes from the same pin flop in both.
 
 Compact derivative
 ------------------

@@ -358,7 +358,7 @@ The core is sized at RTL freeze for 50% starting utilization, counting the stand
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 51afde2. Its synthesized netlist has 93,499 cells, of which 46,077 are logic cells once the ABC buffers are left out. It gives 786,259 um2 of cells, so the core is (786,259 + 819,621) / 0.50 = 3,211,760 um2, or 2,044.32 x 1,572.48 um (3,214,652 um2) after rounding to the row and site grid, with a width 1.300 times the height. The die adds 10.08 um at each side and 11.34 um at the top and bottom, for 2,064.48 x 1,595.16 um and a die area of 3,293,176 um2. The floorplan stage reports 50.0% utilization on this outline, and ``scripts/check_floorplan.tcl`` measures 51.3% on the stitched placement of run 8, where the tie cells and port buffers have been added. The floorplan script now fixes this outline. After the freeze an RTL change needs a reason from a report, a review finding or a failing test.
+The RTL is frozen at commit 51afde2. Its synthesized netlist has 93,499 cells, of which 46,077 are logic cells once the ABC buffers are left out. It gives 786,259 um2 of cells, so the core is (786,259 + 819,621) / 0.50 = 3,211,760 um2, or 2,044.32 x 1,572.48 um (3,214,652 um2) after rounding to the row and site grid, with a width 1.300 times the height. The die adds 10.08 um at each side and 11.34 um at the top and bottom, for 2,064.48 x 1,595.16 um and a die area of 3,293,176 um2. The floorplan stage reports 50.0% utilization on this outline, and ``scripts/check_floorplan.tcl`` measures 51.3% on the stitched placement of run 8, where the tie cells and port buffers have been added. The floorplan script now fixes this outline. After the freeze an RTL change needs a reason from a report, a review finding or a failing test. The one change since is the ring reset repair (review findings DR45 to DR49), which touches the ring slice, the register block and the reset synchronizer and is in the RTL from 5267ef3. Its netlist has 93,035 cells, 45,847 of them logic cells, and the outline stays as fixed.
 
 Since the freeze the RTL has changed once, at commit 2504eac. Four mutants had survived the mutant runs, so the bank ports and the normalize unit gained assertions on SRAM port ownership, idle ports in reset and used accumulator reads. Synthesis reads the RTL without assertions, and the netlist is unchanged.
 
