@@ -447,3 +447,63 @@ Each row is one run of the flow on the full design at 7.518 ns. Slack is setup a
      - n/a
      - n/a
      - :doc:`15-compact`
+   * - 45
+     - 5267ef3 base, the ring reset repair
+     - global route, stopped (``GRT-0116``, 38 of the overflows in the west die margin)
+     - n/a
+     - n/a
+     - n/a
+     - 46
+     - n/a
+     - n/a
+     - :doc:`16-ring-resets`
+   * - 46
+     - 4a5ad7d base, 0.60 of Metal2 and 0.10 of Metal4 kept free
+     - repair at global route, stopped by a machine restart
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - :doc:`16-ring-resets`
+   * - 47
+     - 4a5ad7d base on a fresh clone, signed off at 7a707e5; the release 1.4 run
+     - GDS, views and full sign-off, ``--record`` then ``--release``, every own check passed
+     - +0.204 (sign-off)
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 1,039,252 (cells)
+     - :doc:`16-ring-resets`
+   * - 47
+     - rev B on run 47's base with release 1.3's ECO script
+     - ECO routed and extracted, stopped at the flow's timing report
+     - -2.459 (routed, into the ready flops)
+     - -4.918 (routed)
+     - +0.034
+     - n/a
+     - 0
+     - n/a
+     - :doc:`16-ring-resets`
+   * - 47
+     - rev B on run 47's base, 7a707e5 (a far input of a cut point copied, the cone kept to the ready cluster)
+     - GDS, views and full sign-off, ``--record`` then ``--release``, every own check passed
+     - +0.105 (sign-off)
+     - 0
+     - +0.034
+     - n/a
+     - 0
+     - 1,039,252 (cells)
+     - :doc:`16-ring-resets`
+   * - 47
+     - 4a5ad7d compact, in run 47's clone
+     - detailed routing, stopped to free the cores for sign-off
+     - -0.356 (repair at global route)
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - :doc:`16-ring-resets`
