@@ -1,5 +1,5 @@
 Runs 45 to 47: the ring resets repaired, and the base and rev B laid out again
-=============================================================================
+==============================================================================
 
 Simulation of both revisions showed four ways in which a reset of one domain alone gave wrong data at the register ring, although every input was legal. They share one cause: the ring's packet framing and the handshake between the ring slice and the register block did not take a reset at one clean edge.
 
