@@ -240,7 +240,7 @@ The crossing's two sides have a reset of their own, taken from ``rst_n`` AND ``r
 - If the ring side of the crossing is in reset in a cycle w from r+2 on, before the acknowledge has been seen, the slice stops and sends the header in w+1 and the data word in w+2, with ``done`` and ``error`` set and the data word as received. This takes precedence over an acknowledge seen in the same cycle. For w = r+2 the slice has started no request. For a later w, a write in flight has either taken effect in full before the core side entered reset or not at all, and the order of the reset and the write is free.
 - While the ring side is in reset no word is taken, and a packet that the slice held is lost.
 - In the first ring cycle out of reset, a header that arrived in the last cycle of the reset is dropped, and the word after it is taken as its data word, not as a header.
-- A packet that a ring reset cuts after its header has gone out leaves its data word with ``ring_out_valid`` low and 0. A slice takes a write or an answer whose data word comes with ``ring_in_valid`` low as cut. It passes a cut packet for another slice on in the usual cycles, with its data word still marked by ``ring_out_valid`` low and 0. It drops a cut write for itself and sends nothing for it, unless the ring side of its crossing is in reset in r+1, where the immediate answer goes out with its data word marked the same way. The ring master takes an answer whose data word has ``ring_out_valid`` low as no answer.
+- A packet that a ring reset cuts after its header has gone out leaves its data word with ``ring_out_valid`` low. A slice takes a write or an answer whose data word comes with ``ring_in_valid`` low as cut. It passes a cut packet for another slice on in the usual cycles, with its data word still marked by ``ring_out_valid`` low and 0. It drops a cut write for itself and sends nothing for it, unless the ring side of its crossing is in reset in r+1, where the immediate answer goes out with its data word marked the same way. The ring master takes an answer whose data word has ``ring_out_valid`` low as no answer.
 
 Register map
 ------------
